@@ -1,0 +1,25 @@
+// Reset synchronizer
+module fxo_reset_sync (
+    input  logic clk,
+    input  logic reset_n_pin,
+    output logic reset
+);
+
+    logic reset_n_synced;
+    logic reset_q;
+
+    // Synchronize assertion and release alike, so that the domain enters and
+    // leaves reset on a clock edge and ports never change inside a setup window.
+    fxo_sync #(.WIDTH(1)) u_sync (
+        .clk      (clk),
+        .data_in  (reset_n_pin),
+        .data_out (reset_n_synced)
+    );
+
+    always_ff @(posedge clk) begin
+        reset_q <= ~reset_n_synced;
+    end
+
+    assign reset = reset_q;
+
+endmodule
