@@ -1,0 +1,78 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, clock and power plans, and the design's own hazards.
+Each finding below names the failing case, the fix, and the test or run that
+covers it. Bench runs are named by their ``+test=`` plusarg.
+
+First review
+------------
+
+=====  ==================================================  ========  ==============================================  ==========================================
+Item   Failing case                                        Severity  Fix                                             Covered by
+=====  ==================================================  ========  ==============================================  ==========================================
+R1     A 48-bit pattern at bit offset 13 to 19 never fits  high      The lock window is the last four words (80      Bench run ``offsets``: the 16 streams take
+       a three-word (60-bit) window, so about 7 in 20                bits).                                          every offset 0 to 19 and all lock.
+       streams never lock.
+R2     The first OTUC4 frame start can come 1,529 words    medium    ``otu_sof`` marks word-aligned frame starts     Bench run ``sof``: overhead offset against
+       after the overhead is sent, far beyond the FIFO,              (one in five frames), kept in a 64 x 1 flop     the marked words, and a misplaced mark
+       and the five macros leave no bit for the flag.                column. The overhead carries the predicted      that sets ``SOF_ERROR``.
+                                                                     offset of the next marked word.
+R3     A write in the first cycle after ``rst_fabric_n``   high      ``ahb_hreadyout`` is 0 while the fabric logic   Bench run ``fabric_reset``.
+       rises completes while the bank is still in reset,             is in reset, so the transfer waits.
+       and is lost.
+R4     A clock gate whose enable is low during reset       high      Every gate's enable is ORed with its domain's   Four-state simulation of the netlist and
+       blocks the synchronous reset of its flops, and X              reset.                                          bench run ``core_reset`` with receive
+       reaches the core configuration and ``otu_ready``.                                                             lanes disabled.
+R5     A framer stall of 100 cycles empties the FIFO       high      An empty payload slot gets an all-ones fill     Bench run ``stall``.
+       after about 65 cycles, and the mapper would repeat            word, a count and a sticky bit.
+       or shift data.
+R6     A fabric reset during a core capture can load a     medium    Held snapshot registers have no reset and load  Bench run ``handshake_reset``.
+       mix of old and default lane maps.                             only while request and acknowledge are low.
+                                                                     Either reset only drops its request, and the
+                                                                     configuration is sent again after a reset of
+                                                                     either domain.
+R7     280 ns is 406 cycles, not 400, and starting         medium    One-round rule with a 406-cycle window,         Bench runs ``skew406`` (with a relock of
+       alignment whenever all lanes lock pairs markers of            counting the gearbox registers as storage.      the leading lane) and ``skew410``.
+       different rounds after a single relock.
+R8     The 8-symbol parity update misses at SS by about    high      Message term registered a cycle ahead,          Placed timing at SS, recorded in runs/.
+       35 ps with scan flops.                                        duplicated feedback registers, SLVT allowed.
+R9     The kit update costs the encoder loop about 57 ps   medium    Keep 60 ps on the loop at freeze and the        Encoder slack and local density at
+       against a 30 ps margin, and local density rises               encoder region at 55% local density or less.    freeze in runs/, then the ECO's sign-off.
+       from 71% to 82%.
+R10    Two rows of deskew macros take 67.2 of 68.5 um in   high      Receive takes the east 60% with macro rows      Placement and global route of the designed
+       a north-east quadrant, leaving no rows for the                along its north and south edges.                floorplan, with the picture in runs/.
+       lock units.
+R11    16 packed deskew macros put 4.1 W/mm2 under bumps   medium    Spread the macros over two rows and feed each   Sign-off's IR check with the stated feed
+       40 um apart, for 2.6% to 4.9% drop.                           bump as a pad-sized patch of M9 straps.         points, recorded in runs/.
+=====  ==================================================  ========  ==============================================  ==========================================
+
+The receive latency list summed to 12 cycles, not 13, and is 13 with the
+longer window. The kit's Verilog models of the register files are single-port
+with other pin names, so the project has its own.
+
+Second review
+-------------
+
+=====  ==================================================  ========  ==============================================  ==========================================
+Item   Failing case                                        Severity  Fix                                             Covered by
+=====  ==================================================  ========  ==============================================  ==========================================
+S1     Port budgets assumed no outside clock arrival. At   high      Port delays count from the block's mean clock   Sign-off timing with ``at_mean_arrival``
+       SS, 365 to 445 ps of insertion and clock to output            arrival at every corner, and the integration    at SS, TT and FF, and the integration
+       exceed the framer's 360 ps if the DSP clocks its              notes require the DSP to clock its port         notes.
+       registers at the corner pin.                                  registers at that arrival.
+S2     An exact marker match fails in about 1% of markers  high      A marker at the expected place may have up to   Bench run ``line_errors`` at 2e-4.
+       at a bit error rate of 2e-4, and three in a row               ``MARKER_CFG.ALLOW`` (default 3) of 12 pattern
+       lose lock about nine times a second.                          nibbles wrong, and one of the two lane bytes
+                                                                     must agree.
+S3     An address phase accepted during fabric reset,      high      The address phase registers are outside the     Bench run ``fabric_reset`` with an address
+       while another slave drives ``ahb_hready`` high, is            reset and sample whenever ``ahb_hready`` is     phase accepted during the reset.
+       lost but later reported as done.                              high. The held transfer runs after release.
+S4     With no scrambler, fill words and constant payload  medium    A frame-synchronous scrambler covers every      Bench run ``workload`` (bit-exact transmit
+       send thousands of equal bits per lane.                        message symbol but the FAM.                     check) and ``stall``.
+S5     The asynchronous reset edge reaches live bus        medium    Both reset edges are synchronized. Ports and    Four-state simulation and bench runs
+       outputs and clock-gate enables inside a setup                 clock-gate enables follow the registered        ``fabric_reset`` and ``core_reset``.
+       window.                                                       reset.
+=====  ==================================================  ========  ==============================================  ==========================================

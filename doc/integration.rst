@@ -1,0 +1,78 @@
+Integration notes
+=================
+
+Motherwort-FXO is hardened as one flat level, ``fxo``, and placed twice in the
+DSP, once per host port. This guide gives what the DSP top must provide
+around it. The ports and registers are specified in the Motherwort-FXO
+interface specification, and the hand-off views are built by ``make views``.
+
+Placement and pins
+------------------
+
+The SerDes lanes enter and leave at the north edge, the framer at the south
+edge, the decoder streams at the east edge, and AHB-Lite, ``clk_fabric``, the
+resets and the scan ports at the west edge. ``clk_core`` enters at the
+south-west corner, where the DSP's clock spine ends beside its PLL. The pin
+order is written by the layout scripts and handed over with the LEF view.
+Signals use M1 to M7 only. M8 and M9 carry the block's power mesh, and the
+DSP's own wires must not cross the block on them.
+
+Clocks
+------
+
+``clk_core`` runs at 1.45 GHz and ``clk_fabric`` at 500 MHz. The two are
+asynchronous to each other. The SerDes, framer and decoder ports are timed by
+``clk_core``, and the ``ahb_`` ports by ``clk_fabric``.
+
+Port budgets count from the block's mean clock arrival at its own registers,
+not from the clock pin. The DSP must clock the registers that face the
+block's ports at that arrival, at every corner. The arrivals of the built
+tree are given with the timing views.
+
+====================  ===========  ======================================
+Interface             Budget       Meaning
+====================  ===========  ======================================
+SerDes lanes          250 ps       Outside delay, each way
+OTUC4 framer          310 ps       Outside delay, each way
+RS decoder            275 ps       Outside delay of the decoder's input
+AHB-Lite              1.0 ns       Outside delay, each way
+====================  ===========  ======================================
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fabric_n`` may be asserted and released at any time,
+independently. Each passes a two-stage synchronizer for both edges, so the
+clock of the domain must run while its reset is asserted, for at least four
+cycles.
+
+While ``rst_fabric_n`` holds the fabric logic in reset, ``ahb_hreadyout`` is
+low. This departs from the usual AHB-Lite convention of HREADYOUT high during
+reset. An address phase that the bus accepts during that time, with
+``ahb_hready`` high from another slave, is held and completed after the
+release. The interconnect must present at least one cycle with ``ahb_hready``
+high during the reset, as it does during its own reset.
+
+Framer
+------
+
+The framer must be rate-locked to the block and keep ``otu_valid`` high
+while ``otu_ready`` is high. The block, not the framer, sets the average input
+rate (93.9% of cycles). If the FIFO is empty at a payload slot anyway, an
+all-ones fill word is sent there and counted.
+
+Decoder
+-------
+
+The decoder streams carry scrambled codewords. The RS decoder, or the logic
+after it, must descramble the message with the frame-synchronous sequence of
+the interface specification, aligned on the FAM.
+
+Power
+-----
+
+The static IR drop limit of 2% per rail is the block's share. The drop in the
+DSP's own grid adds to it. The block's analysis feeds each rail through a
+bump every 40 um, each a pad of about 15 um over the M9 straps. The DSP must
+provide bumps at least this dense over the block, or the block's drop must be
+analysed again with the real feed points.

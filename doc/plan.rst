@@ -1,0 +1,206 @@
+Motherwort-FXO implementation plan
+==================================
+
+Motherwort-FXO is the FlexO-x-RS framer and lane interleaver of one 400G host
+port of a coherent DSP. The DSP carries two instances, one per host port. On
+transmit the block maps OTUC4 into four lock-stepped FlexO instances,
+scrambles them, encodes each row as an RS(544,514) codeword and spreads the
+symbols over 16 logical lanes carried on eight 40-bit SerDes lanes. On receive
+it locks and deskews the 16 logical lanes and hands four codeword-aligned
+streams to the RS decoder. A 32-bit AHB-Lite slave on the fabric clock holds
+the lane maps, lock status and skew readback.
+
+The block is one flat hardened level, ``fxo``, in ASAP7 at 1.45 GHz, with 21
+register-file macros. What is seen at the ports and registers, including the
+frame, codeword, dealing and marker formats, the lock and deskew rules and
+the resets, is given in the Motherwort-FXO interface specification. This
+document gives the structure, the sizes and margins, the floorplan and the
+clocking.
+
+Units
+-----
+
+=========================  ===============================  ===========================================
+Unit                       Module                           Contents
+=========================  ===============================  ===========================================
+Ingress FIFO               ``fxo_ingress_fifo``             64 x 320 bits in five fakeregfile_64x64,
+                                                            64 x 1 flop column for ``otu_sof``
+Mapper                     ``fxo_mapper``                   Frame counter, FAM, overhead, payload
+                                                            gearbox, fill words, SOF prediction
+Scrambler                  ``fxo_scrambler``                Frame-synchronous, 80 bits a cycle
+Encoder (x4)               ``fxo_rs_encoder``               RS(544,514), 8 symbols a cycle
+Distributor                ``fxo_distributor``              Interval counter, dealing, lane markers,
+                                                            transmit lane map, bit interleave
+Lane lock (x16)            ``fxo_lane_lock``                Bit and marker lock of one stream
+Deskew lane (x16)          ``fxo_deskew_lane``              Gearboxes and one fakeregfile_128x64
+Alignment control          ``fxo_align_control``            Arming, skew window, lock-step reads
+Crossbar                   ``fxo_crossbar``                 Receive lane map, four decoder streams
+Control                    ``fxo_control``                  AHB-Lite slave, registers, snapshots
+=========================  ===============================  ===========================================
+
+The size parameter is ``CW_LANES``, planned 4 and accepted 2 to 4. Each
+codeword lane adds 8 symbols a cycle, four logical lanes, two SerDes lanes
+each way and four deskew macros.
+
+Sizes and margins
+-----------------
+
+Throughput. 32 symbols of 10 bits at 1.45 GHz is 464 Gb/s. Markers take 6 of
+every 2,182 cycles, so codeword symbols use 2,176 of them, or 31.91 symbols a
+cycle (462.7 Gb/s), which covers the port's coded rate.
+
+Frame. A row is 514 message and 30 parity symbols, 68 cycles of 8 symbols,
+because 514 = 64 x 8 + 2. A frame of 128 rows is 8,704 codeword cycles. Row 0
+gives 256 message symbols to the FAM (96), pad (32) and overhead (128), so an
+instance carries 128 x 514 - 256 = 65,536 payload symbols, or 8,192 framer
+words, a frame. A frame with its four markers takes 8,728 cycles, so the
+mapper takes a word in 8,192 / 8,728 = 93.9% of cycles. Because a frame holds a
+whole number of words, the payload gearbox is empty at every frame start.
+
+Ingress FIFO. 64 entries of 320 bits use five 64 x 64 macros (320 / 64). The
+``otu_ready`` register is computed from the occupancy of the cycle before, so
+one more word can arrive after the FIFO first lacks room, and the read side
+acts a cycle after its decision. Four free entries cover both with one entry
+to spare. At 94% average drain, a full FIFO covers a framer stall of about 60
+cycles before fill words appear.
+
+SOF prediction. An OTUC4 frame is 489,472 bits, 1,529.6 words. Word-aligned
+frame starts recur every five frames, 7,648 words. That is less than the
+8,192 words of a FlexO frame, so every frame holds at least one expected
+marked word, and its offset fits 13 bits.
+
+Deskew depth. A fakeregfile_128x64 holds 8,192 bits, 409.6 words of 20 bits,
+or 282 ns at 0.69 ns a word. A lane that leads by 406 cycles stores at most
+406 data words (8,120 bits), because marker words are not written. The 72
+bits left over cover the write gearbox, which holds at most 63 bits before a
+write. The skew limit is therefore 406 cycles (280 ns).
+
+Receive latency. For the latest lane, whose skew wait is zero:
+
+=====================================  ======
+Step                                   Cycles
+=====================================  ======
+Input register                         1
+Demultiplex into the lock window       1
+Bit align                              1
+Marker strip                           1
+Write gearbox fill, then write         up to 3 + 1
+Register file write to read            1
+Register file read                     1
+Read gearbox                           1
+Crossbar                               1
+Output register                        1
+Total                                  13
+=====================================  ======
+
+This leaves 3 cycles of the 16-cycle limit, so the register-file read and the
+crossbar are not pipelined further, and the crossbar's wires must be short.
+
+Timing budget
+-------------
+
+At the slow corner (SS, 0.63 V, 100 C) with 5% derate, a 690 ps cycle less
+20 ps of uncertainty, about 65 ps of clock to output, about 15 ps of setup
+and about 30 ps of derate leaves about 560 ps for logic and wire. An XOR2
+costs 25 to 35 ps. The register files' 218 ps read (typical view only) takes
+a 10% derate, 240 ps, and every figure that rests on it is an estimate.
+
+The encoder loop holds only the feedback matrix on the top eight parity
+symbols, because the message term is computed and registered one cycle
+ahead. Each next-state bit is an XOR of at most about 55 inputs, six levels
+of XOR2, and each feedback bit drives about 145 gates, so the feedback
+registers are kept in four copies. The loop must keep at least 60 ps of
+setup slack at SS at RTL freeze, because the kit update costs it about 57 ps.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle, wider than tall, sized for 58% starting
+utilization. With the planned 10,500 um2 of cells and 5,665 um2 of macros
+that is about 205 x 137 um. The layout scripts size it from the synthesized
+area.
+
+The data flow sets the regions. Transmit takes the west 40% of the width:
+the five FIFO macros stand in a row near the south edge under the framer
+pins, the mapper and encoders sit above them, and the distributor lies under
+the transmit pins at the north-west. The encoder region is held at no more
+than 55% local density, so that the kit-update ECO can grow its cells in
+place. Receive takes the east 60%, because it holds 80% of the macro area.
+Its 16 deskew macros (8.36 x 33.6 um) stand in two rows of eight, one along
+the north edge under the receive pins and one along the south edge, in
+mirrored pairs with their pin edges facing shared channels. The two rows
+take 67.2 um of the height and leave the band between them for the lock
+units, gearboxes and crossbar, with the crossbar by the east edge beside the
+decoder pins. Receive lane data crosses the north row on M5 to M7, which the
+macros leave free. Control sits at the west edge beside the AHB pins.
+
+=============  ==================================================
+Edge           Pins
+=============  ==================================================
+North          ``serdes_tx_data`` (west part), ``serdes_rx_data`` (east part)
+South          ``otu_`` ports
+East           ``dec_`` ports
+West           ``ahb_`` ports, ``clk_fabric``, resets, scan ports
+South-west     ``clk_core``
+=============  ==================================================
+
+Clocking
+--------
+
+``clk_core`` enters at the south-west corner and must reach the deskew macros
+at the north-east. The insertion delay is at most 380 ps from the port and
+the skew at most 60 ps, over registers and register-file clock pins at every
+corner. A scripted trunk of large buffers on M6 and M7 runs from the corner
+to a central tap, and the tree builder builds the leaves below it. The
+register-file clock pins hang on the register tree. Clock gates sit in the
+mapper, scrambler and encoders (marker hold), in each receive lane (lane
+disabled) and in the register bank. Every gate's functional enable is ORed
+with its domain's reset, so that synchronous resets reach the flip-flops
+behind it, and its test enable is ``scan_en``.
+
+``clk_fabric`` enters at the west edge and clocks only the control unit. The
+two clocks are asynchronous. Configuration and status cross as held
+snapshots under a four-phase handshake, and only the request and acknowledge
+pass through synchronizers.
+
+Each reset pin passes a two-stage synchronizer in its own domain, for
+assertion and release alike, and a register after it drives the domain's
+synchronous reset. No flip-flop has an asynchronous reset, because no ASAP7
+scan flip-flop has one. The synchronizers' flip-flops are the only unscanned
+registers.
+
+Port budgets count from the mean clock arrival at the block's registers. The
+DSP must clock its registers at the block's ports at that arrival, which the
+integration notes give for each corner.
+
+Scan
+----
+
+In the ``shift`` mode both clocks run at 100 MHz from one tester clock and 16
+balanced chains run from ``scan_in`` to ``scan_out``. Flip-flops are replaced
+by scan flip-flops after the floorplan and stitched by location after a first
+global placement. A chain that passes from one domain to the other does so
+once, through a DLLx1 lockup latch, and no chain ends on a synchronizer's
+first stage.
+
+Power
+-----
+
+The grid uses M1 and M2 rails, straps on M5 to M7 where the lower grid and the
+register files' M4 supply pins need them, and a mesh on M8 and M9, which carry
+no signals. Static IR drop is at most 2% of the supply per rail (14 mV at the
+typical corner of 0.7 V), with 1.6 mW per fakeregfile_64x64 and 1.8 mW per
+fakeregfile_128x64 added to the workload's power. The deskew macros alone draw
+28.8 mW, so they are spread over two rows. The supply is modelled as a bump
+per rail every 40 um, each a pad of about 15 um that feeds the M9 straps under
+it. The integration notes state this as a requirement on the DSP.
+
+Kit update
+----------
+
+After the first sign-off on the full library, a scripted ECO on the routed
+database removes every banned cell (the weakest drive of XOR2, XNOR2, AOI22
+and OAI22 in every threshold voltage, and every SLVT flip-flop) and closes
+timing with wire capacitance raised 8% on M1 to M3 and 5% on M4 to M7. The ban
+list and the raised parasitics are derived by script from the installed kit
+at build time. Macros, pins and the power grid stay put.
