@@ -335,11 +335,21 @@ Configuration and status transfer
 
 The configuration registers reach the core as one snapshot through a
 four-phase request and acknowledge handshake. A snapshot is taken when a
-configuration register has changed since the last one and no handshake is in
-progress. The core applies a snapshot whole, on one clk_core edge. Status
-reaches the fabric side in the same way, with a new snapshot as soon as the
-previous one is acknowledged. A snapshot takes at most 10 clk_fabric cycles
-plus 6 clk_core cycles.
+configuration register has been written since the last one (a write of an
+unchanged value counts) and no handshake is in progress. The core applies a
+snapshot whole, on one clk_core edge. Status reaches the fabric side in the
+same way, with a new snapshot as soon as the previous one is acknowledged. A
+snapshot takes at most 10 clk_fabric cycles plus 10 clk_core cycles, about
+25 ns, so a status register is never more than 50 ns old.
+
+After a core reset ends, both transfers wait 31 clk_core cycles before the
+first snapshot. ``STATUS.CORE_RESET`` rises within 4 clk_fabric cycles of the
+core entering reset and falls about 16 clk_core and 3 clk_fabric cycles after
+the core leaves it, so that every core reset, however short, is seen by the
+fabric side before the configuration is sent again. The configuration
+therefore reaches the core about 31 clk_core cycles and one handshake after
+the release. An event that the core reports while the fabric logic is in
+reset sets its ``STICKY`` bit after the release.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -369,7 +379,7 @@ Resets
 
 Each reset pin is sampled by a two-stage synchronizer in its own domain, for
 assertion and release alike, so the logic of the domain enters and leaves
-reset on a clock edge, two to three edges after the pin changes. The clock of
+reset on a clock edge, three to four edges after the pin changes. The clock of
 the domain must run while its reset is asserted, for at least 4 cycles.
 Either domain may be reset while the other runs.
 
