@@ -183,7 +183,10 @@ In a codeword cycle, the 32 symbols are taken in the order lane 0 symbol 0,
 lane 1 symbol 0, and so on, then symbol 1 of each lane, up to symbol 7. Symbol
 ``k`` (0 to 31) of that order goes to logical lane ``k mod 16``. Logical lane
 ``l`` thus carries codeword lane ``l mod 4`` and its cycle symbols ``l div 4``
-(in bits 9:0 of the lane word) and ``l div 4 + 4`` (in bits 19:10).
+(in bits 9:0 of the lane word) and ``l div 4 + 4`` (in bits 19:10). For other
+values of ``CW_LANES`` (``C``), symbol ``k`` goes to logical lane
+``k mod 4C``, which carries codeword lane ``l mod C`` and cycle symbols
+``l div C`` and ``l div C + 4``.
 
 The lane marker of logical lane ``l`` is 120 bits, sent as 6 lane words, bit
 ``b`` of the marker in bit ``b mod 20`` of word ``b div 20``:
@@ -252,7 +255,9 @@ of 406 cycles. If every stream sees its marker within that window (at most
 each stream's skew (the arrival of its marker after the first, in cycles) is
 reported. A stream whose marker is later misses the window. The round then
 fails, the skew error count increases, ``SKEW_ERROR`` is set, and alignment
-tries again on the next round.
+tries again on the next round. The late marker itself may open the next
+round, so one late stream can fail two rounds in one marker interval. A
+stream that loses lock during a window ends the round without a skew error.
 
 Once aligned, the streams are read in lock step from the words that follow
 their markers, with the marker words removed. Alignment is lost when any
@@ -273,7 +278,7 @@ or with ``CTRL.RX_MAP_OVERRIDE`` set, by the stream that field ``l`` of
 marker gap.
 
 Stream ``c`` carries codeword lane ``c``. Its symbol ``s`` (0 to 7) of a
-cycle is taken from slot ``4(s mod 4) + c``, from lane word bits 9:0 when
+cycle is taken from slot ``C(s mod 4) + c``, from lane word bits 9:0 when
 ``s < 4`` and 19:10 otherwise. It is the inverse of the transmit
 distribution.
 
