@@ -76,3 +76,15 @@ S5     The asynchronous reset edge reaches live bus        medium    Both reset 
        outputs and clock-gate enables inside a setup                 clock-gate enables follow the registered        ``fabric_reset`` and ``core_reset``.
        window.                                                       reset.
 =====  ==================================================  ========  ==============================================  ==========================================
+
+Changes after the first synthesis
+---------------------------------
+
+=====  ==================================================  ========  ==============================================  ==========================================
+Item   Failing case                                        Severity  Fix                                             Covered by
+=====  ==================================================  ========  ==============================================  ==========================================
+C1     With the message term multiplied by its own         medium    The next message is added to the top parity     Bench run ``workload`` (zero syndromes and
+       300 x 80 matrix, each encoder holds two such                  symbols at the feedback register, so one        bit-exact transmit lanes) and the
+       matrices: 47,760 of the first synthesis's                     matrix serves both. The loop keeps one XOR      encoder loop's placed slack in runs/.
+       101,089 cells, above the planned 80,000.                      behind the matrix, as before.
+=====  ==================================================  ========  ==============================================  ==========================================
