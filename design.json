@@ -57,7 +57,33 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "fxo_tb",
+    "files": [
+      "model/fxo_model_pkg.sv",
+      "tb/fxo_tb_pkg.sv",
+      "tb/fxo_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 3,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=lock_offsets",
+      "+test=sof",
+      "+test=fabric_reset",
+      "+test=core_reset",
+      "+test=stall",
+      "+test=handshake_reset",
+      "+test=skew",
+      "+test=line_errors",
+      "+test=lane_maps",
+      "+test=registers"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/fxo_model_pkg.sv",
   "macros": [

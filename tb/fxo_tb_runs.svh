@@ -1,0 +1,567 @@
+// Runs of the FXO testbench
+
+    task automatic wait_intervals(int count);
+        wait_core(longint'(count) * INTERVAL_CYCLES);
+    endtask
+
+    // Wait until the mapper has used a given number of payload words
+    task automatic wait_words(longint count);
+        while (tx.model.seq_length < count) begin
+            @(core_tick);
+        end
+    endtask
+
+    task automatic print_figures();
+        real tx_rate;
+        real rx_rate;
+        tx_rate = 0.0;
+        rx_rate = 0.0;
+        if (tx.measure_last_start > tx.measure_first_start && tx.measure_first_start >= 0) begin
+            tx_rate = 32.0 * real'(tx.measure_data_at_last) / real'(tx.measure_last_start - tx.measure_first_start);
+            $display("workload: transmit %0d codeword cycles over %0d line cycles", tx.measure_data_at_last,
+                     tx.measure_last_start - tx.measure_first_start);
+        end
+        if (rx.measure_last_start > rx.measure_first_start && rx.measure_first_start >= 0) begin
+            rx_rate = 32.0 * real'(rx.measure_valid_at_last) / real'(rx.measure_last_start - rx.measure_first_start);
+            $display("workload: receive %0d checked decoder cycles over %0d cycles", rx.measure_valid_at_last,
+                     rx.measure_last_start - rx.measure_first_start);
+        end
+        $display("FIGURE tx_symbols_per_cycle %0.3f", tx_rate);
+        $display("FIGURE rx_symbols_per_cycle %0.3f", rx_rate);
+        $display("FIGURE rx_latency_cycles %0d", rx.latency_max);
+        $display("FIGURE cycles %0d", core_cycle);
+        if (tx_rate < 31.8 || rx_rate < 31.8) begin
+            board.fail("throughput is below 31.8 symbols per cycle", "run");
+        end
+    endtask
+
+    // Sustained full-rate traffic over whole marker intervals
+    task automatic run_workload();
+        channel_mixed();
+        start_run();
+        wait_aligned(9000, "workload");
+        tx.start_measure();
+        rx.start_measure();
+        wait_intervals(5);
+        wait_core(300);
+        print_figures();
+        check_status("workload");
+    endtask
+
+    // Every bit offset 0 to 19 across two lock rounds
+    task automatic run_lock_offsets();
+        for (int s = 0; s < LANES; s++) begin
+            channel.source_position[s] = (3 * s + 1) % LANES;
+            channel.set_delay(s, (29 * s) % 120, s);
+        end
+        start_run();
+        wait_aligned(9000, "offsets 0 to 15");
+        wait_intervals(1);
+        check_status("offsets 0 to 15");
+
+        // Move every stream by four bits while the lanes are disabled
+        rx.allow_disturbance = 1'b1;
+        config_write(ADDR_RX_LANE_EN, 32'h0);
+        for (int s = 0; s < LANES; s++) begin
+            channel.set_delay(s, (29 * s) % 120, s + 4);
+        end
+        config_write(ADDR_RX_LANE_EN, 32'hFFFF);
+        rx.allow_disturbance = 1'b0;
+        sticky_dont_care = STICKY_LOCK_LOST;
+        wait_aligned(9000, "offsets 4 to 19");
+        wait_intervals(1);
+        check_status("offsets 4 to 19");
+    endtask
+
+    // Overhead SOF offset, a misplaced otu_sof and a missing one
+    task automatic run_sof();
+        channel_mixed();
+        framer_sof_enable = 1'b0;
+        framer_extra_sof.push_back(100);
+        framer_extra_sof.push_back(100 + SOF_SPACING);
+        framer_extra_sof.push_back(9000);
+        start_run();
+
+        // Two marked words at the right distance
+        wait_words(8000);
+        wait_core(300);
+        check_status("two marked words 7,648 apart");
+
+        // A marked word at the wrong place
+        wait_words(9300);
+        wait_core(300);
+        check_status("misplaced otu_sof");
+        clear_sticky(STICKY_SOF_ERROR);
+        check_status("SOF_ERROR cleared");
+
+        // The expected word arrives without otu_sof
+        wait_words(16648 + 300);
+        wait_core(300);
+        check_status("missing otu_sof");
+        if (tx.frames_seen < 3) begin
+            board.fail("the run ended before the overhead of frame 2", "run");
+        end
+    endtask
+
+    // Fabric reset alone in mid-traffic, with accesses at its edges
+    task automatic run_fabric_reset();
+        int first;
+        int second;
+        int other;
+        int during;
+        int after_reset;
+        bit [31:0] value;
+
+        channel_mixed();
+        start_run();
+        wait_aligned(9000, "fabric reset");
+        check_status("before fabric reset");
+
+        // Write in the first cycle after the pin rises
+        @(fabric_tick);
+        fabric_pin_request = 1'b0;
+        wait_fabric(6);
+        fabric_pin_request = 1'b1;
+        first = ahb_push(1'b1, 1'b1, ADDR_RX_MAP_LO, 32'h0123_4567);
+        second = ahb_push(1'b1, 1'b1, ADDR_RX_MAP_HI, 32'h89AB_CDEF);
+        ahb_wait(second);
+        $display("fabric reset: write accepted at fabric cycle %0d (pin released at %0d), completed at %0d",
+                 ahb_accept_cycle[first], fabric_release_cycle, ahb_done_cycle[first]);
+        if (ahb_accept_cycle[first] != fabric_release_cycle + 1) begin
+            board.fail("the write after the pin release was not taken in the first cycle", "run");
+        end
+        if (ahb_accept_cycle[second] != ahb_done_cycle[first]) begin
+            board.fail("the second write was not taken in the first cycle after the internal reset ended", "run");
+        end
+        read_check(ADDR_RX_MAP_LO, "write in the first cycle after the pin rises");
+        read_check(ADDR_RX_MAP_HI, "write in the first cycle after the internal reset ends");
+
+        // Address phase taken during the reset while another slave completes
+        @(fabric_tick);
+        fabric_pin_request = 1'b0;
+        wait_fabric(4);
+        other = ahb_push(1'b0, 1'b0, 12'h3A0, 32'h0, 3);
+        during = ahb_push(1'b1, 1'b1, ADDR_MARKER_CFG, 32'h4);
+        while (!ahb_accept_cycle.exists(during)) begin
+            @(fabric_tick);
+        end
+        if (rst_fabric_n) begin
+            board.fail("the address phase was not taken during the reset", "run");
+        end
+        $display("fabric reset: address phase taken at fabric cycle %0d during the reset", ahb_accept_cycle[during]);
+        wait_fabric(3);
+        fabric_pin_request = 1'b1;
+        ahb_wait(during);
+        read_check(ADDR_MARKER_CFG, "write taken during the reset");
+        apply_lock_config();
+
+        // Access in the first cycle after the internal reset ends
+        @(fabric_tick);
+        fabric_pin_request = 1'b0;
+        wait_fabric(6);
+        fabric_pin_request = 1'b1;
+        after_reset = ahb_push(1'b1, 1'b1, ADDR_RX_MAP_LO, 32'hCAFE_F00D, 0, 1'b1);
+        ahb_wait(after_reset);
+        $display("fabric reset: write accepted at fabric cycle %0d, pin released at %0d, ahb_hreadyout high from %0d",
+                 ahb_accept_cycle[after_reset], fabric_release_cycle, hreadyout_rise_cycle);
+        if (ahb_accept_cycle[after_reset] != hreadyout_rise_cycle + 1) begin
+            board.fail("the write was not taken in the first cycle after the internal reset ended", "run");
+        end
+        read_check(ADDR_RX_MAP_LO, "write in the first cycle after the internal reset ends");
+        apply_lock_config();
+
+        // Every register holds its reset value or the write that landed
+        for (int a = 0; a < 8; a++) begin
+            read_check(12'(4 * a), "after three fabric resets");
+        end
+        if (rx.state != fxo_rx_checker::RX_RUN) begin
+            board.fail("decoder streams stopped during the fabric resets", "run");
+        end
+        wait_intervals(1);
+        check_status("after the fabric resets");
+    endtask
+
+    // Core reset alone in mid-traffic, then with receive lanes disabled
+    task automatic run_core_reset();
+        bit [31:0] value;
+        int write_id;
+        int read_id;
+
+        channel_mixed();
+        start_run();
+        wait_core(4000);
+
+        // Core reset in mid-traffic; status shows the core in reset
+        @(core_tick);
+        core_pin_request = 1'b0;
+        wait_core(20);
+        ahb_read(ADDR_STATUS, value);
+        $display("core reset: STATUS reads %h during the reset", value);
+        if ((value & STATUS_CORE_RESET) == 0) begin
+            board.fail("STATUS.CORE_RESET is 0 during core reset", "run");
+        end
+        wait_core(40);
+        wait_quiet(12, 200);
+        core_pin_request = 1'b1;
+        @(core_tick);
+
+        // Register access in the first fabric cycle after the release
+        write_id = ahb_push(1'b1, 1'b1, ADDR_RX_MAP_LO, 32'h1032_5476);
+        read_id = ahb_push(1'b1, 1'b0, ADDR_RX_MAP_LO, 32'h0);
+        ahb_wait(read_id);
+        if (ahb_result[read_id] != 32'h1032_5476) begin
+            board.fail("register write right after core reset did not land", "run");
+        end
+        wait_core(200);
+        ahb_read(ADDR_STATUS, value);
+        if ((value & STATUS_CORE_RESET) != 0) begin
+            board.fail("STATUS.CORE_RESET is still 1 after the core reset", "run");
+        end
+        wait_aligned(12000, "after core reset");
+        wait_intervals(1);
+        check_status("after core reset");
+
+        // Core reset with receive lanes disabled, then enable them
+        rx.allow_disturbance = 1'b1;
+        config_write(ADDR_RX_LANE_EN, 32'h5A5A);
+        rx.allow_disturbance = 1'b0;
+        core_reset(60);
+        wait_intervals(2);
+        check_status("lanes disabled through core reset");
+        config_write(ADDR_RX_LANE_EN, 32'hFFFF);
+        wait_aligned(9000, "lanes enabled after core reset");
+        wait_intervals(1);
+        check_status("lanes enabled after core reset");
+    endtask
+
+    // A 100-cycle framer stall in the middle of a frame
+    task automatic run_stall();
+        longint fills_before;
+        channel_mixed();
+        framer_sof_enable = 1'b0;
+        start_run();
+        wait_aligned(9000, "stall");
+        wait_core(500);
+        fills_before = tx.fill_words;
+        $display("stall: framer stops for 100 cycles at cycle %0d, frame %0d cycle %0d", core_cycle, tx.model.frame,
+                 tx.model.frame_cycle);
+        framer_stall = 100;
+        wait_core(700);
+        $display("stall: %0d fill words", tx.fill_words - fills_before);
+        if (tx.fill_words == fills_before) begin
+            board.fail("the stall produced no fill word", "run");
+        end
+        wait_intervals(1);
+        check_status("after the stall");
+        clear_sticky(STICKY_UNDERRUN);
+        check_status("UNDERRUN cleared");
+    endtask
+
+    // Resets in the middle of configuration and status handshakes
+    task automatic run_handshake_reset();
+        int delays_fabric [5] = '{1, 2, 3, 5, 8};
+        int delays_core [3] = '{2, 6, 15};
+        channel_mixed();
+        channel.lane_routed = 1'b1;
+        for (int s = 0; s < LANES; s++) begin
+            channel.routed_lane[s] = channel.source_position[s];
+        end
+        start_run();
+        wait_core(3000);
+
+        foreach (delays_fabric[k]) begin
+            map_t map;
+            map = permuted_map(k + 1);
+            wait_core(400);
+            $display("handshake: fabric reset %0d fabric cycles after a lane-map write", delays_fabric[k]);
+            ahb_write(ADDR_TX_MAP_LO, map[31:0]);
+            ahb_write(ADDR_TX_MAP_HI, map[63:32]);
+            wait_fabric(delays_fabric[k]);
+            fabric_reset(5);
+            wait_intervals(1);
+            check_status($sformatf("fabric reset %0d cycles after a write", delays_fabric[k]), 1'b0);
+        end
+
+        foreach (delays_core[k]) begin
+            map_t map;
+            map = permuted_map(k + 7);
+            wait_core(400);
+            $display("handshake: core reset %0d core cycles after a lane-map write", delays_core[k]);
+            ahb_write(ADDR_TX_MAP_LO, map[31:0]);
+            ahb_write(ADDR_TX_MAP_HI, map[63:32]);
+            wait_core(delays_core[k]);
+            core_reset(40);
+            wait_intervals(1);
+        end
+        wait_intervals(1);
+        check_status("after the core resets");
+    endtask
+
+    // A lane map that moves every field
+    function automatic map_t permuted_map(int variant);
+        map_t map;
+        for (int j = 0; j < LANES; j++) begin
+            map[4*j +: 4] = 4'((j * (2 * variant + 1) + variant) % LANES);
+        end
+        return map;
+    endfunction
+
+    // Skew of 410 cycles fails every round, 406 aligns
+    task automatic run_skew();
+        for (int s = 0; s < LANES; s++) begin
+            channel.source_position[s] = (7 * s + 2) % LANES;
+            channel.set_delay(s, (s == LANES - 1) ? 410 : 20 * s, 7);
+        end
+        start_run();
+        wait_intervals(4);
+        check_status("skew 410");
+        if (lock.skew_error_count < 2) begin
+            board.fail("fewer than two failed rounds at 410 cycles of skew", "run");
+        end
+        wait_intervals(1);
+        check_status("skew 410, one round later");
+        clear_sticky(STICKY_SKEW_ERROR);
+        wait_quiet(0, 200);
+        check_status("SKEW_ERROR cleared");
+
+        // Bring the late stream to 406 cycles
+        config_write(ADDR_RX_LANE_EN, 32'h7FFF);
+        channel.set_delay(LANES - 1, 406, 7);
+        config_write(ADDR_RX_LANE_EN, 32'hFFFF);
+        wait_aligned(9000, "skew 406");
+        wait_intervals(1);
+        check_status("skew 406");
+    endtask
+
+    // Flip one bit in each of the first nibbles of the common pattern, spread over the 12
+    function automatic marker_t pattern_damage(int nibbles);
+        marker_t mask;
+        mask = '0;
+        for (int k = 0; k < nibbles; k++) begin
+            mask[4 * ((5 * k) % 12) + k % 4] = 1'b1;
+        end
+        return mask;
+    endfunction
+
+    // Random bit errors, single bad markers, then a relock of the leading lane
+    task automatic run_line_errors();
+        longint first_interval;
+        marker_t pattern_nibbles;
+        int leading;
+
+        channel_mixed();
+        start_run();
+        wait_aligned(9000, "line errors");
+        channel.set_error_rate(2.0e-4);
+        $display("line errors: bit error rate 2e-4 from cycle %0d", core_cycle);
+
+        // Single damaged markers, good and bad by the rules
+        first_interval = tx.interval_global + 2;
+        channel.damage_marker(3, first_interval, pattern_damage(4));
+        channel.damage_marker(5, first_interval, pattern_damage(3));
+        channel.damage_marker(7, first_interval, {56'd0, 16'hFFFF, 48'd0});
+        channel.damage_marker(9, first_interval + 1, {64'd0, 8'hFF, 48'd0});
+        channel.damage_marker(11, first_interval + 1, {56'd0, 8'h01, 8'h00, 48'd0} | pattern_damage(3));
+        wait_intervals(3);
+        check_status("random errors and single bad markers");
+        $display("line errors: %0d bit errors touched %0d symbols so far", channel.errors_injected,
+                 channel.error_symbols);
+
+        // Three bad markers in a row on the leading stream
+        leading = 0;
+        for (int s = 1; s < LANES; s++) begin
+            if (channel.delay_bits[s] < channel.delay_bits[leading]) begin
+                leading = s;
+            end
+        end
+        pattern_nibbles = pattern_damage(6);
+        first_interval = tx.interval_global + 2;
+        for (int k = 0; k < 3; k++) begin
+            channel.damage_marker(leading, first_interval + k, pattern_nibbles);
+        end
+        $display("line errors: stream %0d loses lock on intervals %0d to %0d", leading, first_interval,
+                 first_interval + 2);
+        wait_intervals(5);
+        wait_aligned(9000, "relock of the leading lane");
+        wait_intervals(1);
+        check_status("relock of the leading lane");
+        clear_sticky(5'h1F);
+        check_status("sticky bits cleared");
+        $display("line errors: %0d bit errors touched %0d symbols", channel.errors_injected, channel.error_symbols);
+    endtask
+
+    // Transmit lane map and receive override map against traffic
+    task automatic run_lane_maps();
+        map_t map;
+        map_t true_map;
+        map_t swapped;
+        channel_mixed();
+        channel.lane_routed = 1'b1;
+        for (int s = 0; s < LANES; s++) begin
+            channel.routed_lane[s] = (s + 5) % LANES;
+        end
+        start_run();
+        wait_aligned(9000, "lane maps");
+
+        // Transmit lane map
+        map = permuted_map(3);
+        $display("lane maps: transmit map %h", map);
+        config_write(ADDR_TX_MAP_LO, map[31:0]);
+        config_write(ADDR_TX_MAP_HI, map[63:32]);
+        wait_intervals(1);
+
+        // Receive override with the slots swapped, then with the true map
+        for (int l = 0; l < LANES; l++) begin
+            for (int s = 0; s < LANES; s++) begin
+                if (channel.routed_lane[s] == l) begin
+                    true_map[4*l +: 4] = 4'(s);
+                end
+            end
+        end
+        swapped = {true_map[31:0], true_map[63:32]};
+        $display("lane maps: receive override map %h (true map %h)", swapped, true_map);
+        config_write(ADDR_RX_MAP_LO, swapped[31:0]);
+        config_write(ADDR_RX_MAP_HI, swapped[63:32]);
+        config_write(ADDR_CTRL, 32'h1);
+        wait_intervals(1);
+        config_write(ADDR_RX_MAP_LO, true_map[31:0]);
+        config_write(ADDR_RX_MAP_HI, true_map[63:32]);
+        wait_intervals(1);
+        config_write(ADDR_CTRL, 32'h0);
+        wait_intervals(1);
+
+        // A map that sends one lane twice for one interval
+        map = DEFAULT_MAP;
+        map[4*5 +: 4] = 4'd2;
+        $display("lane maps: lane 2 sent twice, lane 5 not at all");
+        config_write(ADDR_TX_MAP_LO, map[31:0]);
+        wait_intervals(1);
+        config_write(ADDR_TX_MAP_LO, DEFAULT_MAP[31:0]);
+        config_write(ADDR_TX_MAP_HI, DEFAULT_MAP[63:32]);
+        wait_intervals(1);
+        check_status("lane maps");
+    endtask
+
+    // Reset values, read and write, W1C, unmapped addresses and CFG_PENDING
+    task automatic run_registers();
+        bit [11:0] read_only [] = '{ADDR_ID, ADDR_STATUS, ADDR_LOCK, ADDR_LANE_ID_LO, ADDR_LANE_ID_HI,
+                                    ADDR_UNDERRUN_COUNT, ADDR_SKEW_ERR_COUNT, ADDR_BAD_MARKER_CNT};
+        bit [11:0] read_write [] = '{ADDR_CTRL, ADDR_RX_LANE_EN, ADDR_MARKER_CFG, ADDR_TX_MAP_LO, ADDR_TX_MAP_HI,
+                                     ADDR_RX_MAP_LO, ADDR_RX_MAP_HI};
+        bit [11:0] unmapped [] = '{12'h080, 12'h084, 12'h0C0, 12'h100, 12'h7FC, 12'hFFC};
+        bit [31:0] patterns [] = '{32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'hFFFF_FFFF, 32'h0000_0000};
+        bit [31:0] value;
+        bit [31:0] previous [int];
+        int polls;
+
+        channel_mixed();
+        start_run();
+
+        // Reset values
+        for (int a = 0; a < 8; a++) begin
+            read_check(12'(4 * a), "reset value");
+        end
+        ahb_read(ADDR_STICKY, value);
+        if (value[4:0] != 5'd0) begin
+            board.fail($sformatf("STICKY reads %h after reset", value), "run");
+        end
+        for (int a = 10; a < 32; a++) begin
+            ahb_read(12'(4 * a), value);
+            if (value != 32'h0) begin
+                board.fail($sformatf("register %h reads %h after reset, expected 0", 4 * a, value), "run");
+            end
+        end
+
+        // Read and write; lanes stay disabled while the maps move
+        rx.allow_disturbance = 1'b1;
+        config_write(ADDR_RX_LANE_EN, 32'h0);
+        foreach (read_write[k]) begin
+            foreach (patterns[p]) begin
+                int id;
+                bit [11:0] addr;
+                addr = read_write[k] | 12'(p % 4);
+                id = ahb_push(1'b1, 1'b1, addr, patterns[p], 0, 1'b0, 3'(p));
+                ahb_wait(id);
+                read_check(read_write[k], $sformatf("write of %h with byte offset %0d", patterns[p], p % 4));
+            end
+        end
+        ahb_write(ADDR_CTRL, 32'h0);
+        ahb_write(ADDR_RX_LANE_EN, 32'h0);
+        ahb_write(ADDR_MARKER_CFG, 32'h3);
+        ahb_write(ADDR_TX_MAP_LO, DEFAULT_MAP[31:0]);
+        ahb_write(ADDR_TX_MAP_HI, DEFAULT_MAP[63:32]);
+        ahb_write(ADDR_RX_MAP_LO, DEFAULT_MAP[31:0]);
+        ahb_write(ADDR_RX_MAP_HI, DEFAULT_MAP[63:32]);
+
+        // Writes to read-only and unmapped addresses change nothing
+        foreach (read_only[k]) begin
+            ahb_read(read_only[k], value);
+            previous[k] = value;
+            ahb_write(read_only[k], ~value);
+            ahb_read(read_only[k], value);
+            if (read_only[k] != ADDR_STATUS && value != previous[k]) begin
+                board.fail($sformatf("write to read-only register %h changed it from %h to %h", read_only[k],
+                                     previous[k], value), "run");
+            end
+        end
+        foreach (unmapped[k]) begin
+            ahb_write(unmapped[k], 32'hFFFF_FFFF);
+            ahb_read(unmapped[k], value);
+            if (value != 32'h0) begin
+                board.fail($sformatf("unmapped address %h reads %h", unmapped[k], value), "run");
+            end
+        end
+        for (int a = 1; a < 8; a++) begin
+            read_check(12'(4 * a), "after writes to other addresses");
+        end
+
+        // CFG_PENDING from a write until the core applies it
+        ahb_write(ADDR_TX_MAP_LO, DEFAULT_MAP[31:0]);
+        ahb_read(ADDR_STATUS, value);
+        if (!value[1]) begin
+            board.fail("CFG_PENDING is 0 right after a configuration write", "run");
+        end
+        polls = 0;
+        while (value[1] && polls < 40) begin
+            ahb_read(ADDR_STATUS, value);
+            polls++;
+        end
+        $display("registers: CFG_PENDING clears after %0d status reads", polls);
+        if (value[1]) begin
+            board.fail("CFG_PENDING never clears", "run");
+        end
+
+        // A write while a snapshot is in flight reads back at once
+        ahb_write(ADDR_RX_MAP_LO, 32'h1111_2222);
+        ahb_write(ADDR_RX_MAP_LO, 32'h3333_4444);
+        read_check(ADDR_RX_MAP_LO, "second write during a snapshot");
+        ahb_read(ADDR_STATUS, value);
+        if (!value[1]) begin
+            board.fail("CFG_PENDING is 0 while a later write waits for its snapshot", "run");
+        end
+        config_write(ADDR_RX_MAP_LO, DEFAULT_MAP[31:0], 1'b0);
+        config_write(ADDR_RX_LANE_EN, 32'hFFFF);
+        rx.allow_disturbance = 1'b0;
+
+        // Sticky bits: underrun and SOF error, cleared one at a time
+        wait_core(1500);
+        framer_stall = 100;
+        framer_extra_sof.push_back(framer_count + 500);
+        wait_core(1200);
+        check_status("underrun and SOF error");
+        clear_sticky(5'h0);
+        check_status("write of zero to STICKY");
+        clear_sticky(STICKY_UNDERRUN);
+        check_status("UNDERRUN cleared");
+        clear_sticky(STICKY_SOF_ERROR);
+        check_status("SOF_ERROR cleared");
+
+        // CFG_PENDING after a fabric reset
+        fabric_reset(5);
+        ahb_read(ADDR_STATUS, value);
+        $display("registers: STATUS reads %h right after a fabric reset", value);
+        if (!value[1]) begin
+            board.fail("CFG_PENDING is 0 right after a fabric reset", "run");
+        end
+        check_status("after a fabric reset");
+    endtask
