@@ -13,8 +13,8 @@ First review
 =====  ==================================================  ========  ==============================================  ==========================================
 Item   Failing case                                        Severity  Fix                                             Covered by
 =====  ==================================================  ========  ==============================================  ==========================================
-R1     A 48-bit pattern at bit offset 13 to 19 never fits  high      The lock window is the last four words (80      Bench run ``offsets``: the 16 streams take
-       a three-word (60-bit) window, so about 7 in 20                bits).                                          every offset 0 to 19 and all lock.
+R1     A 48-bit pattern at bit offset 13 to 19 never fits  high      The lock window is the last four words (80      Bench run ``lock_offsets``: the streams
+       a three-word (60-bit) window, so about 7 in 20                bits).                                          take every offset 0 to 19 and all lock.
        streams never lock.
 R2     The first OTUC4 frame start can come 1,529 words    medium    ``otu_sof`` marks word-aligned frame starts     Bench run ``sof``: overhead offset against
        after the overhead is sent, far beyond the FIFO,              (one in five frames), kept in a 64 x 1 flop     the marked words, and a misplaced mark
@@ -34,8 +34,8 @@ R6     A fabric reset during a core capture can load a     medium    Held snapsh
                                                                      Either reset only drops its request, and the
                                                                      configuration is sent again after a reset of
                                                                      either domain.
-R7     280 ns is 406 cycles, not 400, and starting         medium    One-round rule with a 406-cycle window,         Bench runs ``skew406`` (with a relock of
-       alignment whenever all lanes lock pairs markers of            counting the gearbox registers as storage.      the leading lane) and ``skew410``.
+R7     280 ns is 406 cycles, not 400, and starting         medium    One-round rule with a 406-cycle window,         Bench run ``skew`` (406 aligns, 410 fails)
+       alignment whenever all lanes lock pairs markers of            counting the gearbox registers as storage.      and ``line_errors`` (leading lane relock).
        different rounds after a single relock.
 R8     The 8-symbol parity update misses at SS by about    high      Message term registered a cycle ahead,          Placed timing at SS, recorded in runs/.
        35 ps with scan flops.                                        duplicated feedback registers, SLVT allowed.
@@ -88,3 +88,4 @@ C1     With the message term multiplied by its own         medium    The next me
        matrices: 47,760 of the first synthesis's                     matrix serves both. The loop keeps one XOR      encoder loop's placed slack in runs/.
        101,089 cells, above the planned 80,000.                      behind the matrix, as before.
 =====  ==================================================  ========  ==============================================  ==========================================
+
