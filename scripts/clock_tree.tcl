@@ -1,0 +1,246 @@
+# Core clock insertion delay and skew at one corner
+#
+# Usage: CHECK_DEF=LAYOUT.def CHECK_CORNER=SS|TT|FF [CHECK_SPEF=FILE.spef] [CHECK_SDC=FILE.sdc]
+#        [CHECK_INSERTION_PS=N] [CHECK_SKEW_PS=N] openroad -exit scripts/clock_tree.tcl
+
+# The specification's limits. A run may tighten them, never loosen them.
+set insertion_limit_ps 380.0
+set skew_limit_ps 60.0
+set clock_name clk_core
+
+proc fail {message} {
+    global corner
+    puts "FAIL clock_tree $corner: $message"
+    exit 1
+}
+
+proc check {} {
+    global env insertion_limit_ps skew_limit_ps clock_name corner
+
+    # Take the arguments
+    foreach name {CHECK_DEF CHECK_CORNER} {
+        if {![info exists env($name)]} {
+            fail "$name is not set"
+        }
+    }
+    set def_file $env(CHECK_DEF)
+    if {![file isfile $def_file]} {
+        fail "missing layout $def_file"
+    }
+    if {$corner ni {SS TT FF}} {
+        fail "unknown corner $corner"
+    }
+    foreach {name limit_name} {CHECK_INSERTION_PS insertion_limit_ps CHECK_SKEW_PS skew_limit_ps} {
+        if {[info exists env($name)]} {
+            set value $env($name)
+            if {![string is double -strict $value] || $value > [set $limit_name]} {
+                fail "$name = $value is not a number at most [set $limit_name]"
+            }
+            set $limit_name $value
+        }
+    }
+    set sdc_file constraints/fxo_func.sdc
+    if {[info exists env(CHECK_SDC)]} {
+        set sdc_file $env(CHECK_SDC)
+    }
+
+    # Read the kit, the layout and this corner's views
+    set platform_dir $env(FLOW_HOME)/platforms/asap7
+    set lef_dir $platform_dir/lef
+    read_lef $lef_dir/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro_lef [glob $lef_dir/fakeregfile_*.lef] {
+        read_lef $macro_lef
+    }
+    puts "clock_tree $corner: reading $def_file"
+    read_def $def_file
+
+    # Silence the kit's warnings about timing groups from output pins, which the timer skips.
+    suppress_message STA 1212
+    set lib_dir $platform_dir/lib/NLDM
+    set lib_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+    foreach vt {LVT RVT SLVT} {
+        foreach {group date} $lib_dates {
+            set lib_files [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib*]
+            if {[llength $lib_files] != 1} {
+                fail "expected one $group $vt $corner library, found [llength $lib_files]"
+            }
+            read_liberty [lindex $lib_files 0]
+        }
+    }
+
+    # The register files have one typical view, which stands in at every corner.
+    foreach macro_lib [glob $lib_dir/fakeregfile_*.lib] {
+        read_liberty $macro_lib
+    }
+    read_sdc $sdc_file
+
+    # Time the clock as built, without derates
+    #
+    # Insertion delay and skew are properties of the tree, so the on-chip
+    # variation derates of the constraints are taken off.
+    unset_timing_derate
+    set clock [get_clocks -quiet $clock_name]
+    if {[llength $clock] != 1} {
+        fail "no clock $clock_name in $sdc_file"
+    }
+    set_propagated_clock $clock
+
+    # Annotate parasitics
+    #
+    # A placement estimate ignores routed wires, so a routed clock needs its SPEF.
+    set block [ord::get_db_block]
+    set routed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    if {[info exists env(CHECK_SPEF)]} {
+        set spef_file $env(CHECK_SPEF)
+        if {![file isfile $spef_file]} {
+            fail "missing parasitics $spef_file"
+        }
+        read_spef $spef_file
+        set parasitics "SPEF"
+    } elseif {$routed} {
+        fail "the clock nets are routed: give their parasitics in CHECK_SPEF"
+    } else {
+        source $platform_dir/setRC.tcl
+        set_wire_rc -clock -layer M5
+        estimate_parasitics -placement
+        set parasitics "placement estimate, clock wires as M5"
+    }
+
+    # Collect the clock pins of registers and register files
+    #
+    # The timer counts only the read clock of a register file as a register
+    # clock, so the clock pins of the register files are added by instance.
+    set sinks [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        dict set sinks [get_full_name $pin] $pin
+    }
+    set macros 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        incr macros
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+            if {[get_property $pin is_clock] && $clock_name in [get_name [get_property $pin clocks]]} {
+                dict set sinks [get_full_name $pin] $pin
+            }
+        }
+    }
+    set macro_sinks 0
+    dict for {name pin} $sinks {
+        set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+        if {$master ne "NULL" && [$master isBlock]} {
+            incr macro_sinks
+        }
+    }
+    if {[dict size $sinks] == 0} {
+        fail "no register clock pins on $clock_name"
+    }
+    if {$macros > 0 && $macro_sinks == 0} {
+        fail "no register-file clock pins among the [dict size $sinks] sinks of $clock_name"
+    }
+    puts "clock_tree $corner: [dict size $sinks] sinks, $macro_sinks of them on $macros register files"
+    puts "clock_tree $corner: parasitics by $parasitics"
+
+    # Refuse an unbuilt tree
+    set bterm [$block findBTerm $clock_name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        fail "no net on the $clock_name port"
+    }
+    set direct 0
+    foreach pin [get_pins -quiet -of_objects [get_nets [[$bterm getNet] getName]]] {
+        if {[dict exists $sinks [get_full_name $pin]]} {
+            incr direct
+        }
+    }
+    if {$direct > 0} {
+        fail "no clock tree: the $clock_name port drives $direct register clock pins directly"
+    }
+
+    # Require parasitics on every clock net
+    #
+    # The timer treats a net that the SPEF leaves out as a bare wire of no
+    # delay, which would make the tree look faster than it is.
+    if {[info exists spef_file]} {
+        set clock_nets [dict create]
+        foreach net [$block getNets] {
+            if {[$net getSigType] eq "CLOCK"} {
+                dict set clock_nets [string map {\\ ""} [$net getName]] 1
+            }
+        }
+        dict for {name pin} $sinks {
+            dict set clock_nets [string map {\\ ""} [get_full_name [get_nets -of_objects $pin]]] 1
+        }
+        set names [dict create]
+        set spef_nets [dict create]
+        set spef [open $spef_file]
+        while {[gets $spef line] >= 0} {
+            if {[string index $line 0] ne "*"} {
+                continue
+            }
+            if {[regexp {^\*D_NET\s+(\S+)} $line -> net]} {
+                if {[dict exists $names $net]} {
+                    set net [dict get $names $net]
+                }
+                dict set spef_nets [string map {\\ ""} $net] 1
+            } elseif {[regexp {^(\*[0-9]+)\s+(\S+)} $line -> key net]} {
+                dict set names $key $net
+            }
+        }
+        close $spef
+        set missing {}
+        foreach net [dict keys $clock_nets] {
+            if {![dict exists $spef_nets $net]} {
+                lappend missing $net
+            }
+        }
+        if {[llength $missing] > 0} {
+            fail "[llength $missing] of [dict size $clock_nets] clock nets have no parasitics in $spef_file: [lrange $missing 0 4]"
+        }
+        puts "clock_tree $corner: [dict size $clock_nets] clock nets annotated from $spef_file"
+    }
+
+    # Measure every sink's insertion delay
+    set arrivals {}
+    dict for {name pin} $sinks {
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} {
+            fail "no clock arrival at $name"
+        }
+        lappend arrivals [list $name $early $late]
+    }
+    set by_late [lsort -real -index 2 $arrivals]
+    set by_early [lsort -real -index 1 $arrivals]
+    set latest [lindex $by_late end]
+    set earliest [lindex $by_early 0]
+    set insertion [lindex $latest 2]
+    set skew [expr {$insertion - [lindex $earliest 1]}]
+
+    # Report the extremes
+    puts [format "clock_tree %s: earliest %.1f ps at %s" $corner [lindex $earliest 1] [lindex $earliest 0]]
+    foreach entry [lrange [lreverse $by_late] 0 4] {
+        puts [format "clock_tree %s: late %.1f ps at %s" $corner [lindex $entry 2] [lindex $entry 0]]
+    }
+    set figure [format "insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f), %d sinks" \
+        $insertion $insertion_limit_ps $skew $skew_limit_ps [dict size $sinks]]
+    if {$insertion > $insertion_limit_ps || $skew > $skew_limit_ps} {
+        fail $figure
+    }
+    puts "PASS clock_tree $corner: $figure"
+}
+
+set corner [expr {[info exists env(CHECK_CORNER)] ? $env(CHECK_CORNER) : "?"}]
+if {[catch {check} message]} {
+    fail "check stopped: $message"
+}
+exit 0

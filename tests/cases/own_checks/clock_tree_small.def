@@ -1,0 +1,32 @@
+# Small clock tree, one buffer
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN clock_tree_small ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 30240 30240 ) ;
+ROW ROW_0 asap7sc7p5t 1080 1080 FS DO 100 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 1080 1350 N DO 100 BY 1 STEP 54 0 ;
+ROW ROW_2 asap7sc7p5t 1080 1620 FS DO 100 BY 1 STEP 54 0 ;
+ROW ROW_3 asap7sc7p5t 1080 1890 N DO 100 BY 1 STEP 54 0 ;
+ROW ROW_4 asap7sc7p5t 1080 2160 FS DO 100 BY 1 STEP 54 0 ;
+ROW ROW_5 asap7sc7p5t 1080 2430 N DO 100 BY 1 STEP 54 0 ;
+ROW ROW_6 asap7sc7p5t 1080 2700 FS DO 100 BY 1 STEP 54 0 ;
+ROW ROW_7 asap7sc7p5t 1080 2970 N DO 100 BY 1 STEP 54 0 ;
+COMPONENTS 6 ;
+    - clock_buffer BUFx4_ASAP7_75t_L + PLACED ( 1080 1080 ) FS ;
+    - register_0 DFFHQNx1_ASAP7_75t_L + PLACED ( 2160 1080 ) FS ;
+    - register_1 DFFHQNx1_ASAP7_75t_L + PLACED ( 3780 1350 ) N ;
+    - register_2 DFFHQNx1_ASAP7_75t_L + PLACED ( 5400 1080 ) FS ;
+    - register_3 DFFHQNx1_ASAP7_75t_L + PLACED ( 7020 1350 ) N ;
+    - regfile fakeregfile_64x64 + FIXED ( 10800 1080 ) FS ;
+END COMPONENTS
+PINS 1 ;
+    - clk_core + NET clk_core + DIRECTION INPUT + USE CLOCK
+      + PORT + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 0 1200 ) N ;
+END PINS
+NETS 2 ;
+    - clk_core ( PIN clk_core ) ( clock_buffer A ) + USE CLOCK ;
+    - clk_leaf ( clock_buffer Y ) ( register_0 CLK ) ( register_1 CLK ) ( register_2 CLK ) ( register_3 CLK ) ( regfile rclk ) ( regfile wclk ) + USE CLOCK ;
+END NETS
+END DESIGN

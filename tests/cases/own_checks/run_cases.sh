@@ -1,0 +1,94 @@
+#!/usr/bin/env bash
+# Own checks against their test cases
+#
+# Usage: SIMULATE=... OPENROAD=... XSTATE_NETLIST=NETLIST tests/cases/own_checks/run_cases.sh OUT_DIR
+
+set -u
+
+out_dir=${1:?usage: run_cases.sh OUT_DIR}
+cases=tests/cases/own_checks
+mkdir -p "$out_dir"
+passed=0
+failed=0
+
+# Run one case and compare its verdict with the expected line start
+run_case() {
+    local name=$1
+    local expected=$2
+    shift 2
+    "$@" > "$out_dir/$name.log" 2>&1
+    local status=$?
+    local verdict
+    verdict=$(grep -E "^(PASS|FAIL) " "$out_dir/$name.log" | tail -1)
+    local agreed=0
+    if [[ "$verdict" == "$expected"* ]]; then
+        if [[ "$expected" == PASS* ]]; then
+            [ "$status" -eq 0 ] && agreed=1
+        else
+            [ "$status" -ne 0 ] && agreed=1
+        fi
+    fi
+    if [ "$agreed" -eq 1 ]; then
+        echo "case $name: as expected, $verdict"
+        passed=$((passed + 1))
+    else
+        echo "case $name: expected '$expected', exit $status, got '${verdict:-no verdict}'"
+        failed=$((failed + 1))
+    fi
+}
+
+# Four-state simulation of damaged netlists
+for fault in core_reset_cut:"FAIL xstate:" config_gate_shut:"FAIL xstate:" unknown_cell:"FAIL xstate: no verdict"; do
+    expected=${fault#*:}
+    fault=${fault%%:*}
+    mkdir -p "$out_dir/xstate_$fault"
+    if sed -f "$cases/xstate_$fault.sed" "$XSTATE_NETLIST" > "$out_dir/xstate_$fault/fxo.v" &&
+        ! cmp -s "$XSTATE_NETLIST" "$out_dir/xstate_$fault/fxo.v"; then
+        run_case "xstate_$fault" "$expected" \
+            env SIMULATE="$SIMULATE" scripts/xstate_check.sh "$out_dir/xstate_$fault/fxo.v" "$out_dir/xstate_$fault"
+    else
+        echo "case xstate_$fault: the edit changed nothing in $XSTATE_NETLIST"
+        failed=$((failed + 1))
+    fi
+done
+run_case xstate_missing_netlist "FAIL xstate: missing file" \
+    env SIMULATE="$SIMULATE" scripts/xstate_check.sh "$out_dir/none.v" "$out_dir/xstate_missing"
+run_case xstate_time_out "FAIL xstate: simulation timed out" \
+    env SIMULATE="$SIMULATE" scripts/xstate_check.sh "$XSTATE_NETLIST" "$out_dir/xstate_time_out" 0.2
+
+# SLVT share
+run_case slvt_over_limit "FAIL slvt: 40.00%" \
+    env CHECK_DEF=$cases/slvt_over_limit.def $OPENROAD scripts/slvt_share.tcl
+run_case slvt_unknown_master "FAIL slvt: check stopped" \
+    env CHECK_DEF=$cases/slvt_unknown_master.def $OPENROAD scripts/slvt_share.tcl
+run_case slvt_at_limit "PASS slvt: 32.00%" \
+    env CHECK_DEF=$cases/slvt_at_limit.def $OPENROAD scripts/slvt_share.tcl
+
+# Starting utilization and outline
+run_case util_nominal "PASS utilization:" \
+    env CHECK_DEF=$cases/util_nominal.def $OPENROAD scripts/utilization.tcl
+run_case util_too_dense "FAIL utilization: utilization out of band" \
+    env CHECK_DEF=$cases/util_too_dense.def $OPENROAD scripts/utilization.tcl
+run_case util_square "FAIL utilization: aspect ratio out of band" \
+    env CHECK_DEF=$cases/util_square.def $OPENROAD scripts/utilization.tcl
+run_case util_placed "FAIL utilization: $cases/util_placed.def is past the floorplan" \
+    env CHECK_DEF=$cases/util_placed.def $OPENROAD scripts/utilization.tcl
+
+# Clock tree
+clock_case="CHECK_SDC=$cases/clock_tree_small.sdc CHECK_CORNER=SS"
+run_case clock_tree_small "PASS clock_tree SS:" \
+    env $clock_case CHECK_DEF=$cases/clock_tree_small.def $OPENROAD scripts/clock_tree.tcl
+run_case clock_tree_tight_limit "FAIL clock_tree SS: insertion" \
+    env $clock_case CHECK_INSERTION_PS=50 CHECK_DEF=$cases/clock_tree_small.def $OPENROAD scripts/clock_tree.tcl
+run_case clock_tree_loose_limit "FAIL clock_tree SS: CHECK_SKEW_PS = 90" \
+    env $clock_case CHECK_SKEW_PS=90 CHECK_DEF=$cases/clock_tree_small.def $OPENROAD scripts/clock_tree.tcl
+run_case clock_tree_unbuilt "FAIL clock_tree SS: no clock tree" \
+    env $clock_case CHECK_DEF=$cases/clock_tree_unbuilt.def $OPENROAD scripts/clock_tree.tcl
+run_case clock_tree_routed "FAIL clock_tree SS: the clock nets are routed" \
+    env $clock_case CHECK_DEF=$cases/clock_tree_routed.def $OPENROAD scripts/clock_tree.tcl
+run_case clock_tree_partial_spef "FAIL clock_tree SS: 1 of 2 clock nets have no parasitics" \
+    env $clock_case CHECK_DEF=$cases/clock_tree_small.def CHECK_SPEF=$cases/clock_tree_partial.spef \
+    $OPENROAD scripts/clock_tree.tcl
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
