@@ -1,0 +1,37 @@
+# Motherwort-FXO
+
+SHELL := /bin/bash
+
+include tools/tools.mk
+include flow/flow.mk
+include scripts/checks.mk
+
+SIGNOFF_CONFIG := signoff/fxo.toml
+EQUIVALENCE_CHECK := tools/equivalence.sh
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: help ci lint equivalence early signoff
+
+help:
+	@echo "make ci            checks that every landing must pass"
+	@echo "make flow-place    synthesis, floorplan, power grid, scan swap and placement"
+	@echo "make equivalence   prove the synthesized netlist equal to the RTL"
+	@echo "make early         sign-off of constraints and taps on the placed design"
+	@echo "make signoff       rebuild to GDS and run the whole sign-off"
+
+# Checks of every landing
+ci:
+	bash scripts/ci.sh
+
+# Lint the RTL
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module fxo $(RTL_FILES) \
+	    macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v sim/cells/ICGx1_ASAP7_75t_R.v
+
+# Equivalence of the synthesized netlist
+equivalence: $(FLOW)/synth/fxo.v
+	$(EQUIVALENCE_CHECK) $(FLOW)/synth/fxo.v $(FLOW)/synth/stages build/equivalence/synth $(RTL_FILES)
+
+# Sign-off of constraints and taps before routing
+early: $(FLOW)/place/fxo.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place/fxo.def

@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# Checks of every landing
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one check and count it
+check() {
+    local name=$1
+    shift
+    echo "ci: $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+check "sign-off of sources and bench" signoff run signoff/fxo.toml --only lock,design,bench
+check "flow to placement" make flow-place
+check "floorplan and scan targets" make flow-check
+check "floorplan check against damaged layouts" make flow-check-faults
+check "early sign-off of the placed design" make early
+check "equivalence of the synthesized netlist" make equivalence
+
+for name in "${failures[@]}"; do
+    echo "ci: failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
