@@ -1,0 +1,18 @@
+# Tool commands of the flow
+
+FLOW_THREADS ?= 8
+
+# Synthesis: gatesyn runs the project's script with OUT_DIR CW_LANES THREADS SDC FILES..
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# Layout: laypnr runs the OpenROAD command scripts of flow/
+LAYOUT = laypnr -exit -no_init -threads $(FLOW_THREADS)
+
+# Pictures and checks: OpenROAD, which reads the DEF that laypnr writes
+OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS)
+OPENROAD_PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
+
+# Simulation and equivalence
+SIMULATE = poppy sim
+SIMULATE_NETLIST = poppy sim -nospecify
+EQUIVALENCE = eqcheck
