@@ -1,0 +1,186 @@
+# Back-end settings by stage
+
+source flow/settings.tcl
+
+# Corners
+set lib_dir $platform_dir/lib/NLDM
+set rc_rules $platform_dir/rcx_patterns.rules
+set cell_groups {AO INVBUF OA SEQ SIMPLE}
+set cell_vts {LVT RVT SLVT}
+set macro_masters [list $fifo_master $deskew_master]
+
+# Cells that no back-end step may add
+set backend_dont_use {SDFH*_ASAP7_75t_SL DFFH*_ASAP7_75t_SL DLL*_ASAP7_75t_SL DHL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+
+# Scan stitching
+set scan_flop_pattern SDFH*
+set lockup_master DLLx1_ASAP7_75t_L
+set scan_column 10.8
+set sync_first_stage {*.stage1*}
+
+# Clock trunk
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set trunk_spacing 90.0
+set trunk_layers M6-M7
+set clock_wire_layer M5
+
+# Clock tree
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set tree_max_skew 30
+set tree_max_slew 50
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_lead 10
+set insertion_limit 380
+set skew_limit 60
+
+# Repair after the tree
+set setup_margin 10
+set hold_margin 12
+
+# Routing
+set route_setup_margin 5
+set route_signal_layers M2-M7
+set route_clock_layers M4-M7
+set pin_strip_layers {M5 V4}
+set pin_strip_outside 0.5
+set pin_strip_inside 0.2
+
+# Finishing
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set gds_libraries [list \
+    $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+    $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+    $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set gds_layer_map $platform_dir/KLayout/asap7.lyt
+set gds_allow_empty {fake.*}
+
+# Read the Liberty of each corner and the constraints of each mode, and time
+# every mode at every corner as a scene named MODE_CORNER. The register files
+# have a typical view only, which serves every corner.
+proc read_scenes {modes corners} {
+    global lib_dir cell_groups cell_vts macro_masters
+    foreach corner $corners {
+        set libs($corner) {}
+        foreach vt $cell_vts {
+            foreach group $cell_groups {
+                set file [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+                read_liberty $file
+                lappend libs($corner) $file
+            }
+        }
+    }
+
+    # Read the register files last, because the first library sets the units (ps and fF)
+    foreach master $macro_masters {
+        read_liberty $lib_dir/$master.lib
+        foreach corner $corners {
+            lappend libs($corner) $lib_dir/$master.lib
+        }
+    }
+    set_mode [lindex $modes 0]
+    read_sdc constraints/fxo_[lindex $modes 0].sdc
+    foreach mode [lrange $modes 1 end] {
+        read_sdc -mode $mode constraints/fxo_$mode.sdc
+    }
+    foreach mode $modes {
+        foreach corner $corners {
+            define_scene ${mode}_$corner -mode $mode -liberty $libs($corner)
+        }
+    }
+}
+
+# Read the constraints of each mode again, as after the clock tree is built
+proc reread_modes {modes} {
+    set_mode [lindex $modes 0]
+    read_sdc constraints/fxo_[lindex $modes 0].sdc
+    foreach mode [lrange $modes 1 end] {
+        read_sdc -mode $mode constraints/fxo_$mode.sdc
+    }
+    foreach mode $modes {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode [lindex $modes 0]
+}
+
+# Return the mean of early and late arrival of a clock's rising edge at a pin
+proc pin_latency {pin corner clock} {
+    set head "($clock ^) r "
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "no arrival of $clock at [get_full_name $pin] in $corner"
+    }
+    return [list [expr {($early + $late) / 2}] $late]
+}
+
+# Write insertion delay and skew of each clock at each corner, from the mean of
+# early and late arrival at every register and register-file clock pin
+proc report_clock_arrivals {corners file} {
+    set report [open $file w]
+    puts $report [format "%-11s %-6s %6s %9s %9s %9s %9s %9s" clock corner pins min mean max skew late_max]
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        foreach corner $corners {
+            set latencies {}
+            set late_max 0
+            foreach pin [all_registers -rise_clock $clock -clock_pins] {
+                if {[string match ICG* [get_name [get_lib_cells -of_objects [$pin instance]]]]} {
+                    continue
+                }
+                lassign [pin_latency $pin $corner $name] latency late
+                lappend latencies $latency
+                set late_max [expr {max($late_max, $late)}]
+            }
+            set low [tcl::mathfunc::min {*}$latencies]
+            set high [tcl::mathfunc::max {*}$latencies]
+            set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+            set line [format "%-11s %-6s %6d %9.1f %9.1f %9.1f %9.1f %9.1f" $name $corner [llength $latencies] \
+                $low $mean $high [expr {$high - $low}] $late_max]
+            puts $report $line
+            puts "clock: $line"
+        }
+    }
+    close $report
+}
+
+# Write the worst and total slack of each corner in the mode of the constraints read
+proc report_corner_slack {stage corners summary} {
+    foreach corner $corners {
+        set line [format "%s: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $stage $corner \
+            [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+        puts $summary $line
+        puts $line
+    }
+}
+
+# Count cells without fill and taps, SLVT cells and the cell share of the core
+proc report_cell_use {stage summary} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0
+    set slvt 0
+    set area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set size [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $size}]
+        } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+            incr cells
+            set area [expr {$area + $size}]
+            if {[string match *_ASAP7_75t_SL [$master getName]]} {
+                incr slvt
+            }
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * [$core dy] / double($dbu) / $dbu}]
+    set line [format "%s: %d cells, %.1f um2 of cells, %.1f%% utilization with macros, SLVT %.1f%% of cells" \
+        $stage $cells $area [expr {100.0 * ($area + $macro_area) / $core_area}] [expr {100.0 * $slvt / $cells}]]
+    puts $summary $line
+    puts $line
+}
