@@ -209,7 +209,8 @@ Bit interleave. SerDes lane ``p`` carries position ``2p`` in its even bits and
 position ``2p+1`` in its odd bits: bit ``2b`` of the SerDes word is bit ``b`` of
 position ``2p``, and bit ``2b+1`` is bit ``b`` of position ``2p+1``.
 
-While the core is in reset, ``serdes_tx_data`` is zero.
+While the core is in reset, and from its release until the first lane
+marker, ``serdes_tx_data`` is zero.
 
 Receive path
 ------------

@@ -451,6 +451,10 @@ package fxo_tb_pkg;
                 if (line == line_of_marker(0, DEFAULT_MAP)) begin
                     state = TX_RUN;
                     start_epoch(cycle);
+                end else if (line != '0) begin
+                    board.fail("serdes_tx_data is not zero before the first lane marker", "tx");
+                    state = TX_RESET;
+                    reset_release_cycle = cycle;
                 end else if (cycle > reset_release_cycle + 64) begin
                     board.fail("no lane marker on serdes_tx_data within 64 cycles of core reset release", "tx");
                     state = TX_RESET;

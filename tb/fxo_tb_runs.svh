@@ -388,6 +388,13 @@
         clear_sticky(5'h1F);
         check_status("sticky bits cleared");
         $display("line errors: %0d bit errors touched %0d symbols", channel.errors_injected, channel.error_symbols);
+
+        // Clean markers are good with no allowance at all
+        channel.set_error_rate(0.0);
+        config_write(ADDR_MARKER_CFG, 32'h0);
+        $display("line errors: no errors and no nibble allowance from cycle %0d", core_cycle);
+        wait_intervals(4);
+        check_status("clean markers with no allowance");
     endtask
 
     // Transmit lane map and receive override map against traffic
