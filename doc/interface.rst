@@ -385,7 +385,8 @@ Resets
 
 Each reset pin is sampled by a two-stage synchronizer in its own domain, for
 assertion and release alike, so the logic of the domain enters and leaves
-reset on a clock edge, three to four edges after the pin changes. The clock of
+reset on a clock edge, three edges after the pin changes. The ports of the
+domain close on that same edge. The clock of
 the domain must run while its reset is asserted, for at least 4 cycles.
 Either domain may be reset while the other runs.
 

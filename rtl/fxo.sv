@@ -38,6 +38,7 @@ module fxo #(
     localparam int LANES = 4 * CW_LANES;
 
     logic                 rst_core;
+    logic                 rst_core_next;
     logic                 rst_fabric;
 
     logic                 rx_map_override;
@@ -61,19 +62,22 @@ module fxo #(
     fxo_reset_sync u_reset_core (
         .clk         (clk_core),
         .reset_n_pin (rst_core_n),
-        .reset       (rst_core)
+        .reset       (rst_core),
+        .reset_next  (rst_core_next)
     );
 
     fxo_reset_sync u_reset_fabric (
         .clk         (clk_fabric),
         .reset_n_pin (rst_fabric_n),
-        .reset       (rst_fabric)
+        .reset       (rst_fabric),
+        .reset_next  ()
     );
 
     // Transmit path
     fxo_tx #(.CW_LANES(CW_LANES)) u_tx (
         .clk             (clk_core),
         .rst             (rst_core),
+        .rst_next        (rst_core_next),
         .scan_en         (scan_en),
         .otu_data        (otu_data),
         .otu_valid       (otu_valid),
@@ -89,6 +93,7 @@ module fxo #(
     fxo_rx #(.CW_LANES(CW_LANES)) u_rx (
         .clk              (clk_core),
         .rst              (rst_core),
+        .rst_next         (rst_core_next),
         .scan_en          (scan_en),
         .serdes_rx_data   (serdes_rx_data),
         .dec_data         (dec_data),

@@ -4,6 +4,7 @@ module fxo_crossbar #(
 ) (
     input  logic                            clk,
     input  logic                            rst,
+    input  logic                            rst_next,
     input  logic [80*CW_LANES-1:0]          stream_word,
     input  logic [16*CW_LANES*CW_LANES-1:0] detected_select,
     input  logic                            rx_map_override,
@@ -81,7 +82,8 @@ module fxo_crossbar #(
 
     // Register the decoder outputs, zero while not valid
     always_ff @(posedge clk) begin
-        if (rst || !valid_q) begin
+        // Close the decoder streams on the edge at which the core enters reset
+        if (rst || rst_next || !valid_q) begin
             dec_data     <= '0;
             dec_valid    <= '0;
             dec_cw_start <= '0;

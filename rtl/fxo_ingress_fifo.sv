@@ -4,6 +4,7 @@ module fxo_ingress_fifo #(
 ) (
     input  logic                   clk,
     input  logic                   rst,
+    input  logic                   rst_next,
 
     input  logic [80*CW_LANES-1:0] otu_data,
     input  logic                   otu_valid,
@@ -31,8 +32,8 @@ module fxo_ingress_fifo #(
     logic [64*MACROS-1:0] write_word;
     logic [64*MACROS-1:0] read_word;
 
-    // Accept a word only out of reset
-    assign otu_ready = ready & ~rst;
+    // Close the port on the edge at which the FIFO enters reset
+    assign otu_ready = ready;
     assign accept = otu_valid & otu_ready;
 
     // Count the stored words and keep four entries free for the words that
@@ -65,7 +66,7 @@ module fxo_ingress_fifo #(
             ready <= 1'b0;
         end else begin
             count <= count_next;
-            ready <= ready_next;
+            ready <= ready_next & ~rst_next;
             if (accept) begin
                 write_address <= write_address + 6'd1;
             end

@@ -2,7 +2,8 @@
 module fxo_reset_sync (
     input  logic clk,
     input  logic reset_n_pin,
-    output logic reset
+    output logic reset,
+    output logic reset_next
 );
 
     logic reset_n_synced;
@@ -21,5 +22,9 @@ module fxo_reset_sync (
     end
 
     assign reset = reset_q;
+
+    // Give port registers the reset one edge ahead, so that a port closes on
+    // the edge at which its domain enters reset and not one edge later.
+    assign reset_next = ~reset_n_synced;
 
 endmodule

@@ -4,6 +4,7 @@ module fxo_rx #(
 ) (
     input  logic                    clk,
     input  logic                    rst,
+    input  logic                    rst_next,
     input  logic                    scan_en,
     input  logic [80*CW_LANES-1:0]  serdes_rx_data,
 
@@ -118,6 +119,7 @@ module fxo_rx #(
     fxo_crossbar #(.CW_LANES(CW_LANES)) u_crossbar (
         .clk             (clk),
         .rst             (rst),
+        .rst_next        (rst_next),
         .stream_word     (read_word),
         .detected_select (detected_select),
         .rx_map_override (rx_map_override),

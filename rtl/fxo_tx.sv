@@ -4,6 +4,7 @@ module fxo_tx #(
 ) (
     input  logic                    clk,
     input  logic                    rst,
+    input  logic                    rst_next,
     input  logic                    scan_en,
 
     input  logic [80*CW_LANES-1:0]  otu_data,
@@ -47,6 +48,7 @@ module fxo_tx #(
     fxo_ingress_fifo #(.CW_LANES(CW_LANES)) u_fifo (
         .clk         (clk),
         .rst         (rst),
+        .rst_next    (rst_next),
         .otu_data    (otu_data),
         .otu_valid   (otu_valid),
         .otu_sof     (otu_sof),
@@ -117,7 +119,7 @@ module fxo_tx #(
 
     fxo_tx_lane_map #(.CW_LANES(CW_LANES)) u_lane_map (
         .clk                 (clk),
-        .rst                 (rst),
+        .rst_next            (rst_next),
         .lane_words          (lane_words),
         .tx_map              (tx_map),
         .interval_start_next (interval_start_next),

@@ -3,7 +3,7 @@ module fxo_tx_lane_map #(
     parameter int CW_LANES = 4
 ) (
     input  logic                       clk,
-    input  logic                       rst,
+    input  logic                       rst_next,
     input  logic [20*4*CW_LANES-1:0]   lane_words,
     input  logic [4*4*CW_LANES-1:0]    tx_map,
     input  logic                       interval_start_next,
@@ -72,14 +72,14 @@ module fxo_tx_lane_map #(
     end
 
     always_ff @(posedge clk) begin
-        if (!line_active) begin
+        if (!line_active || rst_next) begin
             line <= '0;
         end else begin
             line <= interleaved;
         end
     end
 
-    // Send zeros from the first edge of a core reset
-    assign serdes_tx_data = line & {(80*CW_LANES){~rst}};
+    // Send zeros from the edge at which the core enters reset
+    assign serdes_tx_data = line;
 
 endmodule

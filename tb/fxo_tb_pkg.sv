@@ -11,7 +11,7 @@ package fxo_tb_pkg;
     localparam int CHANNEL_BASE_BITS = 300;
 
     // Reset windows, in cycles from the pin edge seen at a falling clock edge
-    localparam int RESET_ENTER = 4;
+    localparam int RESET_ENTER = 3;
     localparam int RESET_LEAVE = 1;
 
     // Configuration as the register bank holds it
