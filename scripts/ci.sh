@@ -23,7 +23,7 @@ check() {
     fi
 }
 
-check "sign-off of sources and bench" signoff run signoff/fxo.toml --only lock,design,bench
+check "sign-off of sources, bench, coverage and mutants" signoff run signoff/fxo.toml --only lock,design,bench,coverage,mutants -j 8
 check "flow to placement" make flow-place
 check "floorplan and scan targets" make flow-check
 check "floorplan check against damaged layouts" make flow-check-faults
