@@ -204,3 +204,25 @@ and OAI22 in every threshold voltage, and every SLVT flip-flop) and closes
 timing with wire capacitance raised 8% on M1 to M3 and 5% on M4 to M7. The ban
 list and the raised parasitics are derived by script from the installed kit
 at build time. Macros, pins and the power grid stay put.
+
+Sign-off
+--------
+
+The machine's ``signoff`` command is the sign-off, configured for ``fxo`` in
+``signoff/fxo.toml`` with the specification's limits. The project's own
+scripts cover what it does not measure:
+
+===========================  =============================================
+Check                        Target
+===========================  =============================================
+Scan shift simulation        A pattern flushes through every chain
+Four-state simulation        No port unknown after either reset
+Clock tree                   Insertion at most 380 ps, skew at most 60 ps
+SLVT share                   At most 32% of instances
+Starting utilization         58% at 1.5:1
+Floorplan and scan targets   Pin sides, macro rows and orientation,
+                             keep-outs, routing layers, chains
+===========================  =============================================
+
+The block is one flat level, so the flat timing across a hierarchy that a
+partitioned design would need does not apply.

@@ -1,10 +1,13 @@
 include = "signoff/fxo.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/fxo.v"
-def = "build/flow/final/fxo.def"
-gds = "build/flow/final/fxo.gds"
+synth = "$flow/synth/fxo.v"
+def = "$flow/final/fxo.def"
+gds = "$flow/final/fxo.gds"
 
 # Modes
 [[mode]]
