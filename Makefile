@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/backend.mk
 include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/fxo.toml
@@ -15,6 +16,10 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 help:
 	@echo "make ci            checks that every landing must pass"
 	@echo "make flow-place    synthesis, floorplan, power grid, scan swap and placement"
+	@echo "make flow-final    chains, clock tree, routing, GDS, netlist and parasitics"
+	@echo "make flow-views    hand-off views: LEF, Liberty, netlist, SPEF, SDC, pin order"
+	@echo "make flow-gate     hold the routed layout to its constraints, supplies, wires and slack"
+	@echo "make check-own     the project's own checks beside sign-off"
 	@echo "make equivalence   prove the synthesized netlist equal to the RTL"
 	@echo "make early         sign-off of constraints and taps on the placed design"
 	@echo "make signoff       rebuild to GDS and run the whole sign-off"

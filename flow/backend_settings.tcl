@@ -15,32 +15,34 @@ set backend_dont_use {SDFH*_ASAP7_75t_SL DFFH*_ASAP7_75t_SL DLL*_ASAP7_75t_SL DH
 # Scan stitching
 set scan_flop_pattern SDFH*
 set lockup_master DLLx1_ASAP7_75t_L
+set port_buffer BUFx2_ASAP7_75t_L
 set scan_column 10.8
 set sync_first_stage {*.stage1*}
 
 # Clock trunk
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set trunk_spacing 90.0
-set trunk_layers M6-M7
 set clock_wire_layer M5
 
 # Clock tree
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set tree_max_skew 30
-set tree_max_slew 50
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_lead 10
 set insertion_limit 380
 set skew_limit 60
 
 # Repair after the tree
+set slew_margin 20
+set cap_margin 20
 set setup_margin 10
 set hold_margin 12
+set encoder_reserve 65
 
 # Routing
-set route_setup_margin 5
+set route_setup_margin 10
+set routed_setup_margin 8
 set route_signal_layers M2-M7
-set route_clock_layers M4-M7
+set route_clock_layers M6-M7
 set pin_strip_layers {M5 V4}
 set pin_strip_outside 0.5
 set pin_strip_inside 0.2
@@ -54,11 +56,14 @@ set gds_libraries [list \
     $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
 set gds_layer_map $platform_dir/KLayout/asap7.lyt
 set gds_allow_empty {fake.*}
+set stream_lefs [concat [list $platform_dir/lef/asap7_tech_1x_201209.lef] \
+    [lmap vt $flop_vts {expr {"$platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef"}}] \
+    [lmap master [list $fifo_master $deskew_master] {expr {"$platform_dir/lef/$master.lef"}}]]
 
 # Read the Liberty of each corner and the constraints of each mode, and time
 # every mode at every corner as a scene named MODE_CORNER. The register files
 # have a typical view only, which serves every corner.
-proc read_scenes {modes corners} {
+proc read_scenes {modes corners {sdc_dir constraints}} {
     global lib_dir cell_groups cell_vts macro_masters
     foreach corner $corners {
         set libs($corner) {}
@@ -79,9 +84,9 @@ proc read_scenes {modes corners} {
         }
     }
     set_mode [lindex $modes 0]
-    read_sdc constraints/fxo_[lindex $modes 0].sdc
+    read_sdc $sdc_dir/fxo_[lindex $modes 0].sdc
     foreach mode [lrange $modes 1 end] {
-        read_sdc -mode $mode constraints/fxo_$mode.sdc
+        read_sdc -mode $mode $sdc_dir/fxo_$mode.sdc
     }
     foreach mode $modes {
         foreach corner $corners {
@@ -91,11 +96,11 @@ proc read_scenes {modes corners} {
 }
 
 # Read the constraints of each mode again, as after the clock tree is built
-proc reread_modes {modes} {
+proc reread_modes {modes {sdc_dir constraints}} {
     set_mode [lindex $modes 0]
-    read_sdc constraints/fxo_[lindex $modes 0].sdc
+    read_sdc $sdc_dir/fxo_[lindex $modes 0].sdc
     foreach mode [lrange $modes 1 end] {
-        read_sdc -mode $mode constraints/fxo_$mode.sdc
+        read_sdc -mode $mode $sdc_dir/fxo_$mode.sdc
     }
     foreach mode $modes {
         set_mode $mode
@@ -113,6 +118,42 @@ proc pin_latency {pin corner clock} {
         error "no arrival of $clock at [get_full_name $pin] in $corner"
     }
     return [list [expr {($early + $late) / 2}] $late]
+}
+
+# Repair slew, load and fanout with scan_en free in every mode, because nets
+# under case analysis keep all their loads, then read the constraints again
+proc repair_limits {modes} {
+    foreach mode $modes {
+        set_mode $mode
+        unset_case_analysis [get_ports scan_en]
+    }
+    global slew_margin cap_margin
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    reread_modes $modes
+}
+
+# Ask repairs for more setup slack on the encoder loop than elsewhere, because
+# the kit-update ECO spends about 57 ps of it. This holds in the flow only.
+proc reserve_encoder_loop {} {
+    global encoder_loop encoder_reserve
+    set_mode func
+    set flops [get_cells $encoder_loop -filter "is_sequential == true"]
+    set clock_pins [get_pins -of_objects $flops -filter "direction == input && is_clock == true"]
+    set sdc [open constraints/fxo_func.sdc]
+    if {![regexp {set_clock_uncertainty -setup ([0-9.]+) \[get_clocks clk_core\]} [read $sdc] -> base]} {
+        error "no setup uncertainty of clk_core in constraints/fxo_func.sdc"
+    }
+    close $sdc
+    set uncertainty [expr {$base + $encoder_reserve}]
+    set_clock_uncertainty -setup $uncertainty $clock_pins
+    puts [format "encoder loop: %d clock pins held to %.0f ps of setup uncertainty" [llength $clock_pins] $uncertainty]
+}
+
+proc release_encoder_loop {} {
+    global encoder_loop
+    set_mode func
+    set flops [get_cells $encoder_loop -filter "is_sequential == true"]
+    unset_clock_uncertainty -setup [get_pins -of_objects $flops -filter "direction == input && is_clock == true"]
 }
 
 # Write insertion delay and skew of each clock at each corner, from the mean of

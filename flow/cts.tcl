@@ -43,7 +43,6 @@ puts "clock: [llength $macro_pins] register-file clock pins held back"
 
 # Find the central tap at the middle of the core clock's sinks, gated ones included
 set core_clock [$block findNet clk_core]
-set gates {}
 set sum_x 0
 set sum_y 0
 set sinks 0
@@ -57,7 +56,6 @@ while {[llength $nets]} {
             }
             set inst [$iterm getInst]
             if {[string match ICG* [[$inst getMaster] getName]]} {
-                lappend gates $inst
                 lappend next [[$inst findITerm GCLK] getNet]
             } else {
                 lassign [center [$inst getBBox]] x y
@@ -101,20 +99,21 @@ foreach iterm [$core_clock getITerms] {
     }
 }
 
-# Chain the trunk buffers from the port net to the tap net
+# Chain the trunk buffers from the port net to the tap net. Buffers and nets
+# take different names, as a Verilog netlist keeps both in one name space.
 set input $core_clock
 set trunk_nets {}
 for {set i 0} {$i <= $segments} {incr i} {
     set x [expr {$start_x + ($tap_x - $start_x) * $i / $segments - $width / 2}]
     set y [expr {$start_y + ($tap_y - $start_y) * $i / $segments - $height / 2}]
-    set buffer [odb::dbInst_create $block $trunk_master "clk_core_trunk_$i"]
+    set buffer [odb::dbInst_create $block $trunk_master "clk_trunk_buffer_$i"]
     $buffer setLocation [expr {max([$core xMin], $x)}] [expr {max([$core yMin], $y)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input
     if {$i == $segments} {
         set output $tap_net
     } else {
-        set output [odb::dbNet_create $block "clk_core_trunk_$i"]
+        set output [odb::dbNet_create $block "clk_trunk_$i"]
         lappend trunk_nets $output
     }
     [$buffer findITerm Y] connect $output
@@ -123,16 +122,18 @@ for {set i 0} {$i <= $segments} {incr i} {
 }
 puts [format "clock: trunk of %d %s over %.1f um of Manhattan distance" [llength $trunk_buffers] $trunk_buffer $reach]
 
-# Fix the trunk in place and on the upper layers
+# Fix the trunk in place. Its nets are clock nets that reach no register, so
+# routing takes them on the upper clock layers.
 detailed_placement
 foreach buffer $trunk_buffers {
     $buffer setPlacementStatus FIRM
     set_dont_touch [$buffer getName]
 }
-set_net_routing -layers $trunk_layers [concat clk_core [lmap net $trunk_nets {$net getName}]]
-foreach net $trunk_nets {
+foreach net [concat $core_clock $trunk_nets] {
+    $net setSigType CLOCK
     set_dont_touch [$net getName]
 }
+$tap_net setSigType CLOCK
 
 # Build the trees behind the clock gates first, so that the trees above them
 # see the delay behind each gate and balance the ungated registers against it.
@@ -143,11 +144,11 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock: trees behind [llength $gated_nets] clock gates"
-clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_buffers -max_skew $tree_max_skew -max_slew $tree_max_slew
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_buffers
 report_cts -out_file $out/cts_gated.rpt
 
 # Build the trees from the central tap and from the fabric clock port
-clock_tree_synthesis -clk_nets {clk_core_tap clk_fabric} -buf_list $tree_buffers -max_skew $tree_max_skew -max_slew $tree_max_slew
+clock_tree_synthesis -clk_nets {clk_core_tap clk_fabric} -buf_list $tree_buffers
 report_cts -out_file $out/cts.rpt
 
 # Find the nets of a tree that drive registers
@@ -214,7 +215,7 @@ dict for {macro entries} $macros {
     set leaf_buffer [[driver_of $best] getInst]
     set feed [[$leaf_buffer findITerm A] getNet]
 
-    set buffer [odb::dbInst_create $block $macro_buffer_master "clk_regfile_[incr regfile_count]"]
+    set buffer [odb::dbInst_create $block $macro_buffer_master "clk_regfile_buffer_[incr regfile_count]"]
     set macro_box [[$iterm getInst] getBBox]
     if {abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax])} {
         set buffer_x [expr {[$macro_box xMin] - round($macro_halo * $dbu) - [$macro_buffer_master getWidth]}]
@@ -225,6 +226,7 @@ dict for {macro entries} $macros {
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $feed
     set macro_clock [odb::dbNet_create $block "clk_regfile_$regfile_count"]
+    $macro_clock setSigType CLOCK
     [$buffer findITerm Y] connect $macro_clock
     foreach entry $entries {
         [lindex $entry 0] connect $macro_clock
@@ -284,13 +286,16 @@ estimate_parasitics -placement
 report_clock_arrivals {func_SS func_TT func_FF} $out/clock_before_repair.rpt
 puts [format "clock: before repair, setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
 
-# Repair setup, then hold in both modes, then what hold took from setup
-repair_design
+# Repair setup, then hold in both modes even where it costs setup, then setup again
+repair_limits {func shift}
+reserve_encoder_loop
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup -few_cells
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
+global_connect
+release_encoder_loop
 
 # Report the trees and the timing after repair
 estimate_parasitics -placement
@@ -301,6 +306,14 @@ report_checks -path_delay min -group_path_count 20 -format end > $out/hold_ends.
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -format full_clock_expanded > $out/setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/hold_paths.rpt
 set summary [open $out/summary.txt w]
+set report [open $out/clock.rpt]
+foreach line [lrange [split [read $report] \n] 1 end] {
+    lassign $line clock corner pins low mean high skew late
+    if {$clock eq "clk_core"} {
+        puts $summary [format "cts: %s insertion %.1f ps of %d, skew %.1f ps of %d" $corner $late $insertion_limit $skew $skew_limit]
+    }
+}
+close $report
 report_corner_slack cts {func_SS func_FF shift_SS shift_FF} $summary
 report_cell_use cts $summary
 close $summary

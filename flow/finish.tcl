@@ -25,48 +25,68 @@ if {[info exists env(FLOW_MODE)]} {
 
     set summary [open $reports/summary.txt w]
     report_corner_slack final [list ${mode}_$corner] $summary
-    close $summary
-    return
-}
 
-read_db $env(FLOW_DB)
-set ::clock_tree_built 1
-read_scenes {func} {SS TT FF}
-source $platform_dir/setRC.tcl
-reread_modes {func}
-set block [ord::get_db_block]
-
-# Save the layout before extraction, which drops the router's patches from the session
-write_db $out/fxo.odb
-write_def $out/fxo.def
-
-# Write the netlist without fill and taps
-set physical_only [lsort -unique [lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP} ? [[$inst getMaster] getName] : [continue]}
-}]]
-write_verilog -remove_cells $physical_only $out/fxo.v
-
-# Extract once with the kit's rules, which hold one process corner for every timing corner
-extract_parasitics -ext_model_file $rc_rules
-foreach corner {SS TT FF} {
-    write_spef $out/fxo_$corner.spef
-}
-
-# Stream the layout with the kit's cell layouts kept as instances
-write_gds -tech $gds_layer_map -cells $gds_libraries -allow_empty $gds_allow_empty $out/fxo.gds
-
-# Report the corners in the functional mode on the extracted wires
-foreach corner {SS TT FF} {
-    read_spef -corner func_$corner $out/fxo_$corner.spef
-}
-set summary [open $out/summary.txt w]
-report_corner_slack final {func_SS func_TT func_FF} $summary
-report_cell_use final $summary
-set length 0.0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        set length [expr {$length + [[$net getWire] getLength]}]
+    # Report the encoder loop, whose margin the kit update spends
+    if {$mode eq "func"} {
+        set parity [get_cells $encoder_loop -filter "is_sequential == true"]
+        report_checks -path_delay max -from $parity -to $parity -group_path_count 5 > $reports/encoder_loop.rpt
+        set loop [lindex [find_timing_paths -from $parity -to $parity -path_delay max] 0]
+        set line [format "final: %s encoder loop setup slack %.1f ps" ${mode}_$corner [get_property $loop slack]]
+        puts $summary $line
+        puts $line
     }
+    close $summary
+} else {
+    read_db $env(FLOW_DB)
+    set ::clock_tree_built 1
+    read_scenes {func} {SS TT FF}
+    source $platform_dir/setRC.tcl
+    reread_modes {func}
+    set block [ord::get_db_block]
+
+    # Save the layout before extraction, which drops the router's patches from the session
+    write_db $out/fxo.odb
+    write_def $out/fxo.def
+
+    # Write the netlist without fill and taps
+    set physical_only [lsort -unique [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP} ? [[$inst getMaster] getName] : [continue]}
+    }]]
+    write_verilog -remove_cells $physical_only $out/fxo.v
+
+    # Extract once with the kit's rules, which hold one process corner for every timing corner
+    extract_parasitics -ext_model_file $rc_rules
+    foreach corner {SS TT FF} {
+        write_spef $out/fxo_$corner.spef
+    }
+
+    # List what the layout stream reads
+    set stream [open $out/stream.txt w]
+    puts $stream "def [file normalize $out/fxo.def]"
+    puts $stream "out [file normalize $out/fxo.gds]"
+    puts $stream "lyt $gds_layer_map"
+    puts $stream "allow_empty $gds_allow_empty"
+    foreach lef $stream_lefs {
+        puts $stream "lef $lef"
+    }
+    foreach gds $gds_libraries {
+        puts $stream "gds $gds"
+    }
+    close $stream
+
+    # Report the corners in the functional mode on the extracted wires
+    foreach corner {SS TT FF} {
+        read_spef -corner func_$corner $out/fxo_$corner.spef
+    }
+    set summary [open $out/summary.txt w]
+    report_corner_slack final {func_SS func_TT func_FF} $summary
+    report_cell_use final $summary
+    set length 0.0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            set length [expr {$length + [[$net getWire] getLength]}]
+        }
+    }
+    puts $summary [format "final: %.0f um of signal and clock wire" [expr {$length / [$block getDbUnitsPerMicron]}]]
+    close $summary
 }
-puts $summary [format "final: %.0f um of signal and clock wire" [expr {$length / [$block getDbUnitsPerMicron]}]]
-close $summary

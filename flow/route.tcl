@@ -50,11 +50,13 @@ log_end
 estimate_parasitics -global_routing
 report_corner_slack global_route {func_SS func_FF shift_SS shift_FF} $summary
 
-# Repair on the routes of the grid
+# Repair on the routes of the grid, with the encoder loop held to its reserve
 global_route -start_incremental
-repair_design
+repair_limits {func shift}
+reserve_encoder_loop
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -setup -setup_margin $route_setup_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -62,19 +64,15 @@ report_corner_slack repaired {func_SS func_FF shift_SS shift_FF} $summary
 
 # Route the wires
 detailed_route -output_drc $out/drc.rpt -verbose 1
-set_extraction_rules_file $rc_rules
-
-# Repair on extracted wires
-repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rc_rules] -route_args [list -output_drc $out/drc_repair.rpt]
+release_encoder_loop
 
 # Fill every gap in the rows
 filler_placement $filler_masters
 check_placement -verbose
+global_connect
 
-# Check the wires, the rules and the antennas
-set opens [check_wiring]
-detailed_route -check_only -output_drc $out/drc_final.rpt
+# Check the rules and the antennas
+drt::check_drc -output_file $out/drc_final.rpt
 set report [open $out/drc_final.rpt]
 set violations [regexp -all -line {^violation type} [read $report]]
 close $report
@@ -82,14 +80,15 @@ set antennas [check_antennas -report_file $out/antenna.rpt]
 foreach strip $strips {
     odb::dbObstruction_destroy $strip
 }
-puts $summary "route: $opens wiring faults, $violations router violations, $antennas antenna violations"
-puts "route: $opens wiring faults, $violations router violations, $antennas antenna violations"
+puts $summary "route: $violations router violations, $antennas antenna violations"
 
 # Save before extraction, which drops the router's patches from the session
 write_db $out/fxo.odb
 write_def $out/fxo.def
 
-extract_parasitics -ext_model_file $rc_rules -for_timing
+extract_parasitics -ext_model_file $rc_rules
+write_spef $out/fxo.spef
+read_spef $out/fxo.spef
 report_corner_slack route {func_SS func_FF shift_SS shift_FF} $summary
 report_cell_use route $summary
 close $summary

@@ -47,7 +47,9 @@ proc loads {net} {
     return $count
 }
 
-# Undo any earlier stitching: scan inputs, lockup latches and the logic that only they used
+# Undo any earlier stitching: scan inputs, lockup latches and the logic that
+# only they used. Placement may stitch chains of its own, and this stage alone
+# sets the order that the chain list records.
 set undone 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -200,7 +202,16 @@ set lockups 0
 set link_length 0
 for {set k 0} {$k < $scan_chains} {incr k} {
     set order [lindex $chains $k]
-    set net [[$block findBTerm "scan_in\[$k\]"] getNet]
+
+    # Buffer the scan_in port beside its pin
+    set port [$block findBTerm "scan_in\[$k\]"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "scan_in_buffer_$k"]
+    set net [odb::dbNet_create $block "scan_in_buffered_$k"]
+    [$buffer findITerm A] connect [$port getNet]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {[[$port getBBox] xMin] + 2 * $dbu}] [[$port getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+    lappend scan_port_buffers $buffer
     set previous ""
     set position 0
     foreach entry $order {
@@ -218,8 +229,9 @@ for {set k 0} {$k < $scan_chains} {incr k} {
                 if {$previous_clock ne "clk_fabric"} {
                     error "chain $k passes from $previous_clock to $clock"
                 }
+                # Instance and net names differ, as a Verilog netlist keeps both in one name space.
                 set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_master] "scan_lockup_$k"]
-                set latched [odb::dbNet_create $block "scan_lockup_$k"]
+                set latched [odb::dbNet_create $block "scan_lockup_out_$k"]
                 [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
                 [$latch findITerm D] connect $net
                 [$latch findITerm Q] connect $latched
@@ -254,15 +266,17 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     }
     if {$driver ne "" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
         [[$driver getInst] findITerm A] connect $last
+        lappend scan_port_buffers [$driver getInst]
     } else {
         if {$driver ne ""} {
             $driver disconnect
         }
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$k"]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "scan_out_buffer_$k"]
         [$buffer findITerm A] connect $last
         [$buffer findITerm Y] connect $port_net
         $buffer setLocation [expr {[[$port getBBox] xMin] + 2 * $dbu}] [[$port getBBox] yMin]
         $buffer setPlacementStatus PLACED
+        lappend scan_port_buffers $buffer
     }
     puts $list_file "$k [llength $order] end scan_out\[$k\] -"
     set fabric_count [llength [lsearch -all -index 1 -exact $order clk_fabric]]
@@ -288,12 +302,19 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Keep the scan ports' buffers through later repairs, which would otherwise
+# trade them for pairs of inverters
+foreach buffer $scan_port_buffers {
+    set_dont_touch [$buffer getName]
+}
+
 # Buffer scan_en and the new chain nets, then legalize
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+global_connect
 
 # Report the scan enable tree
 set enable [$block findNet scan_en]

@@ -1,0 +1,109 @@
+# Back end of the flow
+
+BACKEND_THREADS ?= 6
+
+# The layout stream runs in a Python that has the klayout module
+STREAM ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(error PYTHON_EXE must name a Python that has the klayout module))
+BACKEND_SETUP := flow/settings.tcl flow/backend_settings.tcl constraints/fxo_func.sdc constraints/fxo_shift.sdc \
+    constraints/fxo_common.sdc
+GATE_RUNS := func:SS func:FF shift:SS shift:FF
+REPORT_RUNS := func:SS func:TT func:FF shift:SS shift:FF
+
+.PHONY: flow-stitch flow-cts flow-route flow-final flow-views flow-gate flow-gate-faults scan-shift scan-shift-faults
+
+flow-stitch: $(FLOW)/stitch/fxo.odb
+flow-cts: $(FLOW)/cts/fxo.odb
+flow-route: $(FLOW)/route/fxo.odb
+flow-final: $(FLOW)/final/fxo.odb $(FLOW)/final/fxo.png
+flow-views: $(FLOW)/views/fxo.lef
+
+# Stage inputs, hashed as in the front of the flow
+$(FLOW)/stitch/inputs.sha256: FLOW_INPUTS = $(FLOW)/place/fxo.odb flow/stitch.tcl flow/setup.tcl $(BACKEND_SETUP)
+$(FLOW)/cts/inputs.sha256: FLOW_INPUTS = $(FLOW)/stitch/fxo.odb flow/cts.tcl $(BACKEND_SETUP)
+$(FLOW)/route/inputs.sha256: FLOW_INPUTS = $(FLOW)/cts/fxo.odb flow/route.tcl $(BACKEND_SETUP)
+$(FLOW)/final/inputs.sha256: FLOW_INPUTS = $(FLOW)/route/fxo.odb flow/finish.tcl flow/finish_gds.py $(BACKEND_SETUP)
+$(FLOW)/views/inputs.sha256: FLOW_INPUTS = $(FLOW)/final/fxo.odb flow/views.tcl $(BACKEND_SETUP)
+
+$(FLOW)/stitch/inputs.sha256: $(FLOW)/place/fxo.odb
+$(FLOW)/cts/inputs.sha256: $(FLOW)/stitch/fxo.odb
+$(FLOW)/route/inputs.sha256: $(FLOW)/cts/fxo.odb
+$(FLOW)/final/inputs.sha256: $(FLOW)/route/fxo.odb
+$(FLOW)/views/inputs.sha256: $(FLOW)/final/fxo.odb
+
+# Layout runs of the back end take their own thread count
+$(FLOW)/stitch/fxo.odb $(FLOW)/cts/fxo.odb $(FLOW)/route/fxo.odb $(FLOW)/final/fxo.odb $(FLOW)/views/fxo.lef \
+    flow-gate flow-gate-faults: FLOW_THREADS = $(BACKEND_THREADS)
+
+# Scan chains
+$(FLOW)/stitch/fxo.odb: $(FLOW)/stitch/inputs.sha256
+	@echo "flow: scan chain stitching"
+	@start=$$(date +%s); \
+	FLOW_DB=$(FLOW)/place/fxo.odb FLOW_OUT=$(FLOW)/stitch $(LAYOUT) flow/stitch.tcl \
+	    > $(FLOW)/stitch/stitch.log 2>&1 || { tail -20 $(FLOW)/stitch/stitch.log; exit 1; }; \
+	echo "flow: stitching took $$(( $$(date +%s) - start )) s"
+	@grep -h "^scan stitch: [0-9]\|lockup\|scan_en reaches" $(FLOW)/stitch/stitch.log
+
+# Clock trunk, trees and repair
+$(FLOW)/cts/fxo.odb: $(FLOW)/cts/inputs.sha256
+	@echo "flow: clock trunk and trees"
+	@start=$$(date +%s); \
+	FLOW_DB=$(FLOW)/stitch/fxo.odb FLOW_OUT=$(FLOW)/cts $(LAYOUT) flow/cts.tcl \
+	    > $(FLOW)/cts/cts.log 2>&1 || { tail -20 $(FLOW)/cts/cts.log; exit 1; }; \
+	echo "flow: clock tree took $$(( $$(date +%s) - start )) s"
+	@grep -h "^clock: trunk\|^clock: central" $(FLOW)/cts/cts.log
+	@cat $(FLOW)/cts/clock.rpt $(FLOW)/cts/summary.txt
+
+# Routing
+$(FLOW)/route/fxo.odb: $(FLOW)/route/inputs.sha256
+	@echo "flow: routing"
+	@start=$$(date +%s); \
+	FLOW_DB=$(FLOW)/cts/fxo.odb FLOW_OUT=$(FLOW)/route $(LAYOUT) flow/route.tcl \
+	    > $(FLOW)/route/route.log 2>&1 || { tail -20 $(FLOW)/route/route.log; exit 1; }; \
+	echo "flow: routing took $$(( $$(date +%s) - start )) s"
+	@cat $(FLOW)/route/summary.txt
+
+# Final database, netlist, parasitics, GDS and timing reports of each mode
+$(FLOW)/final/fxo.odb: $(FLOW)/final/inputs.sha256
+	@echo "flow: finishing"
+	@start=$$(date +%s); \
+	FLOW_DB=$(FLOW)/route/fxo.odb FLOW_OUT=$(FLOW)/final $(LAYOUT) flow/finish.tcl \
+	    > $(FLOW)/final/finish.log 2>&1 || { tail -20 $(FLOW)/final/finish.log; exit 1; }; \
+	$(STREAM) flow/finish_gds.py $(FLOW)/final/stream.txt > $(FLOW)/final/stream.log 2>&1 \
+	    || { tail -20 $(FLOW)/final/stream.log; exit 1; }; \
+	tail -1 $(FLOW)/final/stream.log; \
+	for run in $(REPORT_RUNS); do \
+	    FLOW_MODE=$${run%%:*} FLOW_CORNER=$${run#*:} FLOW_OUT=$(FLOW)/final $(LAYOUT) flow/finish.tcl \
+	        > $(FLOW)/final/report_$${run%%:*}_$${run#*:}.log 2>&1 || { tail -20 $(FLOW)/final/report_$${run%%:*}_$${run#*:}.log; exit 1; }; \
+	    cat $(FLOW)/final/timing/$${run%%:*}_$${run#*:}/summary.txt; \
+	done; \
+	echo "flow: finishing took $$(( $$(date +%s) - start )) s"
+	@cat $(FLOW)/final/summary.txt
+
+# Hand-off views: abstract, pin order and copies, then one timing view a corner
+$(FLOW)/views/fxo.lef: $(FLOW)/views/inputs.sha256
+	@echo "flow: hand-off views"
+	@start=$$(date +%s); \
+	FLOW_FINAL=$(FLOW)/final FLOW_OUT=$(FLOW)/views $(LAYOUT) flow/views.tcl \
+	    > $(FLOW)/views/views.log 2>&1 || { tail -20 $(FLOW)/views/views.log; exit 1; }; \
+	for corner in SS TT FF; do \
+	    FLOW_CORNER=$$corner FLOW_FINAL=$(FLOW)/final FLOW_OUT=$(FLOW)/views $(LAYOUT) flow/views.tcl \
+	        > $(FLOW)/views/views_$$corner.log 2>&1 || { tail -20 $(FLOW)/views/views_$$corner.log; exit 1; }; \
+	done; \
+	echo "flow: views took $$(( $$(date +%s) - start )) s"
+	@ls $(FLOW)/views
+
+# Gate on the final layout: constraints, macros, supplies, wires, rules and slack
+flow-gate: $(FLOW)/final/fxo.odb
+	GATE_RUNS="$(GATE_RUNS)" LAYOUT="$(LAYOUT)" bash scripts/flow_gate.sh $(FLOW)/final $(FLOW)/gate
+
+# Damaged layouts that the gate must fail
+flow-gate-faults: $(FLOW)/final/fxo.odb
+	GATE_RUNS="$(GATE_RUNS)" LAYOUT="$(LAYOUT)" bash tests/cases/gate/run_faults.sh $(FLOW)/final $(FLOW)/gate_faults
+
+# Scan shift through every chain of the routed netlist
+scan-shift: $(FLOW)/final/fxo.odb
+	SIMULATE="$(SIMULATE_NETLIST)" bash scripts/scan_shift.sh $(FLOW)/final/fxo.v $(FLOW)/stitch/chains.txt $(FLOW)/scan_shift
+
+# A chain list with a wrong length that the shift must fail
+scan-shift-faults: $(FLOW)/final/fxo.odb
+	SIMULATE="$(SIMULATE_NETLIST)" bash tests/cases/scan/run_faults.sh $(FLOW)/final/fxo.v $(FLOW)/stitch/chains.txt $(FLOW)/scan_faults

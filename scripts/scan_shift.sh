@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Scan shift simulation of the routed netlist
+set -euo pipefail
+netlist=$1
+chains=$2
+out=$3
+platform=${FLOW_HOME:?}/platforms/asap7
+mkdir -p "$out/models"
+
+# Take the kit's RVT cell models for every threshold voltage. Flip-flop and
+# latch outputs get 10 ps, so that a zero-delay clock tree of uneven depth
+# cannot let a bit run through two flops in one edge.
+echo "scan shift: cell models"
+for model in "$platform"/verilog/stdcell/asap7sc7p5t_*.v; do
+    name=$(basename "$model" .v)
+    for vt in L R SL; do
+        sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" \
+            -e 's/^\(\s*\)buf (\(Q\|QN\), /\1buf #(0.01) (\2, /' \
+            "$model" > "$out/models/${name}_$vt.v"
+    done
+done
+
+# Count the flops of each chain in the list
+echo "scan shift: chain lengths from $chains"
+awk '
+    $3 == "flop" { length_of[$1]++ }
+    $3 == "end"  { ends[$1] = $2; count++ }
+    END {
+        if (count == 0) { print "no chain ends in the list" > "/dev/stderr"; exit 1 }
+        printf "localparam int SCAN_CHAINS = %d;\n", count
+        printf "localparam int SCAN_LENGTHS [SCAN_CHAINS] = '"'"'{"
+        for (k = 0; k < count; k++) {
+            if (!(k in ends)) { printf "chain %d has no end\n", k > "/dev/stderr"; exit 1 }
+            printf "%s%d", (k ? ", " : ""), ends[k]
+        }
+        printf "};\n"
+    }' "$chains" > "$out/chains.svh"
+cat "$out/chains.svh"
+
+# Compile and run
+{
+    for model in "$out"/models/*.v; do
+        echo "-v $model"
+    done
+    echo "macros/fakeregfile_64x64.v"
+    echo "macros/fakeregfile_128x64.v"
+    echo "$netlist"
+    echo "tests/cases/scan/scan_shift_tb.sv"
+} > "$out/files.f"
+echo "scan shift: simulating $netlist"
+status=0
+${SIMULATE:?} -f "$out/files.f" -I "$out" --top scan_shift_tb > "$out/shift.log" 2>&1 || status=$?
+grep "^scan shift:" "$out/shift.log" || true
+if [ $status -ne 0 ] || ! grep -q "^scan shift: PASS" "$out/shift.log"; then
+    tail -5 "$out/shift.log"
+    echo "scan shift: FAIL"
+    exit 1
+fi

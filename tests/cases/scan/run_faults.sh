@@ -1,0 +1,31 @@
+#!/usr/bin/env bash
+# Chain lists that the scan shift must fail
+set -uo pipefail
+netlist=$1
+chains=$2
+out=$3
+mkdir -p "$out"
+
+# Drop the last flop of chain 3 from the list, so that the list is one flop short
+awk '
+    $1 == 3 && $3 == "flop" { if (seen++) print previous; previous = $0; next }
+    $1 == 3 && $3 == "end"  { print $1, $2 - 1, $3, $4, $5; next }
+    { print }
+' "$chains" > "$out/short_chain.txt"
+
+passed=0
+failed=0
+if SIMULATE="${SIMULATE:?}" bash scripts/scan_shift.sh "$netlist" "$out/short_chain.txt" "$out/short_chain" \
+    > "$out/short_chain.log" 2>&1; then
+    echo "fault short chain: NOT caught"
+    failed=$((failed + 1))
+elif grep -q "^scan shift: chain 3, 939 flops, 128 bits checked, [1-9]" "$out/short_chain.log" \
+    && ! grep -q "^scan shift: chain 2, 940 flops, 128 bits checked, [1-9]" "$out/short_chain.log"; then
+    echo "fault short chain: caught on chain 3 alone"
+    passed=$((passed + 1))
+else
+    echo "fault short chain: failed, but not on chain 3 alone"
+    failed=$((failed + 1))
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
