@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/fxo.toml
 EQUIVALENCE_CHECK := tools/equivalence.sh
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: help ci lint equivalence early signoff
+.PHONY: help ci lint equivalence equivalence-final early signoff
 
 help:
 	@echo "make ci            checks that every landing must pass"
@@ -36,6 +36,10 @@ lint:
 # Equivalence of the synthesized netlist
 equivalence: $(FLOW)/synth/fxo.v
 	$(EQUIVALENCE_CHECK) $(FLOW)/synth/fxo.v $(FLOW)/synth/stages build/equivalence/synth $(RTL_FILES)
+
+# Equivalence of the routed netlist
+equivalence-final: $(FLOW)/final/fxo.odb
+	$(EQUIVALENCE_CHECK) $(FLOW)/final/fxo.v $(FLOW)/synth/stages build/equivalence/final $(RTL_FILES)
 
 # Sign-off of constraints and taps before routing
 early: $(FLOW)/place/fxo.odb

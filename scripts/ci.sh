@@ -29,6 +29,12 @@ check "floorplan and scan targets" make flow-check
 check "floorplan check against damaged layouts" make flow-check-faults
 check "early sign-off of the placed design" make early
 check "equivalence of the synthesized netlist" make equivalence
+check "flow through detailed routing" make flow-final
+check "flow gate on the routed layout" make flow-gate
+check "flow gate against damaged layouts" make flow-gate-faults
+check "scan shift through every chain" make scan-shift
+check "scan shift against a wrong chain list" make scan-shift-faults
+check "equivalence of the routed netlist" make equivalence-final
 
 for name in "${failures[@]}"; do
     echo "ci: failed: $name"
