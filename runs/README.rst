@@ -14,7 +14,22 @@ synth-first            1f8eef3  synthesis         n/a       n/a       n/a       
 place-first            1f8eef3  placement         +24.9     0         -9.0      0         n/a    14,508       `2026-12-20-placement.rst`_
 place-small-encoder    35684a5  placement         +92.4     0         -9.0      0         n/a    11,881       `2026-12-20-placement.rst`_
 place-port-reset       446497c  placement         +73.1     0         -9.0      0         n/a    11,854       `2026-12-20-placement.rst`_
+stitch                 446497c  chains            n/a       n/a       n/a       n/a       n/a    n/a          `2026-12-20-stitch-chains.rst`_
+cts-regfile-lead       446497c  clock tree        +0.1      0         +5.2      n/a       n/a    12,088       `2026-12-20-cts-clock-tree.rst`_
+cts-both-modes         446497c  clock tree        +0.1      0         +15.1     n/a       n/a    12,088       `2026-12-20-cts-shift-mode.rst`_
+route-pin-edge         446497c  detailed route    n/a       n/a       n/a       0         0      n/a          `2026-12-20-route-pin-edge.rst`_
+route-reserve          446497c  final             +4.9      0         +11.6     0         0      12,385       `2026-12-20-route-encoder-reserve.rst`_
+route-limits           446497c  final             +1.4      0         +10.9     0         0      12,507       `2026-12-20-final-names-and-limits.rst`_
 =====================  =======  ================  ========  ========  ========  ========  =====  ===========  ============================
+
+From the clock tree on, hold is the worst of SS and FF, and from the final
+stage on, slacks are on extracted parasitics.
 
 .. _`2026-12-20-synthesis.rst`: 2026-12-20-synthesis.rst
 .. _`2026-12-20-placement.rst`: 2026-12-20-placement.rst
+.. _`2026-12-20-stitch-chains.rst`: 2026-12-20-stitch-chains.rst
+.. _`2026-12-20-cts-clock-tree.rst`: 2026-12-20-cts-clock-tree.rst
+.. _`2026-12-20-cts-shift-mode.rst`: 2026-12-20-cts-shift-mode.rst
+.. _`2026-12-20-route-pin-edge.rst`: 2026-12-20-route-pin-edge.rst
+.. _`2026-12-20-route-encoder-reserve.rst`: 2026-12-20-route-encoder-reserve.rst
+.. _`2026-12-20-final-names-and-limits.rst`: 2026-12-20-final-names-and-limits.rst
