@@ -10,19 +10,19 @@ CHECK_THREADS ?= 2
 
 # Layouts and netlist that the checks read, latest stage first
 XSTATE_NETLIST ?= build/flow/synth/fxo.v
-UTILIZATION_DEF ?= build/flow/floorplan/fxo.def
 SLVT_DEF ?= $(firstword $(wildcard build/flow/final/fxo.def) build/flow/place/fxo.def)
 CLOCK_TREE_DEF ?= $(firstword $(wildcard build/flow/final/fxo.def) build/flow/cts/fxo.def)
-CLOCK_TREE_SPEF ?= $(if $(findstring final,$(CLOCK_TREE_DEF)),$(wildcard build/flow/final/fxo.spef))
+CLOCK_TREE_SPEF ?= $(if $(findstring final,$(CLOCK_TREE_DEF)),$(wildcard build/flow/final/fxo_SS.spef))
 CLOCK_CORNERS := SS TT FF
 
-.PHONY: check-own check-xstate check-slvt check-clock-tree check-utilization check-own-faults \
+.PHONY: check-own check-xstate check-slvt check-clock-tree check-own-faults \
         check-clock-tree-trial
 
-check-own check-xstate check-slvt check-clock-tree check-utilization check-own-faults \
+check-own check-xstate check-slvt check-clock-tree check-own-faults \
 check-clock-tree-trial: FLOW_THREADS = $(CHECK_THREADS)
 
-check-own: check-xstate check-utilization check-slvt check-clock-tree
+# The floorplan check holds the starting utilization and outline.
+check-own: check-xstate flow-check check-slvt check-clock-tree scan-shift
 
 # Four-state reset simulation of the netlist
 #
@@ -31,13 +31,6 @@ check-xstate:
 	@echo "check: four-state reset simulation of $(XSTATE_NETLIST)"
 	@test -n "$(SIMULATE_NETLIST)" || { echo "FAIL xstate: no SIMULATE_NETLIST in tools/tools.mk"; exit 1; }
 	@SIMULATE="$(SIMULATE_NETLIST)" scripts/xstate_check.sh $(XSTATE_NETLIST) $(CHECKS)/xstate
-
-# Starting utilization and outline
-check-utilization:
-	@echo "check: starting utilization and outline of $(UTILIZATION_DEF)"
-	@mkdir -p $(CHECKS)
-	@CHECK_DEF=$(UTILIZATION_DEF) $(OPENROAD) scripts/utilization.tcl > $(CHECKS)/utilization.log 2>&1; \
-	    status=$$?; grep "^utilization:\|^PASS\|^FAIL" $(CHECKS)/utilization.log; exit $$status
 
 # SLVT share of the instances
 check-slvt:

@@ -64,16 +64,6 @@ run_case slvt_unknown_master "FAIL slvt: check stopped" \
 run_case slvt_at_limit "PASS slvt: 32.00%" \
     env CHECK_DEF=$cases/slvt_at_limit.def $OPENROAD scripts/slvt_share.tcl
 
-# Starting utilization and outline
-run_case util_nominal "PASS utilization:" \
-    env CHECK_DEF=$cases/util_nominal.def $OPENROAD scripts/utilization.tcl
-run_case util_too_dense "FAIL utilization: utilization out of band" \
-    env CHECK_DEF=$cases/util_too_dense.def $OPENROAD scripts/utilization.tcl
-run_case util_square "FAIL utilization: aspect ratio out of band" \
-    env CHECK_DEF=$cases/util_square.def $OPENROAD scripts/utilization.tcl
-run_case util_placed "FAIL utilization: $cases/util_placed.def is past the floorplan" \
-    env CHECK_DEF=$cases/util_placed.def $OPENROAD scripts/utilization.tcl
-
 # Clock tree
 clock_case="CHECK_SDC=$cases/clock_tree_small.sdc CHECK_CORNER=SS"
 run_case clock_tree_small "PASS clock_tree SS:" \

@@ -1,22 +1,0 @@
-# Floorplan at 80% and 1.5:1
-VERSION 5.8 ;
-DIVIDERCHAR "/" ;
-BUSBITCHARS "[]" ;
-DESIGN util_too_dense ;
-UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 3240 2160 ) ;
-ROW ROW_0 asap7sc7p5t 540 540 FS DO 40 BY 1 STEP 54 0 ;
-ROW ROW_1 asap7sc7p5t 540 810 N DO 40 BY 1 STEP 54 0 ;
-ROW ROW_2 asap7sc7p5t 540 1080 FS DO 40 BY 1 STEP 54 0 ;
-ROW ROW_3 asap7sc7p5t 540 1350 N DO 40 BY 1 STEP 54 0 ;
-COMPONENTS 8 ;
-    - cell_0 DFFHQNx1_ASAP7_75t_R ;
-    - cell_1 DFFHQNx1_ASAP7_75t_R ;
-    - cell_2 DFFHQNx1_ASAP7_75t_R ;
-    - cell_3 DFFHQNx1_ASAP7_75t_R ;
-    - cell_4 DFFHQNx1_ASAP7_75t_R ;
-    - cell_5 DFFHQNx1_ASAP7_75t_R ;
-    - cell_6 NAND2xp5_ASAP7_75t_R ;
-    - cell_7 NAND2xp5_ASAP7_75t_R ;
-END COMPONENTS
-END DESIGN
