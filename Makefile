@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/fxo.toml
 EQUIVALENCE_CHECK := tools/equivalence.sh
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: help ci lint equivalence equivalence-final early signoff
+.PHONY: help ci lint equivalence equivalence-final early signoff views
 
 help:
 	@echo "make ci            checks that every landing must pass"
@@ -44,3 +44,13 @@ equivalence-final: $(FLOW)/final/fxo.odb
 # Sign-off of constraints and taps before routing
 early: $(FLOW)/place/fxo.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place/fxo.def
+
+# Hand-off views
+views: flow-views
+
+# Rebuild to GDS, then the whole sign-off and the project's own checks
+signoff: $(FLOW)/final/fxo.odb $(FLOW)/views/fxo.lef
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) check-own || status=1; \
+	exit $$status
