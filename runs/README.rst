@@ -20,6 +20,7 @@ cts-both-modes         446497c  clock tree        +0.1      0         +15.1     
 route-pin-edge         446497c  detailed route    n/a       n/a       n/a       0         0      n/a          `2026-12-20-route-pin-edge.rst`_
 route-reserve          446497c  final             +4.9      0         +11.6     0         0      12,385       `2026-12-20-route-encoder-reserve.rst`_
 route-limits           446497c  final             +1.4      0         +10.9     0         0      12,507       `2026-12-20-final-names-and-limits.rst`_
+signoff-full2          81a1fa8  sign-off          +3.97     0         +9.42     0         0      12,507       `2026-12-20-signoff-full2.rst`_
 =====================  =======  ================  ========  ========  ========  ========  =====  ===========  ============================
 
 From the clock tree on, hold is the worst of SS and FF, and from the final
@@ -33,3 +34,4 @@ stage on, slacks are on extracted parasitics.
 .. _`2026-12-20-route-pin-edge.rst`: 2026-12-20-route-pin-edge.rst
 .. _`2026-12-20-route-encoder-reserve.rst`: 2026-12-20-route-encoder-reserve.rst
 .. _`2026-12-20-final-names-and-limits.rst`: 2026-12-20-final-names-and-limits.rst
+.. _`2026-12-20-signoff-full2.rst`: 2026-12-20-signoff-full2.rst
