@@ -9,30 +9,37 @@ streams to the RS decoder. A 32-bit AHB-Lite slave on the fabric clock holds
 the lane maps, lock status and skew readback. It is one flat level, `fxo`, in
 ASAP7 at 1.45 GHz with 21 register-file macros.
 
-![Placed layout](runs/fxo_placed.png)
+![Routed layout](runs/fxo_routed.png)
 
-**Status: not signed off.** The design is placed with real timing. The clock
-tree, routing and the whole sign-off run are the next work, and the RTL is not
-frozen yet.
+**Status: not signed off.** The whole sign-off of the routed layout passes
+every check but the static IR drop, which is 9.4% and 10.2% against 2%. The
+open items stand in `signoff/pending`. RTL freeze is declared at commit
+446497c: from then on an RTL change needs a reason from a report, a review
+or a failing test.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run (commit) |
+Figures come from the whole sign-off run full2 on the layout of commit
+81a1fa8 (RTL of 446497c), unless the run column says otherwise.
+
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 690 ps (1.45 GHz) | setup WNS +73.1 ps at SS, ideal clocks, placed | place-port-reset (446497c) |
-| Encoder loop slack at RTL freeze | at least 60 ps | +73.1 ps, placed | place-port-reset (446497c) |
-| Hold at SS and FF | no violation | -9.0 ps at SS before hold repair | place-port-reset (446497c) |
-| Transmit throughput | at least 31.8 symbols a cycle | 31.912 | bench `workload` (c45318d) |
-| Receive throughput | at least 31.8 symbols a cycle | 31.912 | bench `workload` (c45318d) |
-| Receive latency | at most 16 cycles | 13 | bench `workload` (c45318d) |
-| Cells | about 80,000 (ceiling 160,000) | 80,969 synthesized | synthesis (446497c) |
-| SLVT share | at most 32% of instances | 11.6% of placed cells | place-port-reset (446497c) |
-| Outline | 1.5:1 at 58% starting utilization | 205.5 x 136.9 um, 1.501:1, 58.04% | floorplan (446497c) |
-| Global-route overflow | none | 0 | place-port-reset (446497c) |
-| Core insertion delay and skew | at most 380 ps and 60 ps | not built yet | |
-| Static IR drop | at most 2% per rail | not measured yet | |
-| Coverage | 90% of lines and branches | pass | sign-off coverage (c45318d) |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off mutants (446497c) |
+| Setup at SS, both modes | not negative at 690 ps | +3.97 ps | full2 |
+| Hold at SS and FF, both modes | not negative | +9.42 ps | full2 |
+| Encoder loop slack at RTL freeze | at least 60 ps | +87.4 ps at SS, extracted | route-limits |
+| Core insertion delay | at most 380 ps | 269.6 ps at SS, 212.2 at TT, 183.6 at FF | own clock-tree check on full2's layout |
+| Core clock skew | at most 60 ps | 49.8 ps at SS, 40.8 at TT, 38.5 at FF | own clock-tree check on full2's layout |
+| Transmit throughput | at least 31.8 symbols a cycle | 31.912 | full2 (bench `workload`) |
+| Receive throughput | at least 31.8 symbols a cycle | 31.912 | full2 (bench `workload`) |
+| Receive latency | at most 16 cycles | 13 | full2 (bench `workload`) |
+| Static IR drop | at most 2% per rail | **9.39% VDD, 10.16% VSS (open)** | full2 |
+| SLVT share | at most 32% of instances | 16.7% | own SLVT check on full2's layout |
+| Cells | about 80,000 (ceiling 160,000) | 80,948 synthesized, 93,756 placed | full2 |
+| Outline | 1.5:1 at 58% starting utilization | 205.5 x 136.9 um, 1.501:1, 58.04% | floorplan check |
+| Encoder region density | at most 55% | mean 51.2%, densest bin **60.6% (open)** | floorplan check, 446497c |
+| Routing | signals on M1 to M7, no violation | 0 router violations, DRC and LVS pass | full2 |
+| Power | none | 292.3 mW at TT | full2 |
+| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | pass; 27 of 30 and 16 of 20 | full2 |
 
 The runs are described in [runs/](runs/README.rst).
 
@@ -56,8 +63,11 @@ project's sign-off. The test command is
     make ci
 
 It runs sign-off's checks of the sources, the bench, coverage and mutants,
-the flow from synthesis to detailed placement, the floorplan and scan check
-(also on damaged layouts), the early sign-off of the placed design and the
-equivalence of the synthesized netlist with the RTL, and ends with a count of
-passed and failed checks. `make help` lists the other targets. Every result
-is built under `build/`.
+the flow from synthesis to detailed routing, the floorplan and scan check and
+the flow gate (each also on damaged layouts), the early sign-off of the
+placed design, the scan shift through every chain, and the equivalence of the
+synthesized and the routed netlists with the RTL, and ends with a count of
+passed and failed checks. `make signoff` rebuilds to GDS and runs the whole
+sign-off and the project's own checks, and `make views` builds the hand-off
+views (GDS, LEF, Liberty, netlist, SPEF, SDC and the pin order). `make help`
+lists the other targets. Every result is built under `build/`.
