@@ -89,3 +89,21 @@ C1     With the message term multiplied by its own         medium    The next me
        101,089 cells, above the planned 80,000.                      behind the matrix, as before.
 =====  ==================================================  ========  ==============================================  ==========================================
 
+
+Status at RTL freeze
+--------------------
+
+The runs named below are recorded in runs/.
+
+=====  ============================================================================  ========
+Item   Result                                                                        State
+=====  ============================================================================  ========
+R8     Encoder loop +87.4 ps at SS on the routed, extracted layout (route-limits).   closed
+R9     Encoder region mean density 51.2%, 90th percentile 54.7%, densest bin 60.6%   open
+       against 55% (floorplan check at commit 446497c). The loop margin holds.
+R10    No global-route overflow and no router violation (route-limits, full2).       closed
+R11    Static drop 9.39% on VDD and 10.16% on VSS with the grid fed over all its     open
+       M9 straps (full2). The grid must be made denser, then fed at the bumps.
+S1     Sign-off's port budgets count from the mean arrival at every corner, and      closed
+       the integration notes give the arrivals per corner (full2).
+=====  ============================================================================  ========

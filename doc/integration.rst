@@ -26,8 +26,21 @@ asynchronous to each other. The SerDes, framer and decoder ports are timed by
 
 Port budgets count from the block's mean clock arrival at its own registers,
 not from the clock pin. The DSP must clock the registers that face the
-block's ports at that arrival, at every corner. The arrivals of the built
-tree are given with the timing views.
+block's ports at that arrival, at every corner, so the DSP's clock tree must
+be balanced to the block's insertion delay. The Liberty views of ``make
+views`` carry the arrival of each corner. In the routed layout of the whole
+sign-off run full2, the ``clk_core`` arrivals from the corner pin were:
+
+======  =========================  =========================
+Corner  Earliest register (ps)     Latest register (ps)
+======  =========================  =========================
+SS      219.7                      269.6
+TT      171.4                      212.2
+FF      145.1                      183.6
+======  =========================  =========================
+
+A single latency used at every corner would hide hold failures at FF, so the
+DSP must time its side with the arrival of each corner.
 
 ====================  ===========  ======================================
 Interface             Budget       Meaning
