@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/fxo.toml
 EQUIVALENCE_CHECK := tools/equivalence.sh
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: help ci lint equivalence equivalence-final early signoff views
+.PHONY: help ci lint sim equivalence equivalence-final early signoff views
 
 help:
 	@echo "make ci            checks that every landing must pass"
@@ -20,6 +20,7 @@ help:
 	@echo "make flow-views    hand-off views: LEF, Liberty, netlist, SPEF, SDC, pin order"
 	@echo "make flow-gate     hold the routed layout to its constraints, supplies, wires and slack"
 	@echo "make check-own     the project's own checks beside sign-off"
+	@echo "make sim           every bench run in the four-state simulator"
 	@echo "make equivalence   prove the synthesized netlist equal to the RTL"
 	@echo "make early         sign-off of constraints and taps on the placed design"
 	@echo "make signoff       rebuild to GDS and run the whole sign-off"
@@ -32,6 +33,27 @@ ci:
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module fxo $(RTL_FILES) \
 	    macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v sim/cells/ICGx1_ASAP7_75t_R.v
+
+# Every bench run in the four-state simulator
+BENCH_FILES = $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"]; print(" ".join(b["files"][:-1]))')
+BENCH_TOP_FILE = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["files"][-1])')
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+MACRO_MODELS = macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v sim/cells/ICGx1_ASAP7_75t_R.v
+
+sim:
+	@mkdir -p build/sim
+	@printf '%s\n' $(BENCH_FILES) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_TOP_FILE) > build/sim/files.f
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    name=$${run#+test=}; \
+	    $(SIMULATE) -f build/sim/files.f -I tb --top fxo_tb $$run > build/sim/$$name.log 2>&1; \
+	    if [ $$? -eq 0 ] && tail -1 build/sim/$$name.log | grep -qx "BENCH PASS"; then \
+	        echo "sim: $$name passed"; \
+	    else \
+	        echo "sim: $$name FAILED, see build/sim/$$name.log"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
 
 # Equivalence of the synthesized netlist
 equivalence: $(FLOW)/synth/fxo.v

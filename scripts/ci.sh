@@ -24,6 +24,7 @@ check() {
 }
 
 check "sign-off of sources, bench, coverage and mutants" signoff run signoff/fxo.toml --only lock,design,bench,coverage,mutants -j 8
+check "bench in the four-state simulator" make sim
 check "flow to placement" make flow-place
 check "floorplan and scan targets" make flow-check
 check "floorplan check against damaged layouts" make flow-check-faults
