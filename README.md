@@ -63,7 +63,7 @@ project's sign-off. The test command is
     make ci
 
 It runs sign-off's checks of the sources, the bench, coverage and mutants,
-the flow from synthesis to detailed routing, the floorplan and scan check and
+the bench in the four-state simulator, the flow from synthesis to detailed routing, the floorplan and scan check and
 the flow gate (each also on damaged layouts), the early sign-off of the
 placed design, the scan shift through every chain, and the equivalence of the
 synthesized and the routed netlists with the RTL, and ends with a count of
