@@ -5,8 +5,9 @@ FLOW_THREADS ?= 8
 # Synthesis: gatesyn runs the project's script with OUT_DIR CW_LANES THREADS SDC FILES..
 SYNTHESIZE = gatesyn tools/synth.tcl
 
-# Layout: laypnr runs the OpenROAD command scripts of flow/
-LAYOUT = laypnr -exit -no_init -threads $(FLOW_THREADS)
+# Layout: laypnr runs the OpenROAD command scripts of flow/, which take the
+# steps that need its own commands from the hooks file
+LAYOUT = FLOW_HOOKS=tools/layout_hooks.tcl laypnr -exit -no_init -threads $(FLOW_THREADS)
 
 # Pictures and checks: OpenROAD, which reads the DEF that laypnr writes
 OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS)
