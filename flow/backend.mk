@@ -20,7 +20,7 @@ flow-views: $(FLOW)/views/fxo.lef
 # Stage inputs, hashed as in the front of the flow
 $(FLOW)/stitch/inputs.sha256: FLOW_INPUTS = $(FLOW)/place/fxo.odb flow/stitch.tcl flow/setup.tcl $(BACKEND_SETUP)
 $(FLOW)/cts/inputs.sha256: FLOW_INPUTS = $(FLOW)/stitch/fxo.odb flow/cts.tcl $(BACKEND_SETUP)
-$(FLOW)/route/inputs.sha256: FLOW_INPUTS = $(FLOW)/cts/fxo.odb flow/route.tcl $(BACKEND_SETUP)
+$(FLOW)/route/inputs.sha256: FLOW_INPUTS = $(FLOW)/cts/fxo.odb flow/route.tcl tools/layout_hooks.tcl $(BACKEND_SETUP)
 $(FLOW)/final/inputs.sha256: FLOW_INPUTS = $(FLOW)/route/fxo.odb flow/finish.tcl flow/finish_gds.py $(BACKEND_SETUP)
 $(FLOW)/views/inputs.sha256: FLOW_INPUTS = $(FLOW)/final/fxo.odb flow/views.tcl $(BACKEND_SETUP)
 

@@ -38,9 +38,11 @@ set setup_margin 10
 set hold_margin 12
 set encoder_reserve 65
 
-# Routing
+# Routing: margins of the repair on global routes, then on extracted wires
 set route_setup_margin 10
+set route_hold_margin 8
 set routed_setup_margin 8
+set routed_hold_margin 5
 set route_signal_layers M2-M7
 set route_clock_layers M6-M7
 set pin_strip_layers {M5 V4}

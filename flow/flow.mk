@@ -16,6 +16,12 @@ FLOW_SETUP := flow/settings.tcl flow/setup.tcl $(FLOW_SDC)
 .SECONDARY:
 FORCE:
 
+# Synthesis and the front stages keep their own thread count, whichever later
+# target asks for them, since results repeat only at a fixed count.
+FRONT_THREADS ?= 8
+$(FLOW)/synth/fxo.v $(FLOW)/floorplan/fxo.odb $(FLOW)/scan/fxo.odb $(FLOW)/pdn/fxo.odb \
+    $(FLOW)/place/fxo.odb: FLOW_THREADS = $(FRONT_THREADS)
+
 flow-synth: $(FLOW)/synth/fxo.v
 flow-floorplan: $(FLOW)/floorplan/fxo.odb
 flow-scan: $(FLOW)/scan/fxo.odb

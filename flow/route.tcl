@@ -55,7 +55,7 @@ global_route -start_incremental
 repair_limits {func shift}
 reserve_encoder_loop
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
 repair_timing -setup -setup_margin $route_setup_margin
 detailed_placement
 global_route -end_incremental
@@ -65,6 +65,14 @@ report_corner_slack repaired {func_SS func_FF shift_SS shift_FF} $summary
 # Route the wires
 detailed_route -output_drc $out/drc.rpt -verbose 1
 release_encoder_loop
+
+# Repair again on the extracted wires. Hold padding on the global routes
+# overshoots by up to one delay cell, which costs the framer inputs into the
+# FIFO register files more setup at SS than they have; this repair sizes
+# those paths on the real wires and routes them again.
+source $env(FLOW_HOOKS)
+repair_extracted_wires $rc_rules $routed_setup_margin $routed_hold_margin
+report_corner_slack routed_repair {func_SS func_FF shift_SS shift_FF} $summary
 
 # Fill every gap in the rows
 filler_placement $filler_masters
