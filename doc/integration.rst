@@ -86,6 +86,23 @@ Power
 
 The static IR drop limit of 2% per rail is the block's share. The drop in the
 DSP's own grid adds to it. The block's analysis feeds each rail through a
-bump every 40 um, each a pad of about 15 um over the M9 straps. The DSP must
-provide bumps at least this dense over the block, or the block's drop must be
-analysed again with the real feed points.
+bump every 40 um, each a pad of 15 um over the M9 straps:
+
+* VDD's pads sit on a 40 um lattice centred on the block, at x = 22.7, 62.7,
+  102.7, 142.7 and 182.7 um and y = 28.4, 68.4 and 108.4 um from the block's
+  lower left corner.
+* VSS's pads sit on the same lattice moved by 20 um in x and in y, at x = 2.7
+  to 202.7 um and y = 8.4, 48.4, 88.4 and 128.4 um.
+* Sign-off feeds a point every 1 um along the centre line of each M9 strap of
+  the rail under a pad (``signoff/fxo.sources.toml``, which
+  ``scripts/feed_points.py`` writes from the power grid).
+
+The register files draw about 70% of the block's power, in a row along the
+south edge (the FIFO and half the deskew buffers) and a row along the north
+edge. The DSP must provide bumps at least this dense over the block, and
+each rail must have a row of bumps over each of the two register-file rows,
+as the lattices above have. In a study of this grid on an earlier
+layout, with OpenROAD's own drop analysis rather than sign-off's, lattices
+moved by 10 um, which leave each rail without a bump row over one
+register-file row, gave 19.2 mV on VDD and 18.2 mV on VSS against the 14 mV
+limit. Other feed points need the block's drop analysed again.

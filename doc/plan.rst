@@ -195,6 +195,32 @@ fakeregfile_128x64 added to the workload's power. The deskew macros alone draw
 per rail every 40 um, each a pad of about 15 um that feeds the M9 straps under
 it. The integration notes state this as a requirement on the DSP.
 
+Sign-off counts each register file's own Liberty power, about 7.8 mW in the
+kit's views, and adds the figures above to it, so the 21 register files draw
+about 205 mW of the block's 292 mW in about 28,000 um2. The grid is sized for
+that load:
+
+==========================  ==========================================
+Level                       Straps (width, pitch of one rail's straps)
+==========================  ==========================================
+M1, M2                      rails on every row
+M5                          0.12 um every 2.7 um
+M6                          0.288 um every 10.8 um
+M7                          0.544 um every 21.6 um
+M8, M9 mesh                 2.0 um every 6.0 um, 1.0 um apart
+Register files, M5          0.12 um every 2.16 um
+Register files, M6          0.288 um every 2.16 um
+Register files, M7          0.544 um every 4.32 um
+==========================  ==========================================
+
+The register files' straps join their M4 supply stripes to the mesh through
+M5, M6 and M7, and their grid has no halo, so that the rails of the rows
+beside them keep their vias to M5. The mesh straps are the widest that the
+deck allows on M8 and M9 (2 um), and straps with an edge of 1 um or more need
+1 um between them there. The bump feed points for sign-off are generated from
+the grid stage's layout by ``scripts/feed_points.py`` into
+``signoff/fxo.sources.toml``; CI fails when the grid moves away from them.
+
 Kit update
 ----------
 

@@ -31,13 +31,23 @@ set control_pin_span 40.0
 set scan_pin_span 12.0
 
 # Power grid
+#
+# Each pair is a strap width and the pitch of one rail's straps, in um. The
+# register files draw about 14 mA each, so M5 reaches every logic row pair from
+# both sides, and the register files get their own straps up to M8. The mesh
+# straps are at the deck's widest (2 um); straps with an edge of 1 um or more
+# need 1 um between them on M8 and M9.
 set rail_width 0.018
-set strap_m5 {0.12 10.8}
-set strap_m5_macro {0.12 2.16}
+set strap_m5 {0.12 2.7}
 set strap_m6 {0.288 10.8}
 set strap_m7 {0.544 21.6}
-set mesh_m8 {1.6 20.0}
-set mesh_m9 {1.6 20.0}
+set mesh_m8 {2.0 6.0}
+set mesh_m9 {2.0 6.0}
+set mesh_spacing 1.0
+set strap_m5_macro {0.12 2.16}
+set strap_m6_macro {0.288 2.16}
+set strap_m7_macro {0.544 4.32}
+set macro_grid_halo 0.0
 
 # Scan
 set scan_exempt {u_reset_core.* u_reset_fabric.*}

@@ -78,3 +78,22 @@ check-own-faults:
 	@test -n "$(SIMULATE_NETLIST)" || { echo "FAIL own check cases: no SIMULATE_NETLIST in tools/tools.mk"; exit 1; }
 	@SIMULATE="$(SIMULATE_NETLIST)" OPENROAD="$(OPENROAD)" XSTATE_NETLIST=$(XSTATE_NETLIST) \
 	    $(CHECK_CASES)/run_cases.sh $(CHECKS)/cases
+
+# Feed points of the supply bumps for sign-off's IR-drop check
+#
+# signoff/fxo.sources.toml is generated from the power grid stage's DEF and
+# committed; check-feed-points fails when the grid has moved away from it.
+FEED_POINTS := signoff/fxo.sources.toml
+
+.PHONY: feed-points check-feed-points check-feed-points-faults
+
+feed-points: $(FLOW)/pdn/fxo.odb
+	python3 scripts/feed_points.py $(FLOW)/pdn/fxo.def $(FEED_POINTS)
+
+check-feed-points: $(FLOW)/pdn/fxo.odb
+	@echo "check: feed points against the power grid"
+	@python3 scripts/feed_points.py --check $(FLOW)/pdn/fxo.def $(FEED_POINTS)
+
+check-feed-points-faults:
+	@echo "check: feed-point script against its test cases"
+	@tests/cases/feed_points/run_cases.sh $(CHECKS)/feed_points

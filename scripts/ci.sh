@@ -27,6 +27,8 @@ check "sign-off of sources, bench, coverage and mutants" signoff run signoff/fxo
 check "bench in the four-state simulator" make sim
 check "flow to placement" make flow-place
 check "floorplan and scan targets" make flow-check
+check "feed points of the bumps match the power grid" make check-feed-points
+check "feed-point script against its test cases" make check-feed-points-faults
 check "floorplan check against damaged layouts" make flow-check-faults
 check "early sign-off of the placed design" make early
 check "equivalence of the synthesized netlist" make equivalence

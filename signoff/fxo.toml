@@ -1,4 +1,4 @@
-include = "signoff/fxo.limits.toml"
+include = ["signoff/fxo.limits.toml", "signoff/fxo.sources.toml"]
 design = "design.json"
 
 [vars]
