@@ -63,6 +63,6 @@ set control_cells {u_control.u_ahb_slave.* u_control.u_register_bank.* u_control
 set control_region {10.0 40.0}
 set setup_margin 60
 set encoder_cells {u_tx.*encoder*}
-set encoder_padding {-left 2 -right 2}
+set encoder_padding {-left 3 -right 3}
 set encoder_loop {u_tx.*encoder.feedback_in* u_tx.*encoder.parity_*}
 set density_bin 10.8
