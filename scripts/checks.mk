@@ -9,7 +9,7 @@ CHECK_CASES := tests/cases/own_checks
 CHECK_THREADS ?= 2
 
 # Layouts and netlist that the checks read, latest stage first
-XSTATE_NETLIST ?= build/flow/synth/fxo.v
+XSTATE_NETLIST ?= $(firstword $(wildcard build/flow/final/fxo.v) build/flow/synth/fxo.v)
 SLVT_DEF ?= $(firstword $(wildcard build/flow/final/fxo.def) build/flow/place/fxo.def)
 CLOCK_TREE_DEF ?= $(firstword $(wildcard build/flow/final/fxo.def) build/flow/cts/fxo.def)
 CLOCK_TREE_SPEF ?= $(if $(findstring final,$(CLOCK_TREE_DEF)),$(wildcard build/flow/final/fxo_SS.spef))
