@@ -244,7 +244,11 @@ rate of 2e-4, a marker has more than three bad nibbles with a probability of
 about 2e-9.
 
 A disabled stream (``RX_LANE_EN`` bit 0) is held in its reset state and never
-locks.
+locks. Its clock is stopped, and the input window of its lock search keeps the
+words that it held when the clock stopped. When the stream is enabled again,
+those words can give a first candidate that the next marker does not confirm,
+so the first lock can come one marker interval (2,182 cycles) later than
+after a reset of the core.
 
 Deskew and alignment
 ~~~~~~~~~~~~~~~~~~~~

@@ -156,6 +156,13 @@ module fxo_tb;
     longint         framer_accepted_total;
     longint         first_ready_cycle;
 
+    // Framer ready against the words that the FIFO can hold
+    longint         fifo_accepted;
+    longint         ready_sample_cycle [$];
+    bit             ready_sample_value [$];
+    longint         ready_sample_accepted [$];
+    longint         ready_bound_checks;
+
     // Sticky expectation, collected from model events
     bit [4:0]       sticky_expect;
     bit [4:0]       sticky_dont_care;
@@ -303,6 +310,7 @@ module fxo_tb;
                 rx.core_reset_asserted(core_cycle);
                 lock.reset_until = 64'h7FFF_FFFF_FFFF_FFFF;
                 lock.reset_core(core_cycle);
+                clear_ready_samples();
                 $display("core reset asserted at cycle %0d", core_cycle);
             end else begin
                 core_release_cycle = core_cycle;
@@ -315,6 +323,7 @@ module fxo_tb;
                 framer_count = 0;
                 fill_words_since_core_reset = 0;
                 first_ready_cycle = -1;
+                fifo_accepted = 0;
                 $display("core reset released at cycle %0d", core_cycle);
             end
         end
@@ -359,6 +368,14 @@ module fxo_tb;
             end
         end
 
+        // Keep ready for the FIFO check once it has risen after reset
+        if (first_ready_cycle >= 0 && rst_core_n && !in_core_reset_window()) begin
+            ready_sample_cycle.push_back(core_cycle);
+            ready_sample_value.push_back(ready);
+            ready_sample_accepted.push_back(fifo_accepted);
+        end
+        check_ready_samples();
+
         // Offer the next framer word; junk while ready is low
         offer = framer_stall == 0;
         if (framer_stall > 0) begin
@@ -370,6 +387,7 @@ module fxo_tb;
             otu_sof = offer ? framer_word_sof : random.next() % 2;
             if (offer) begin
                 tx.word_accepted(framer_word, framer_word_sof, core_cycle);
+                fifo_accepted++;
                 framer_count++;
                 framer_accepted_total++;
                 next_framer_word();
@@ -380,6 +398,33 @@ module fxo_tb;
             otu_sof = random.next() % 2;
         end
     endtask
+
+    // The FIFO holds at most the words taken since reset less those already on the
+    // line, because a word is read before its first symbol goes out. Where that
+    // bound leaves four entries free, otu_ready must be 1.
+    function automatic void check_ready_samples();
+        longint on_line;
+        longint bound;
+        while (ready_sample_cycle.size() > 0 && tx.words_on_line(ready_sample_cycle[0], on_line)) begin
+            bound = ready_sample_accepted[0] - on_line;
+            if (bound <= FIFO_WORDS - 4) begin
+                ready_bound_checks++;
+                if (!ready_sample_value[0]) begin
+                    board.fail($sformatf("otu_ready is 0 at cycle %0d, but the FIFO holds at most %0d words",
+                                         ready_sample_cycle[0], bound), "ports");
+                end
+            end
+            void'(ready_sample_cycle.pop_front());
+            void'(ready_sample_value.pop_front());
+            void'(ready_sample_accepted.pop_front());
+        end
+    endfunction
+
+    function automatic void clear_ready_samples();
+        ready_sample_cycle.delete();
+        ready_sample_value.delete();
+        ready_sample_accepted.delete();
+    endfunction
 
     function automatic bit in_core_reset_window();
         if (!rst_core_n) begin
@@ -796,6 +841,10 @@ module fxo_tb;
     task automatic finish_run();
         collect_events();
         tx.close_fill_check("at the end of the run");
+        $display("run %s: otu_ready checked against the FIFO bound in %0d cycles", test_name, ready_bound_checks);
+        if (ready_bound_checks == 0 && framer_accepted_total > 0) begin
+            board.fail("the FIFO bound never applied, so otu_ready went unchecked", "bench");
+        end
         if (lock.ambiguous > 0) begin
             board.fail($sformatf("the stimulus let %0d receive events fall where the outcome is not defined: %s",
                                  lock.ambiguous, lock.ambiguous_reason), "bench");
@@ -874,6 +923,8 @@ module fxo_tb;
         framer_stall = 0;
         framer_accepted_total = 0;
         first_ready_cycle = -1;
+        fifo_accepted = 0;
+        ready_bound_checks = 0;
         sticky_expect = '0;
         sticky_dont_care = '0;
         sof_events_seen = 0;

@@ -9,6 +9,7 @@ package fxo_tb_pkg;
     localparam int HISTORY_DEPTH  = 1024;
     localparam int LOOKAHEAD      = 8;
     localparam int CHANNEL_BASE_BITS = 300;
+    localparam int FIFO_WORDS     = 64;
 
     // Reset windows, in cycles from the pin edge seen at a falling clock edge
     localparam int RESET_ENTER = 3;
@@ -215,6 +216,11 @@ package fxo_tb_pkg;
 
         int              frames_seen;
 
+        // real framer words of this reset that have reached the line, by line cycle
+        longint          line_words;
+        longint          line_words_at [0:63];
+        longint          line_words_cycle [0:63];
+
         function new(fxo_scoreboard board_handle);
             board = board_handle;
             model = new();
@@ -235,6 +241,10 @@ package fxo_tb_pkg;
             measure_data_cycles = 0;
             frames_seen = 0;
             checked_in_interval = 1'b0;
+            line_words = 0;
+            for (int k = 0; k < 64; k++) begin
+                line_words_cycle[k] = -1;
+            end
         endfunction
 
         function void reset_asserted(longint cycle);
@@ -246,6 +256,15 @@ package fxo_tb_pkg;
             reset_active = 1'b0;
             reset_release_cycle = cycle;
             framer_epoch++;
+            line_words = 0;
+        endfunction
+
+        // Real words of this reset whose first symbols were on the line by this cycle
+        function bit words_on_line(longint cycle, output longint count);
+            int slot;
+            slot = int'(cycle % 64);
+            count = line_words_at[slot];
+            return line_words_cycle[slot] == cycle;
         endfunction
 
         // Framer word taken at the next rising edge
@@ -361,6 +380,9 @@ package fxo_tb_pkg;
                 if (have_real && (real_match || !fill_match)) begin
                     void'(accepted.pop_front());
                     model.push_word(candidate.data, candidate.sof);
+                    if (candidate.epoch == framer_epoch) begin
+                        line_words++;
+                    end
                     if (cycle - candidate.cycle < min_real_delay) begin
                         min_real_delay = cycle - candidate.cycle;
                     end
@@ -545,6 +567,8 @@ package fxo_tb_pkg;
                 return 1'b0;
             end
             check_cycle(pending_cycle[0], pending_line[0]);
+            line_words_at[int'(pending_cycle[0] % 64)] = line_words;
+            line_words_cycle[int'(pending_cycle[0] % 64)] = pending_cycle[0];
             void'(pending_line.pop_front());
             void'(pending_cycle.pop_front());
             return 1'b1;
@@ -808,6 +832,8 @@ package fxo_tb_pkg;
         int             latency_max;
         int             intervals_received;
         bit             allow_disturbance;
+        bit             interval_clean;
+        bit [LANES*LANES-1:0] override_pairs;
         longint         core_reset_cycle;
         bit             core_reset_active;
         longint         core_release_cycle;
@@ -836,6 +862,8 @@ package fxo_tb_pkg;
             latency_max = -1;
             intervals_received = 0;
             allow_disturbance = 1'b0;
+            interval_clean = 1'b0;
+            override_pairs = '0;
             core_reset_active = 1'b1;
             core_reset_cycle = 0;
             core_release_cycle = 0;
@@ -1092,6 +1120,7 @@ package fxo_tb_pkg;
             if (valid_count == 0) begin
                 start_candidates(g_next);
                 intervals_received++;
+                interval_clean = 1'b1;
             end
 
             // Codeword start and data
@@ -1118,6 +1147,15 @@ package fxo_tb_pkg;
                                      g_next, g_next / INTERVAL_DATA_CYCLES, valid_count, mismatches, first_bad / 8,
                                      first_bad % 8, value[10*first_bad +: 10], expected[10*first_bad +: 10],
                                      matching_entry(g_next, value)), "rx");
+                interval_clean = 1'b0;
+            end
+
+            // Note the slot and stream pairs of an override map that carried a whole interval
+            if (valid_count == INTERVAL_DATA_CYCLES - 1 && interval_clean
+                && board.history[candidate_entry[0]].rx_map_override) begin
+                for (int l = 0; l < LANES; l++) begin
+                    override_pairs[LANES * l + int'(board.history[candidate_entry[0]].rx_map[4*l +: 4])] = 1'b1;
+                end
             end
 
             // Latency of the latest stream

@@ -186,6 +186,8 @@
         bit [31:0] value;
         int write_id;
         int read_id;
+        int status_id;
+        longint left_reset;
 
         channel_mixed();
         start_run();
@@ -211,6 +213,18 @@
         ahb_wait(read_id);
         if (ahb_result[read_id] != 32'h1032_5476) begin
             board.fail("register write right after core reset did not land", "run");
+        end
+
+        // CORE_RESET still reads 1 within 16 core cycles of the core leaving reset
+        left_reset = core_release_cycle + RESET_ENTER;
+        status_id = ahb_push(1'b1, 1'b0, ADDR_STATUS, 32'h0);
+        ahb_wait(status_id);
+        $display("core reset: STATUS reads %h %0d core cycles after the core left reset", ahb_result[status_id],
+                 core_cycle - left_reset);
+        if (core_cycle - left_reset > 16) begin
+            board.fail("the STATUS read came too late to judge CORE_RESET", "bench");
+        end else if ((ahb_result[status_id] & STATUS_CORE_RESET) == 0) begin
+            board.fail("STATUS.CORE_RESET is 0 within 16 core cycles of the core leaving reset", "run");
         end
         wait_core(200);
         ahb_read(ADDR_STATUS, value);
@@ -447,6 +461,27 @@
         config_write(ADDR_TX_MAP_HI, DEFAULT_MAP[63:32]);
         wait_intervals(1);
         check_status("lane maps");
+
+        // Every slot and stream pair of the override map, one rotation per interval
+        config_write(ADDR_CTRL, 32'h1);
+        for (int rotation = 0; rotation < LANES; rotation++) begin
+            for (int l = 0; l < LANES; l++) begin
+                map[4*l +: 4] = 4'((l + rotation) % LANES);
+            end
+            $display("lane maps: receive override map %h", map);
+            config_write(ADDR_RX_MAP_LO, map[31:0]);
+            config_write(ADDR_RX_MAP_HI, map[63:32]);
+            wait_intervals(1);
+        end
+        wait_intervals(1);
+        $display("lane maps: %0d of %0d override slot and stream pairs carried a whole interval",
+                 $countones(rx.override_pairs), LANES * LANES);
+        if (rx.override_pairs != '1) begin
+            board.fail("some override slot and stream pairs never carried a whole interval", "run");
+        end
+        config_write(ADDR_CTRL, 32'h0);
+        wait_intervals(1);
+        check_status("override rotations");
     endtask
 
     // Reset values, read and write, W1C, unmapped addresses and CFG_PENDING
