@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/fxo.toml
 EQUIVALENCE_CHECK := tools/equivalence.sh
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: help ci lint sim equivalence equivalence-final early signoff views
+.PHONY: help ci lint sim equivalence equivalence-final early signoff views runs-picture
 
 help:
 	@echo "make ci            checks that every landing must pass"
@@ -24,6 +24,7 @@ help:
 	@echo "make equivalence   prove the synthesized netlist equal to the RTL"
 	@echo "make early         sign-off of constraints and taps on the placed design"
 	@echo "make signoff       rebuild to GDS and run the whole sign-off"
+	@echo "make runs-picture  copy the small picture of the routed layout into runs/"
 
 # Checks of every landing
 ci:
@@ -76,3 +77,7 @@ signoff: $(FLOW)/final/fxo.odb $(FLOW)/views/fxo.lef
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) check-own || status=1; \
 	exit $$status
+
+# Small picture of the routed layout, which the README shows
+runs-picture: $(FLOW)/final/fxo.png
+	cp $(FLOW)/final/fxo_small.png runs/fxo_routed.png

@@ -13,6 +13,9 @@ set out $env(FLOW_OUT)
 # Draw the layout without the supply nets
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $out/fxo.png
 
+# Draw a small copy for the README and the run records
+save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} $out/fxo_small.png
+
 # Sum cell and free row area in square bins
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
