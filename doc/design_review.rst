@@ -90,20 +90,34 @@ C1     With the message term multiplied by its own         medium    The next me
 =====  ==================================================  ========  ==============================================  ==========================================
 
 
-Status at RTL freeze
---------------------
+Current status
+--------------
 
 The runs named below are recorded in runs/.
 
 =====  ============================================================================  ========
 Item   Result                                                                        State
 =====  ============================================================================  ========
-R8     Encoder loop +87.4 ps at SS on the routed, extracted layout (route-limits).   closed
-R9     Encoder region mean density 51.2%, 90th percentile 54.7%, densest bin 60.6%   open
-       against 55% (floorplan check at commit 446497c). The loop margin holds.
-R10    No global-route overflow and no router violation (route-limits, full2).       closed
-R11    Static drop 9.39% on VDD and 10.16% on VSS with the grid fed over all its     open
-       M9 straps (full2). The grid must be made denser, then fed at the bumps.
+R8     Encoder loop +97.2 ps at SS on the routed, extracted layout (grid-pad3).      closed
+R9     Encoder region mean density 47.4%, 90th percentile 51.1%, densest bin 56.9%   open
+       against 55% (floorplan check at commit 4c0e8d9). The loop margin holds.
+R10    No global-route overflow and no router violation (grid-pad3, full3).          closed
+R11    Static drop 1.87% on VDD and 1.98% on VSS, fed at the bump lattices of the    closed
+       integration notes (full3). The worst point of both rails lies at the row
+       ends beside the north-west corner of the north register-file row.
 S1     Sign-off's port budgets count from the mean arrival at every corner, and      closed
-       the integration notes give the arrivals per corner (full2).
+       the integration notes give the arrivals per corner (full3).
 =====  ============================================================================  ========
+
+Findings after RTL freeze
+-------------------------
+
+=====  ==================================================  ========  ==============================================  ==========================================
+Item   Failing case                                        Severity  Fix                                             Covered by
+=====  ==================================================  ========  ==============================================  ==========================================
+F1     A stream disabled 3 or 4 cycles after a marker      low       The interface specification states the late     The probe described in the testbench
+       locks one marker interval late once enabled                   first lock. The RTL is frozen and unchanged,    notes. No bench run checks the time to
+       again, because its lock window keeps the words it             and the behaviour costs one marker interval     the first lock after a re-enable.
+       held when its clock stopped.                                  (1.5 us) in a rare case.
+=====  ==================================================  ========  ==============================================  ==========================================
+

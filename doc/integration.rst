@@ -29,15 +29,20 @@ not from the clock pin. The DSP must clock the registers that face the
 block's ports at that arrival, at every corner, so the DSP's clock tree must
 be balanced to the block's insertion delay. The Liberty views of ``make
 views`` carry the arrival of each corner. In the routed layout of the whole
-sign-off run full2, the ``clk_core`` arrivals from the corner pin were:
+sign-off run full3, the ``clk_core`` arrivals from the corner pin were:
 
-======  =========================  =========================
-Corner  Earliest register (ps)     Latest register (ps)
-======  =========================  =========================
-SS      219.7                      269.6
-TT      171.4                      212.2
-FF      145.1                      183.6
-======  =========================  =========================
+======  =======================  =================  ===================
+Corner  Earliest register or     Mean register      Latest register
+        register file (ps)       (ps)               (ps)
+======  =======================  =================  ===================
+SS      235.5                    265.5              291.3
+TT      182.7                    207.9              227.0
+FF      154.1                    177.2              194.3
+======  =======================  =================  ===================
+
+The earliest and latest figures come from the project's clock-tree check, the
+means from the flow's clock report, which averages the early and late arrival
+at each register.
 
 A single latency used at every corner would hide hold failures at FF, so the
 DSP must time its side with the arrival of each corner.

@@ -1,9 +1,13 @@
 Power grid for the bump feed
 ============================
 
-This is a study on a copy of the routed block. Its grid is a proposal for
-the next layout run and is not in the flow yet, and its measuring and
-feed-point scripts are not in the repository yet.
+This is a study on a copy of the routed block. Its grid was a proposal for
+the next layout run. The flow later took it with the wider mesh of trial C,
+because the deck's spacing rules on M8 and M9 rule out the narrow mesh (see
+`2026-12-20-grid-bump-feed.rst`_). The study's own measuring script is not in
+the repository.
+
+.. _`2026-12-20-grid-bump-feed.rst`: 2026-12-20-grid-bump-feed.rst
 
 The static drop of the routed block was measured again outside sign-off, and
 denser grids were tried on the same placement until the bump feed of the plan

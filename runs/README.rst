@@ -21,10 +21,15 @@ route-pin-edge         446497c  detailed route    n/a       n/a       n/a       
 route-reserve          446497c  final             +4.9      0         +11.6     0         0      12,385       `2026-12-20-route-encoder-reserve.rst`_
 route-limits           446497c  final             +1.4      0         +10.9     0         0      12,507       `2026-12-20-final-names-and-limits.rst`_
 signoff-full2          81a1fa8  sign-off          +3.97     0         +9.42     0         0      12,507       `2026-12-20-signoff-full2.rst`_
+grid-first             9a9cc07  final             -55.8     -657      +11.3     0         0      12,632       `2026-12-20-grid-bump-feed.rst`_
+route-extracted        9a9cc07  final             +9.0      0         +8.0      0         0      12,614       `2026-12-20-grid-bump-feed.rst`_
+grid-pad3              4c0e8d9  final             +9.8      0         +7.4      0         0      12,492       `2026-12-20-grid-bump-feed.rst`_
+signoff-full3          4c0e8d9  sign-off          +12.45    0         +5.10     0         0      12,492       `2026-12-20-grid-bump-feed.rst`_
 =====================  =======  ================  ========  ========  ========  ========  =====  ===========  ============================
 
 From the clock tree on, hold is the worst of SS and FF, and from the final
-stage on, slacks are on extracted parasitics.
+stage on, slacks are on extracted parasitics. The grid-first layout had the
+grid of 9a9cc07 with the route stage of the commit before it (61d8ce3).
 
 .. _`2026-12-20-synthesis.rst`: 2026-12-20-synthesis.rst
 .. _`2026-12-20-placement.rst`: 2026-12-20-placement.rst
@@ -35,3 +40,4 @@ stage on, slacks are on extracted parasitics.
 .. _`2026-12-20-route-encoder-reserve.rst`: 2026-12-20-route-encoder-reserve.rst
 .. _`2026-12-20-final-names-and-limits.rst`: 2026-12-20-final-names-and-limits.rst
 .. _`2026-12-20-signoff-full2.rst`: 2026-12-20-signoff-full2.rst
+.. _`2026-12-20-grid-bump-feed.rst`: 2026-12-20-grid-bump-feed.rst

@@ -11,35 +11,39 @@ ASAP7 at 1.45 GHz with 21 register-file macros.
 
 ![Routed layout](runs/fxo_routed.png)
 
-**Status: not signed off.** The whole sign-off of the routed layout passes
-every check but the static IR drop, which is 9.4% and 10.2% against 2%. The
-open items stand in `signoff/pending`. RTL freeze is declared at commit
-446497c: from then on an RTL change needs a reason from a report, a review
-or a failing test.
+**Status: sign-off passes.** The whole sign-off of the routed layout (run
+full3, layout of commit 4c0e8d9) ends in SIGNOFF PASS, and the project's own
+checks pass on the same layout. One target of the plan stays open in
+`signoff/pending`: the densest bin of the encoder region is 56.9% against
+55%, while its mean is 47.4%. The static IR drop passes with little to
+spare (1.98% on VSS against 2%). RTL freeze is declared at commit 446497c:
+from then on an RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Targets and results
 
-Figures come from the whole sign-off run full2 on the layout of commit
-81a1fa8 (RTL of 446497c), unless the run column says otherwise.
+Figures come from the whole sign-off run full3 on the layout of commit
+4c0e8d9 (RTL of 446497c), unless the run column says otherwise. The own
+checks ran on the same layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, both modes | not negative at 690 ps | +3.97 ps | full2 |
-| Hold at SS and FF, both modes | not negative | +9.42 ps | full2 |
-| Encoder loop slack at RTL freeze | at least 60 ps | +87.4 ps at SS, extracted | route-limits |
-| Core insertion delay | at most 380 ps | 269.6 ps at SS, 212.2 at TT, 183.6 at FF | own clock-tree check on full2's layout |
-| Core clock skew | at most 60 ps | 49.8 ps at SS, 40.8 at TT, 38.5 at FF | own clock-tree check on full2's layout |
-| Transmit throughput | at least 31.8 symbols a cycle | 31.912 | full2 (bench `workload`) |
-| Receive throughput | at least 31.8 symbols a cycle | 31.912 | full2 (bench `workload`) |
-| Receive latency | at most 16 cycles | 13 | full2 (bench `workload`) |
-| Static IR drop | at most 2% per rail | **9.39% VDD, 10.16% VSS (open)** | full2 |
-| SLVT share | at most 32% of instances | 16.7% | own SLVT check on full2's layout |
-| Cells | about 80,000 (ceiling 160,000) | 80,948 synthesized, 93,756 placed | full2 |
-| Outline | 1.5:1 at 58% starting utilization | 205.5 x 136.9 um, 1.501:1, 58.04% | floorplan check |
-| Encoder region density | at most 55% | mean 51.2%, densest bin **60.6% (open)** | floorplan check, 446497c |
-| Routing | signals on M1 to M7, no violation | 0 router violations, DRC and LVS pass | full2 |
-| Power | none | 292.3 mW at TT | full2 |
-| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | pass; 27 of 30 and 16 of 20 | full2 |
+| Setup at SS, both modes | not negative at 690 ps | +12.45 ps | full3 |
+| Hold at SS and FF, both modes | not negative | +5.10 ps | full3 |
+| Encoder loop slack at RTL freeze | at least 60 ps | +97.2 ps at SS, extracted | flow report of grid-pad3 |
+| Core insertion delay | at most 380 ps | 291.3 ps at SS, 227.0 at TT, 194.3 at FF | own clock-tree check |
+| Core clock skew | at most 60 ps | 55.8 ps at SS, 44.4 at TT, 40.2 at FF | own clock-tree check |
+| Transmit throughput | at least 31.8 symbols a cycle | 31.912 | full3 (bench `workload`) |
+| Receive throughput | at least 31.8 symbols a cycle | 31.912 | full3 (bench `workload`) |
+| Receive latency | at most 16 cycles | 13 | full3 (bench `workload`) |
+| Static IR drop | at most 2% per rail | 1.87% VDD, 1.98% VSS, fed at the bumps | full3 |
+| SLVT share | at most 32% of instances | 12.2% | own SLVT check |
+| Cells | about 80,000 (ceiling 160,000) | 80,948 synthesized, 94,032 routed | full3 |
+| Outline | 1.5:1 at 58% starting utilization | 205.4 x 136.9 um, 1.500:1, 58.01% | floorplan check |
+| Encoder region density | at most 55% | mean 47.4%, densest bin **56.9% (open)** | floorplan check, 4c0e8d9 |
+| Routing | signals on M1 to M7, no violation | 0 router violations, DRC and LVS pass | full3 |
+| Power | none | 291.1 mW at TT | full3 |
+| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines 98.2%, branches 97.9%; 29 of 30 and 17 of 20 | sign-off bench, coverage and mutants at dda223f |
 
 The runs are described in [runs/](runs/README.rst).
 
@@ -63,11 +67,14 @@ project's sign-off. The test command is
     make ci
 
 It runs sign-off's checks of the sources, the bench, coverage and mutants,
-the bench in the four-state simulator, the flow from synthesis to detailed routing, the floorplan and scan check and
-the flow gate (each also on damaged layouts), the early sign-off of the
-placed design, the scan shift through every chain, and the equivalence of the
-synthesized and the routed netlists with the RTL, and ends with a count of
-passed and failed checks. `make signoff` rebuilds to GDS and runs the whole
+the bench in the four-state simulator, the flow from synthesis to detailed
+routing, the floorplan and scan check and the flow gate (each also on
+damaged layouts), the check that the committed bump feed points match the
+power grid (and the feed-point script's own test cases), the early sign-off
+of the placed design, the scan shift through every chain, and the
+equivalence of the synthesized and the routed netlists with the RTL, and
+ends with a count of passed and failed checks. CI does not run the static
+IR drop, which only the whole sign-off measures. `make signoff` rebuilds to GDS and runs the whole
 sign-off and the project's own checks, and `make views` builds the hand-off
 views (GDS, LEF, Liberty, netlist, SPEF, SDC and the pin order). `make help`
 lists the other targets. Every result is built under `build/`.
