@@ -7,7 +7,7 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 
 # Layout: laypnr runs the OpenROAD command scripts of flow/, which take the
 # steps that need its own commands from the hooks file
-LAYOUT = FLOW_HOOKS=tools/layout_hooks.tcl laypnr -exit -no_init -threads $(FLOW_THREADS)
+LAYOUT = env FLOW_HOOKS=tools/layout_hooks.tcl laypnr -exit -no_init -threads $(FLOW_THREADS)
 
 # Pictures and checks: OpenROAD, which reads the DEF that laypnr writes
 OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS)
