@@ -206,7 +206,7 @@ Level                       Straps (width, pitch of one rail's straps)
 M1, M2                      rails on every row
 M5                          0.12 um every 2.7 um
 M6                          0.288 um every 10.8 um
-M7                          0.544 um every 21.6 um
+M7                          0.544 um every 10.8 um
 M8, M9 mesh                 2.0 um every 6.0 um, 1.0 um apart
 Register files, M5          0.12 um every 2.16 um
 Register files, M6          0.288 um every 2.16 um

@@ -40,7 +40,7 @@ set scan_pin_span 12.0
 set rail_width 0.018
 set strap_m5 {0.12 2.7}
 set strap_m6 {0.288 10.8}
-set strap_m7 {0.544 21.6}
+set strap_m7 {0.544 10.8}
 set mesh_m8 {2.0 6.0}
 set mesh_m9 {2.0 6.0}
 set mesh_spacing 1.0
