@@ -98,15 +98,14 @@ The runs named below are recorded in runs/.
 =====  ============================================================================  ========
 Item   Result                                                                        State
 =====  ============================================================================  ========
-R8     Encoder loop +97.2 ps at SS on the routed, extracted layout (grid-pad3).      closed
-R9     Encoder region mean density 47.4%, 90th percentile 51.1%, densest bin 56.9%   open
-       against 55% (floorplan check at commit 4c0e8d9). The loop margin holds.
-R10    No global-route overflow and no router violation (grid-pad3, full3).          closed
-R11    Static drop 1.87% on VDD and 1.98% on VSS, fed at the bump lattices of the    closed
-       integration notes (full3). The worst point of both rails lies at the row
-       ends beside the north-west corner of the north register-file row.
+R8     Encoder loop +107.8 ps at SS on the routed, extracted layout (grid-m7).       closed
+R9     Encoder region mean density 47.7%, 90th percentile 51.2%, densest bin 55.1%   open
+       against 55% (floorplan check at commit eb2bfc3). The loop margin holds.
+R10    No global-route overflow and no router violation (grid-m7, full4).            closed
+R11    Static drop 1.72% on VDD and 1.57% on VSS, fed at the bump lattices of the    closed
+       integration notes (full4).
 S1     Sign-off's port budgets count from the mean arrival at every corner, and      closed
-       the integration notes give the arrivals per corner (full3).
+       the integration notes give the arrivals per corner (full4).
 =====  ============================================================================  ========
 
 Findings after RTL freeze

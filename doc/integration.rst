@@ -29,15 +29,15 @@ not from the clock pin. The DSP must clock the registers that face the
 block's ports at that arrival, at every corner, so the DSP's clock tree must
 be balanced to the block's insertion delay. The Liberty views of ``make
 views`` carry the arrival of each corner. In the routed layout of the whole
-sign-off run full3, the ``clk_core`` arrivals from the corner pin were:
+sign-off run full4, the ``clk_core`` arrivals from the corner pin were:
 
 ======  =======================  =================  ===================
 Corner  Earliest register or     Mean register      Latest register
         register file (ps)       (ps)               (ps)
 ======  =======================  =================  ===================
-SS      235.5                    265.5              291.3
-TT      182.7                    207.9              227.0
-FF      154.1                    177.2              194.3
+SS      240.1                    270.8              295.3
+TT      185.8                    211.0              231.7
+FF      156.0                    179.2              200.6
 ======  =======================  =================  ===================
 
 The earliest and latest figures come from the project's clock-tree check, the

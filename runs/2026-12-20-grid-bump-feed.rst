@@ -46,6 +46,9 @@ grid-first       grid of 9a9cc07, route stage    -55.8     +11.3    63.5     1.7
                  of 61d8ce3, padding 2
 route-extracted  9a9cc07 (padding 2)             +9.0      +8.0     63.6     not run
 grid-pad3        4c0e8d9 (padding 3)             +9.8      +7.4     55.8     see full3
+m7-narrow        M7 0.288 um every 10.8 um       +4.9      +6.6     60.2     1.81%, 1.74%
+grid-m7          eb2bfc3 (M7 0.544 um every      +4.2      +8.5     55.1     see full4
+                 10.8 um)
 ===============  ==============================  ========  =======  =======  ============
 
 **grid-first.** The placement had no global-route overflow and met setup by
@@ -121,11 +124,45 @@ straps there end at the register files' grid, and the nearest core M7 strap
 is 17 um away (M7 every 21.6 um), so those rows reach the mesh through a
 long run of M6.
 
+**M7 straps.** Two layouts of commit 4c0e8d9 with denser core M7 straps were
+built through routing and measured with ``signoff run --only power,ir``.
+Straps of 0.288 um every 10.8 um (m7-narrow) take as many M7 tracks as the
+grid of full3, and gave 1.81% and 1.74%, but the placement moved and the
+routed skew at SS came to 60.2 ps, over the limit. Straps of 0.544 um every
+10.8 um (grid-m7) gave 1.72% and 1.57%, with the worst points now at
+register-file clock buffers over the north row, and a skew of 55.1 ps. They
+take 12.6% of M7's tracks, against 6.3%, and the flow's final setup at SS
+fell from +9.8 to +4.2 ps. Commit eb2bfc3 keeps them, since the grid must
+stay put through the kit-update ECO and a drop 0.1 mV under the limit left
+that ECO no room.
+
+**signoff-full4.** The whole sign-off on grid-m7's layout (``signoff run
+signoff/fxo.toml -D flow=build/snap4 -j 4 --record``, build/snap4 being a
+copy of the flow's folder whose stage hashes matched commit eb2bfc3) ended in
+SIGNOFF PASS with 28 checks passed:
+
+.. code-block:: text
+
+   drop/VDD  1.7193 % (at most 2), 12 mV at clk_regfile_buffer_2 (163.458, 132.57)
+   drop/VSS  1.5734 % (at most 2), 11 mV at clk_regfile_buffer_13 (133.758, 132.84)
+   setup/func/SS  0.007539 ns, otu_data[86] to u_tx.u_fifo.g_macro[1].u_regfile.u_macro/wdata_in[22]
+   hold/func/FF  0.005954 ns, otu_data[255] to u_tx.u_fifo.g_macro[3].u_regfile.u_macro/wdata_in[63]
+   figures: power_mw=293.15 setup_slack_ns=0.007539 hold_slack_ns=0.005954
+   SIGNOFF PASS fxo: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks on the same layout: insertion 295.3, 231.7 and
+200.6 ps and skew 55.1, 45.9 and 44.7 ps at SS, TT and FF, SLVT 15.6% of
+the instances, no unknown control output after reset, every chain shifted,
+and the floorplan check passed with the encoder region at a mean of 47.7%
+(densest bin 55.1%).
+
 Not run or not checked
 ----------------------
 
 * Metal density on M8 and M9 was not checked apart from sign-off's drc.
 * Only the centred lattices were fed in sign-off. A lattice moved by 10 um
   was measured only in the study, with another tool.
-* The skew at SS has 4.2 ps to spare; its cause, the register-file clock
+* The skew at SS has 4.9 ps to spare; its cause, the register-file clock
   buffers aimed on placement estimates, is unchanged.
+* Setup at SS has 7.5 ps and hold at FF 6.0 ps to spare, both on the framer
+  inputs into the FIFO register files.

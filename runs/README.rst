@@ -25,6 +25,8 @@ grid-first             9a9cc07  final             -55.8     -657      +11.3     
 route-extracted        9a9cc07  final             +9.0      0         +8.0      0         0      12,614       `2026-12-20-grid-bump-feed.rst`_
 grid-pad3              4c0e8d9  final             +9.8      0         +7.4      0         0      12,492       `2026-12-20-grid-bump-feed.rst`_
 signoff-full3          4c0e8d9  sign-off          +12.45    0         +5.10     0         0      12,492       `2026-12-20-grid-bump-feed.rst`_
+grid-m7                eb2bfc3  final             +4.2      0         +8.5      0         0      12,560       `2026-12-20-grid-bump-feed.rst`_
+signoff-full4          eb2bfc3  sign-off          +7.54     0         +5.95     0         0      12,560       `2026-12-20-grid-bump-feed.rst`_
 =====================  =======  ================  ========  ========  ========  ========  =====  ===========  ============================
 
 From the clock tree on, hold is the worst of SS and FF, and from the final

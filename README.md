@@ -12,38 +12,37 @@ ASAP7 at 1.45 GHz with 21 register-file macros.
 ![Routed layout](runs/fxo_routed.png)
 
 **Status: sign-off passes.** The whole sign-off of the routed layout (run
-full3, layout of commit 4c0e8d9) ends in SIGNOFF PASS, and the project's own
+full4, layout of commit eb2bfc3) ends in SIGNOFF PASS, and the project's own
 checks pass on the same layout. One target of the plan stays open in
-`signoff/pending`: the densest bin of the encoder region is 56.9% against
-55%, while its mean is 47.4%. The static IR drop passes with little to
-spare (1.98% on VSS against 2%). RTL freeze is declared at commit 446497c:
-from then on an RTL change needs a reason from a report, a review or a
-failing test.
+`signoff/pending`: the densest bin of the encoder region is 55.1% against
+55%, while its mean is 47.7%. RTL freeze is declared at commit 446497c: from
+then on an RTL change needs a reason from a report, a review or a failing
+test.
 
 ## Targets and results
 
-Figures come from the whole sign-off run full3 on the layout of commit
-4c0e8d9 (RTL of 446497c), unless the run column says otherwise. The own
+Figures come from the whole sign-off run full4 on the layout of commit
+eb2bfc3 (RTL of 446497c), unless the run column says otherwise. The own
 checks ran on the same layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, both modes | not negative at 690 ps | +12.45 ps | full3 |
-| Hold at SS and FF, both modes | not negative | +5.10 ps | full3 |
-| Encoder loop slack at RTL freeze | at least 60 ps | +97.2 ps at SS, extracted | flow report of grid-pad3 |
-| Core insertion delay | at most 380 ps | 291.3 ps at SS, 227.0 at TT, 194.3 at FF | own clock-tree check |
-| Core clock skew | at most 60 ps | 55.8 ps at SS, 44.4 at TT, 40.2 at FF | own clock-tree check |
-| Transmit throughput | at least 31.8 symbols a cycle | 31.912 | full3 (bench `workload`) |
-| Receive throughput | at least 31.8 symbols a cycle | 31.912 | full3 (bench `workload`) |
-| Receive latency | at most 16 cycles | 13 | full3 (bench `workload`) |
-| Static IR drop | at most 2% per rail | 1.87% VDD, 1.98% VSS, fed at the bumps | full3 |
-| SLVT share | at most 32% of instances | 12.2% | own SLVT check |
-| Cells | about 80,000 (ceiling 160,000) | 80,948 synthesized, 94,032 routed | full3 |
+| Setup at SS, both modes | not negative at 690 ps | +7.54 ps | full4 |
+| Hold at SS and FF, both modes | not negative | +5.95 ps | full4 |
+| Encoder loop slack at RTL freeze | at least 60 ps | +107.8 ps at SS, extracted | flow report of grid-m7 |
+| Core insertion delay | at most 380 ps | 295.3 ps at SS, 231.7 at TT, 200.6 at FF | own clock-tree check |
+| Core clock skew | at most 60 ps | 55.1 ps at SS, 45.9 at TT, 44.7 at FF | own clock-tree check |
+| Transmit throughput | at least 31.8 symbols a cycle | 31.912 | full4 (bench `workload`) |
+| Receive throughput | at least 31.8 symbols a cycle | 31.912 | full4 (bench `workload`) |
+| Receive latency | at most 16 cycles | 13 | full4 (bench `workload`) |
+| Static IR drop | at most 2% per rail | 1.72% VDD, 1.57% VSS, fed at the bumps | full4 |
+| SLVT share | at most 32% of instances | 15.6% | own SLVT check |
+| Cells | about 80,000 (ceiling 160,000) | 80,948 synthesized, 93,754 routed | full4 |
 | Outline | 1.5:1 at 58% starting utilization | 205.4 x 136.9 um, 1.500:1, 58.01% | floorplan check |
-| Encoder region density | at most 55% | mean 47.4%, densest bin **56.9% (open)** | floorplan check, 4c0e8d9 |
-| Routing | signals on M1 to M7, no violation | 0 router violations, DRC and LVS pass | full3 |
-| Power | none | 291.1 mW at TT | full3 |
-| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines 98.2%, branches 97.9%; 29 of 30 and 17 of 20 | sign-off bench, coverage and mutants at dda223f |
+| Encoder region density | at most 55% | mean 47.7%, densest bin **55.1% (open)** | floorplan check, eb2bfc3 |
+| Routing | signals on M1 to M7, no violation | 0 router violations, DRC and LVS pass | full4 |
+| Power | none | 293.2 mW at TT | full4 |
+| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines 98.2%, branches 97.9%; 29 of 30 and 17 of 20 | full4 |
 
 The runs are described in [runs/](runs/README.rst).
 
