@@ -104,28 +104,21 @@ def points_under(pad_x, pad_y, half, straps, step, layer):
     """Points along each strap's centre line inside the pad."""
     found = []
     for x1, y1, x2, y2, width in straps:
-        if x1 == x2:
-            centre = x1
-            if abs(centre - pad_x) > half:
-                continue
-            low = max(min(y1, y2), pad_y - half)
-            high = min(max(y1, y2), pad_y + half)
-            if low > high:
-                continue
-            count = int((high - low) // step)
-            for k in range(count + 1):
-                found.append((layer, round(centre, 3), round(low + k * step, 3)))
-        else:
-            centre = y1
-            if abs(centre - pad_y) > half:
-                continue
-            low = max(min(x1, x2), pad_x - half)
-            high = min(max(x1, x2), pad_x + half)
-            if low > high:
-                continue
-            count = int((high - low) // step)
-            for k in range(count + 1):
-                found.append((layer, round(low + k * step, 3), round(centre, 3)))
+        upright = x1 == x2
+
+        # Take the strap across its own direction, then along it
+        centre, pad_across = (x1, pad_x) if upright else (y1, pad_y)
+        start, end, pad_along = (y1, y2, pad_y) if upright else (x1, x2, pad_x)
+        if abs(centre - pad_across) > half:
+            continue
+        low = max(min(start, end), pad_along - half)
+        high = min(max(start, end), pad_along + half)
+        if low > high:
+            continue
+        for k in range(int((high - low) // step) + 1):
+            along = round(low + k * step, 3)
+            point = (round(centre, 3), along) if upright else (along, round(centre, 3))
+            found.append((layer, *point))
     return found
 
 
