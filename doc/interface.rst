@@ -77,10 +77,17 @@ Framer input
 ~~~~~~~~~~~~
 
 A word is transferred at a rising edge of ``clk_core`` where ``otu_valid``
-and ``otu_ready`` are both 1. ``otu_ready`` is a register output. It is 1 while
-the ingress FIFO (64 words) has at least four free entries, counting the
-words that may still arrive, so a word offered while ``otu_ready`` is 1 is
-never lost. ``otu_sof`` is sampled with the word.
+and ``otu_ready`` are both 1. ``otu_sof`` is sampled with the word. The block
+holds the word in an input register for one cycle and writes it into the
+ingress FIFO (64 words) at the next edge, so no input port drives a register
+file directly.
+
+``otu_ready`` is a register output. Count the words held by the block as the
+words accepted since the core reset less the words that the mapper has read
+from the FIFO, the word in the input register included. ``otu_ready`` is 1 in
+a cycle exactly when that count, as it stands during the cycle, is 60 or less.
+The count therefore never exceeds 61, at least three FIFO entries stay free,
+and a word offered while ``otu_ready`` is 1 is never lost.
 
 The framer is rate-locked to the block and must keep ``otu_valid`` at 1 while
 ``otu_ready`` is 1. ``otu_valid`` and ``otu_data`` are ignored while

@@ -58,11 +58,18 @@ mapper takes a word in 8,192 / 8,728 = 93.9% of cycles. Because a frame holds a
 whole number of words, the payload gearbox is empty at every frame start.
 
 Ingress FIFO. 64 entries of 320 bits use five 64 x 64 macros (320 / 64). The
-``otu_ready`` register is computed from the occupancy of the cycle before, so
-one more word can arrive after the FIFO first lacks room, and the read side
-acts a cycle after its decision. Four free entries cover both with one entry
-to spare. At 94% average drain, a full FIFO covers a framer stall of about 60
-cycles before fill words appear.
+framer word is registered at the block boundary and written a cycle later, so
+that the 310 ps framer budget ends at flip-flops and not at register-file
+pins. The count that sets ``otu_ready`` includes the word in that input
+register. The ``otu_ready`` register is computed from the count of the cycle
+before, so one more word can arrive after the count first reaches the
+threshold, and the read side acts a cycle after its decision. With the
+threshold at 60 the count peaks at 61, which leaves three entries free: one
+for the read side's lag and two to spare, since a write must always name a
+free entry. The input register adds one cycle to the transmit latency and
+needs no entry of its own, because it is already counted. At 94% average
+drain, a full FIFO covers a framer stall of about 60 cycles before fill words
+appear.
 
 SOF prediction. An OTUC4 frame is 489,472 bits, 1,529.6 words. Word-aligned
 frame starts recur every five frames, 7,648 words. That is less than the

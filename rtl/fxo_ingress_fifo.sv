@@ -29,6 +29,10 @@ module fxo_ingress_fifo #(
     logic        accept;
     logic [63:0] sof_flags;
 
+    logic [80*CW_LANES-1:0] input_data;
+    logic                   input_valid;
+    logic                   input_sof;
+
     logic [64*MACROS-1:0] write_word;
     logic [64*MACROS-1:0] read_word;
 
@@ -36,10 +40,27 @@ module fxo_ingress_fifo #(
     assign otu_ready = ready;
     assign accept = otu_valid & otu_ready;
 
-    // Count the stored words and keep four entries free for the words that
-    // may still arrive. The handshake comes late, so it only selects between
-    // counts and ready flags worked out from the registers.
-    assign nonempty = (count != 7'd0);
+    // Register the framer word at the boundary, so that no port path ends at
+    // a register-file pin. The word is written one edge after it is accepted.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            input_valid <= 1'b0;
+        end else begin
+            input_valid <= accept;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        input_data <= otu_data;
+        input_sof <= otu_sof;
+    end
+
+    // Count the accepted words, the one in the input register included, and
+    // keep four entries free for the words that may still arrive. The
+    // handshake comes late, so it only selects between counts and ready flags
+    // worked out from the registers. The word in the input register is not
+    // yet stored, so it does not make the FIFO readable.
+    assign nonempty = (count > {6'd0, input_valid});
 
     always_comb begin
         case ({accept, read_enable})
@@ -67,7 +88,7 @@ module fxo_ingress_fifo #(
         end else begin
             count <= count_next;
             ready <= ready_next & ~rst_next;
-            if (accept) begin
+            if (input_valid) begin
                 write_address <= write_address + 6'd1;
             end
             if (read_enable) begin
@@ -76,12 +97,10 @@ module fxo_ingress_fifo #(
         end
     end
 
-    // Store the frame start flags beside the macros. Every cycle with
-    // otu_ready writes the free entry at the write address, so that otu_valid,
-    // which arrives late, only moves the address.
+    // Store the frame start flags beside the macros
     always_ff @(posedge clk) begin
-        if (otu_ready) begin
-            sof_flags[write_address] <= otu_sof;
+        if (input_valid) begin
+            sof_flags[write_address] <= input_sof;
         end
     end
 
@@ -90,7 +109,7 @@ module fxo_ingress_fifo #(
     // Store the words across macros that share addresses. The write address
     // always names a free entry, because the FIFO never holds 64 words, and a
     // read needs a stored word, so a read never meets a write of its entry.
-    assign write_word = (64*MACROS)'(otu_data);
+    assign write_word = (64*MACROS)'(input_data);
 
     for (genvar index = 0; index < MACROS; index++) begin : g_macro
         fxo_regfile_64x64 u_regfile (
@@ -98,7 +117,7 @@ module fxo_ingress_fifo #(
             .read_enable   (read_enable),
             .read_address  (read_address),
             .read_data     (read_word[64*index +: 64]),
-            .write_enable  (otu_ready),
+            .write_enable  (input_valid),
             .write_address (write_address),
             .write_data    (write_word[64*index +: 64])
         );
