@@ -105,3 +105,8 @@ min = 31.8
 [[goal]]
 figure = "bench_rx_latency_cycles"
 max = 16
+
+# outline at 58% starting utilization, 1.5:1 (205.4 x 136.9 um at RTL freeze), with 1% room
+[[goal]]
+figure = "die_area_um2"
+max = 28400
