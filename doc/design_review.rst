@@ -120,3 +120,41 @@ F1     A stream disabled 3 or 4 cycles after a marker      low       The interfa
        held when its clock stopped.                                  (1.5 us) in a rare case.
 =====  ==================================================  ========  ==============================================  ==========================================
 
+Framer input register
+---------------------
+
+Registering the framer inputs after RTL freeze changed the transmit latency
+and the FIFO threshold, so the changed plan and interface specification were
+reviewed in the same way. The review stepped the FIFO count cycle by cycle
+(fill at full rate, steady state with the mapper reading 8,192 words in 8,728
+cycles, a stall and its recovery) and searched every reachable state of the
+count, the input register and a pending read. It found no case in which a
+word is lost or a write names an occupied entry.
+
+=====  ==================================================  ========  ==============================================  ==========================================
+Item   Failing case                                        Severity  Fix                                             Covered by
+=====  ==================================================  ========  ==============================================  ==========================================
+B1     The plan derived ``otu_ready`` from the count of    medium    The plan now states that the ready register     Bench threshold check in the ``stall``
+       the cycle before, which either lets the count                 takes the count and the handshake of the        and ``backpressure`` runs.
+       reach 62 or drops ready at a count of 60 after a              current edge, as the interface rule and the
+       read. The interface rule needs the handshake of               RTL do.
+       the current edge.
+B2     The count falls when the mapper reads, which no     medium    See the testbench notes.                        Bench threshold check.
+       port shows, so the rule cannot be checked from the
+       ports alone.
+B3     After a core reset with ``otu_sof`` on word 0, the  medium    The offset is valid in frame ``f`` when a word  Not produced by a bench run. The RTL sets
+       offset of frame 0 is stated as valid but has no               below index ``8192f`` carried ``otu_sof``, so   the valid bit when the mapper takes the
+       reference word.                                               never in frame 0.                               word, which meets the new statement.
+B4     The framer rule forbade the stalls that fill words  low       The interface allows a stall with ``otu_valid``  Bench run ``stall``.
+       and the plan's sizing depend on.                              at 0 while ``otu_ready`` is 1.
+B5     With a synchronous reset from the reset register,   low       None. The port registers take the reset one     Bench run ``core_reset``, which holds the
+       ``otu_ready`` would close one edge after the                  edge ahead (``reset_next``), as the section      ports to that edge.
+       domain enters reset.                                          Resets states.
+B6     The plan did not say that ``otu_sof`` passes        low       The plan states that word and flag are written  Bench run ``sof``.
+       through the input register, and a flag written                into the same entry at the same edge.
+       from the port would land on the previous word.
+B7     The FIFO's empty test was not defined. A count of   low       The plan states that the FIFO is readable only  Bench runs ``stall`` and ``backpressure``
+       one that is only the input register would read                on words already written.                       (transmit data checked bit for bit).
+       an entry in the edge that writes it.
+B8     The new boundary budgets were not derived.          low       The plan's timing budget gives them.            Sign-off timing (full5).
+=====  ==================================================  ========  ==============================================  ==========================================

@@ -89,8 +89,9 @@ a cycle exactly when that count, as it stands during the cycle, is 60 or less.
 The count therefore never exceeds 61, at least three FIFO entries stay free,
 and a word offered while ``otu_ready`` is 1 is never lost.
 
-The framer is rate-locked to the block and must keep ``otu_valid`` at 1 while
-``otu_ready`` is 1. ``otu_valid`` and ``otu_data`` are ignored while
+The framer is rate-locked to the block and keeps ``otu_valid`` at 1 while
+``otu_ready`` is 1, except in a stall, when it holds ``otu_valid`` at 0 for a
+while and the FIFO drains. ``otu_valid`` and ``otu_data`` are ignored while
 ``otu_ready`` is 0.
 
 ``otu_sof`` marks a word whose bit 0 is the first bit of an OTUC4 frame. An
@@ -150,8 +151,9 @@ SOF offset. Let ``m`` be the sequence index of the last word that carried
 ``otu_sof`` before frame ``f``. The offset in frame ``f`` is ``m + 7648k -
 8192f`` for the smallest whole ``k`` that makes it not negative, which is
 always below 7,648. It is the index within the frame of the word that is
-expected to carry the next ``otu_sof``. The offset is valid once a word with
-``otu_sof`` has been accepted since the core reset. An ``otu_sof`` word whose
+expected to carry the next ``otu_sof``. The offset is valid in frame ``f``
+when a word with an index below ``8192f`` carried ``otu_sof`` since the core
+reset, so it is never valid in frame 0. An ``otu_sof`` word whose
 distance from the previous one is not 7,648 sets the sticky bit ``SOF_ERROR``
 and becomes the new reference. When the expected word arrives without
 ``otu_sof``, ``SOF_ERROR`` is set and the prediction continues from the

@@ -23,8 +23,10 @@ Units
 =========================  ===============================  ===========================================
 Unit                       Module                           Contents
 =========================  ===============================  ===========================================
-Ingress FIFO               ``fxo_ingress_fifo``             64 x 320 bits in five fakeregfile_64x64,
-                                                            64 x 1 flop column for ``otu_sof``
+Ingress FIFO               ``fxo_ingress_fifo``             Input register for the framer word, valid
+                                                            and ``otu_sof``, 64 x 320 bits in five
+                                                            fakeregfile_64x64, 64 x 1 flop column for
+                                                            ``otu_sof``
 Mapper                     ``fxo_mapper``                   Frame counter, FAM, overhead, payload
                                                             gearbox, fill words, SOF prediction
 Scrambler                  ``fxo_scrambler``                Frame-synchronous, 80 bits a cycle
@@ -58,18 +60,19 @@ mapper takes a word in 8,192 / 8,728 = 93.9% of cycles. Because a frame holds a
 whole number of words, the payload gearbox is empty at every frame start.
 
 Ingress FIFO. 64 entries of 320 bits use five 64 x 64 macros (320 / 64). The
-framer word is registered at the block boundary and written a cycle later, so
-that the 310 ps framer budget ends at flip-flops and not at register-file
-pins. The count that sets ``otu_ready`` includes the word in that input
-register. The ``otu_ready`` register is computed from the count of the cycle
-before, so one more word can arrive after the count first reaches the
-threshold, and the read side acts a cycle after its decision. With the
-threshold at 60 the count peaks at 61, which leaves three entries free: one
-for the read side's lag and two to spare, since a write must always name a
-free entry. The input register adds one cycle to the transmit latency and
-needs no entry of its own, because it is already counted. At 94% average
-drain, a full FIFO covers a framer stall of about 60 cycles before fill words
-appear.
+framer word, its ``otu_sof`` flag and the handshake are registered at the
+block boundary, so that the 310 ps framer budget ends at flip-flops and not
+at register-file pins. The word and its flag are written into the same entry
+at the next edge. The count that sets ``otu_ready`` includes the word in the
+input register, and the ``otu_ready`` register takes its next value from that
+count and the handshake of the current edge, through a last select on
+``otu_valid``. A word arrives in a cycle that starts at a count of 60, so the
+count peaks at 61 and three entries stay free: one for the read side, which
+acts a cycle after its decision, and two to spare, since a write must always
+name a free entry. The FIFO is readable only when it holds a word that has
+been written, which the count less the input register gives. The input
+register adds one cycle to the transmit latency. At 94% average drain, a full
+FIFO covers a framer stall of about 60 cycles before fill words appear.
 
 SOF prediction. An OTUC4 frame is 489,472 bits, 1,529.6 words. Word-aligned
 frame starts recur every five frames, 7,648 words. That is less than the
@@ -118,6 +121,14 @@ ahead. Each next-state bit is an XOR of at most about 55 inputs, six levels
 of XOR2, and each feedback bit drives about 145 gates, so the feedback
 registers are kept in four copies. The loop must keep at least 60 ps of
 setup slack at SS at RTL freeze, because the kit update costs it about 57 ps.
+
+The framer inputs end at the input register. At SS that path has 690 - 310
+- 20 - 15 ps of setup and about 19 ps of derate, about 326 ps, for the wire
+from the south pins, and at FF it needs only the flip-flop's hold and 8 ps
+of uncertainty. The register files' 50 ps write hold then falls on paths
+between flip-flops, which also have 605 ps to the register files' setup at
+SS. ``otu_ready`` leaves a register with 690 - 310 - 20 - 65 = 295 ps for its
+wire.
 
 Floorplan
 ---------

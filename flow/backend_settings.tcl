@@ -27,7 +27,7 @@ set clock_wire_layer M5
 # Clock tree
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
-set macro_clock_lead 10
+set macro_clock_lead 0
 set insertion_limit 380
 set skew_limit 60
 
@@ -226,4 +226,141 @@ proc report_cell_use {stage summary} {
         $stage $cells $area [expr {100.0 * ($area + $macro_area) / $core_area}] [expr {100.0 * $slvt / $cells}]]
     puts $summary $line
     puts $line
+}
+
+# Find the driver pin of a net, or nothing
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Find the nets of a clock tree that drive registers
+proc leaf_nets {root} {
+    set leaves {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            set registers 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(BUF|INV|HB)} $master] && ![string match clk_regfile_buffer_* [$inst getName]]} {
+                    foreach pin [$inst getITerms] {
+                        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                            lappend next [$pin getNet]
+                        }
+                    }
+                } elseif {![string match ICG* $master] && ![string match clk_regfile_buffer_* [$inst getName]]} {
+                    incr registers
+                }
+            }
+            if {$registers} {
+                lappend leaves $net
+            }
+        }
+        set nets $next
+    }
+    return $leaves
+}
+
+# Hang each register-file clock buffer on the tree net whose arrival puts the
+# register files a set lead ahead of the mean register at SS, on whatever
+# parasitics the stage has estimated. Arguments: the lead in ps.
+proc aim_regfile_clocks {lead} {
+    set block [ord::get_db_block]
+    set registers [lmap pin [all_registers -rise_clock [get_clocks clk_core] -clock_pins] {
+        expr {[regexp {^(SDFH|DFF)} [get_name [get_lib_cells -of_objects [$pin instance]]]] ? $pin : [continue]}
+    }]
+    set mean [expr {[tcl::mathop::+ {*}[lmap pin $registers {lindex [pin_latency $pin func_SS clk_core] 0}]] / [llength $registers]}]
+    set target [expr {$mean - $lead}]
+    puts [format "clock: register mean %.1f ps at SS, register files aimed at %.1f ps" $mean $target]
+    set moved 0
+    set gaps {}
+    foreach buffer [$block getInsts] {
+        if {![string match clk_regfile_buffer_* [$buffer getName]]} {
+            continue
+        }
+        set macro_pin ""
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set macro_pin $iterm
+                break
+            }
+        }
+        set feed [[$buffer findITerm A] getNet]
+
+        # Find the root of this buffer's tree: the central tap or a clock gate's output
+        set root $feed
+        while {[$root getName] ne "clk_core_tap"} {
+            set driver [[driver_of $root] getInst]
+            if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+                break
+            }
+            set root [[$driver findITerm A] getNet]
+        }
+
+        # Start from the net above the leaf nearest the register file's clock pin
+        set box [$macro_pin getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        set nearest_distance inf
+        foreach net [leaf_nets $root] {
+            foreach sink [$net getITerms] {
+                if {[$sink isOutputSignal]} {
+                    continue
+                }
+                set sink_box [$sink getBBox]
+                set distance [expr {abs(([$sink_box xMin] + [$sink_box xMax]) / 2 - $x) + abs(([$sink_box yMin] + [$sink_box yMax]) / 2 - $y)}]
+                if {$distance < $nearest_distance} {
+                    set nearest $net
+                    set nearest_distance $distance
+                }
+            }
+        }
+        set start [[[driver_of $nearest] getInst] findITerm A]
+        set start [expr {[$start getNet] eq "NULL" ? $nearest : [$start getNet]}]
+
+        # Measure the stage from the feed to the register file, then walk up the tree
+        set feed_driver [driver_of $feed]
+        set macro_sta_pin [get_pins [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]]
+        set feed_sta_pin [get_pins [[$feed_driver getInst] getName]/[[$feed_driver getMTerm] getName]]
+        set stage [expr {[lindex [pin_latency $macro_sta_pin func_SS clk_core] 0] - [lindex [pin_latency $feed_sta_pin func_SS clk_core] 0]}]
+        set best ""
+        set best_gap inf
+        set net $start
+        while {1} {
+            set driver [driver_of $net]
+            if {$driver eq ""} {
+                break
+            }
+            set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+            set gap [expr {[lindex [pin_latency $pin func_SS clk_core] 0] + $stage - $target}]
+            if {abs($gap) < abs($best_gap)} {
+                set best $net
+                set best_gap $gap
+            }
+            if {[$net getName] eq [$root getName] || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        if {$best ne "" && $best ne $feed} {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $best
+            incr moved
+        }
+        lappend gaps $best_gap
+        puts [format "clock: %s feeds %s from %s, %+.1f ps from the aim" [$buffer getName] \
+            [[$macro_pin getInst] getName] [[expr {$best eq "" ? $feed : $best}] getName] $best_gap]
+    }
+    puts "clock: [llength $gaps] register-file buffers aimed, $moved moved to another tree net"
 }

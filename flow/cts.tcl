@@ -16,15 +16,6 @@ proc center {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
 # Take the register files' clock pins off their nets until the trees stand
 set macro_pins {}
 foreach inst [$block getInsts] {
@@ -151,39 +142,6 @@ report_cts -out_file $out/cts_gated.rpt
 clock_tree_synthesis -clk_nets {clk_core_tap clk_fabric} -buf_list $tree_buffers
 report_cts -out_file $out/cts.rpt
 
-# Find the nets of a tree that drive registers
-proc leaf_nets {root} {
-    set leaves {}
-    set nets [list $root]
-    while {[llength $nets]} {
-        set next {}
-        foreach net $nets {
-            set registers 0
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    continue
-                }
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {[regexp {^(BUF|INV|HB)} $master]} {
-                    foreach pin [$inst getITerms] {
-                        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-                            lappend next [$pin getNet]
-                        }
-                    }
-                } elseif {![string match ICG* $master]} {
-                    incr registers
-                }
-            }
-            if {$registers} {
-                lappend leaves $net
-            }
-        }
-        set nets $next
-    }
-    return $leaves
-}
-
 # Each register file gets a clock buffer of its own beside its pins, fed from
 # the net above the nearest leaf, because its two 25 fF clock pins would slow
 # a shared leaf by over 200 ps.
@@ -231,53 +189,14 @@ dict for {macro entries} $macros {
     foreach entry $entries {
         [lindex $entry 0] connect $macro_clock
     }
-    lappend macro_buffers [list $buffer [lindex $entries 0 0] $root]
 }
 detailed_placement
 
-# Move each register-file buffer up its tree until its clock comes a little
-# ahead of the mean register, which favours the register-file read paths
+# Hang each register-file buffer where its clock meets the mean register.
+# Routing aims them again on its global routes, because the placement
+# estimate had them up to 22 ps late against the extracted wires (run full4).
 estimate_parasitics -placement
-set registers [lmap pin [all_registers -rise_clock [get_clocks clk_core] -clock_pins] {
-    expr {[regexp {^(SDFH|DFF)} [get_name [get_lib_cells -of_objects [$pin instance]]]] ? $pin : [continue]}
-}]
-set mean [expr {[tcl::mathop::+ {*}[lmap pin $registers {lindex [pin_latency $pin func_SS clk_core] 0}]] / [llength $registers]}]
-set target [expr {$mean - $macro_clock_lead}]
-foreach entry $macro_buffers {
-    lassign $entry buffer macro_pin root
-    set feed [[$buffer findITerm A] getNet]
-    set feed_driver [driver_of $feed]
-    set macro_sta_pin [get_pins [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]]
-    set feed_sta_pin [get_pins [[$feed_driver getInst] getName]/[[$feed_driver getMTerm] getName]]
-    set stage [expr {[lindex [pin_latency $macro_sta_pin func_SS clk_core] 0] - [lindex [pin_latency $feed_sta_pin func_SS clk_core] 0]}]
-    set best $feed
-    set best_gap [expr {abs([lindex [pin_latency $feed_sta_pin func_SS clk_core] 0] + $stage - $target)}]
-    set net $feed
-    while {[$net getName] ne $root} {
-        set driver [[driver_of $net] getInst]
-        if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-            break
-        }
-        set net [[$driver findITerm A] getNet]
-        set up_driver [driver_of $net]
-        if {$up_driver eq ""} {
-            break
-        }
-        set up_pin [get_pins [[$up_driver getInst] getName]/[[$up_driver getMTerm] getName]]
-        set gap [expr {abs([lindex [pin_latency $up_pin func_SS clk_core] 0] + $stage - $target)}]
-        if {$gap < $best_gap} {
-            set best $net
-            set best_gap $gap
-        }
-    }
-    if {$best ne $feed} {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $best
-        estimate_parasitics -placement
-    }
-    puts [format "clock: %s feeds %s from %s, %.1f ps from the aim" [$buffer getName] \
-        [[$macro_pin getInst] getName] [$best getName] $best_gap]
-}
+aim_regfile_clocks $macro_clock_lead
 
 # Time against the built tree in both modes
 set ::clock_tree_built 1

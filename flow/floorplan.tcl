@@ -18,7 +18,8 @@ foreach inst [$block getInsts] {
 }
 puts [format "synthesized area: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Size a die of the given aspect ratio whose core holds the area at the start utilization
+# Size a die of the given aspect ratio whose core holds the area at the start
+# utilization, unless the die is frozen
 set core_needed [expr {($cell_area + $macro_area) / $start_utilization}]
 set m $core_margin
 set r $aspect_ratio
@@ -32,6 +33,11 @@ set core_height [expr {round(($die_height - 2 * $m) / $row_height) * $row_height
 set core_width [expr {round(($r * $die_height - 2 * $m) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $m}]
 set die_height [expr {$core_height + 2 * $m}]
+if {[llength $frozen_die] == 2} {
+    lassign $frozen_die die_width die_height
+    set core_width [expr {$die_width - 2 * $m}]
+    set core_height [expr {$die_height - 2 * $m}]
+}
 puts [format "die %.3f x %.3f um, aspect %.4f, start utilization %.4f" $die_width $die_height \
     [expr {$die_width / $die_height}] [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 

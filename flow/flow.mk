@@ -37,7 +37,7 @@ $(FLOW)/synth/inputs.sha256: FLOW_INPUTS = $(FLOW_RTL) tools/synth.tcl $(FLOW_SD
 $(FLOW)/floorplan/inputs.sha256: FLOW_INPUTS = $(FLOW)/synth/fxo.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(FLOW_SETUP)
 $(FLOW)/scan/inputs.sha256: FLOW_INPUTS = $(FLOW)/floorplan/fxo.odb flow/scan_swap.tcl $(FLOW_SETUP)
 $(FLOW)/pdn/inputs.sha256: FLOW_INPUTS = $(FLOW)/scan/fxo.odb flow/pdn.tcl $(FLOW_SETUP)
-$(FLOW)/place/inputs.sha256: FLOW_INPUTS = $(FLOW)/pdn/fxo.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETUP)
+$(FLOW)/place/inputs.sha256: FLOW_INPUTS = $(FLOW)/pdn/fxo.odb flow/place.tcl $(FLOW_SETUP)
 
 $(FLOW)/floorplan/inputs.sha256: $(FLOW)/synth/fxo.v
 $(FLOW)/scan/inputs.sha256: $(FLOW)/floorplan/fxo.odb
@@ -92,15 +92,16 @@ $(FLOW)/%/fxo.png: $(FLOW)/%/fxo.odb flow/picture.tcl
 	@grep -h "^density map" $(FLOW)/$*/picture.log
 
 # Floorplan and scan targets
-flow-check: $(FLOW)/floorplan/fxo.odb $(FLOW)/place/fxo.odb
+# The chains are built in the stitch stage, so the check reads its layout.
+flow-check: $(FLOW)/floorplan/fxo.odb $(FLOW)/stitch/fxo.odb
 	@echo "flow: floorplan and scan check"
-	CHECK_CHAINS=1 CHECK_START=$(FLOW)/floorplan/fxo.def CHECK_DEF=$(FLOW)/place/fxo.def $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_CHAINS=1 CHECK_START=$(FLOW)/floorplan/fxo.def CHECK_DEF=$(FLOW)/stitch/fxo.def $(OPENROAD) scripts/check_floorplan.tcl
 
 # Faults that the check must catch
-flow-check-faults: $(FLOW)/floorplan/fxo.odb $(FLOW)/place/fxo.odb
+flow-check-faults: $(FLOW)/floorplan/fxo.odb $(FLOW)/stitch/fxo.odb
 	@echo "flow: floorplan check against damaged layouts"
 	@mkdir -p $(FLOW)/check
-	FLOW_DEF=$(FLOW)/place/fxo.def FLOW_OUT=$(FLOW)/check $(OPENROAD) tests/cases/floorplan_faults.tcl \
+	FLOW_DEF=$(FLOW)/stitch/fxo.def FLOW_OUT=$(FLOW)/check $(OPENROAD) tests/cases/floorplan_faults.tcl \
 	    > $(FLOW)/check/faults.log 2>&1 || { tail -20 $(FLOW)/check/faults.log; exit 1; }
 	@failed=0; for fault in $$(cat $(FLOW)/check/faults.txt); do \
 	    name=$${fault%%:*}; expected=$${fault#*:}; \

@@ -25,12 +25,39 @@ foreach cell [get_cells $control_cells] {
 }
 puts "control region: [llength [$group getInsts]] cells"
 
+# Cap the cell density over the FIFO register-file row and a band around it.
+# The rows there are cut short by the macros, and the encoder cells crowded
+# into those partial rows beyond what the ECO's upsizing needs.
+set fifo_box ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $fifo_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {$fifo_box eq ""} {
+        set fifo_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+        lassign $fifo_box x1 y1 x2 y2
+        set fifo_box [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+            [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+    }
+}
+set core [$block getCoreArea]
+lassign $fifo_box x1 y1 x2 y2
+set band [expr {round($fifo_row_band * $dbu)}]
+set region [list [expr {max([$core xMin], $x1 - $band) / double($dbu)}] [expr {max([$core yMin], $y1 - $band) / double($dbu)}] \
+    [expr {min([$core xMax], $x2 + $band) / double($dbu)}] [expr {min([$core yMax], $y2 + $band) / double($dbu)}]]
+set fifo_row_blockage [create_blockage -region $region -max_density [expr {round(100 * $fifo_row_density)}]]
+puts [format "FIFO row: cells held to %.0f%% of the free area in (%.1f %.1f) (%.1f %.1f) um" \
+    [expr {100 * $fifo_row_density}] {*}$region]
+
 # Buffer the ports and place for timing and routes
 buffer_ports
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Stitch the scan chains by the places of the first global placement
-source flow/scan_stitch.tcl
+# Drop the density cap once the cells are spread, since legalization takes
+# every blockage as hard and the row's taps lie under it
+odb::dbBlockage_destroy $fifo_row_blockage
 
 # Repair slew, load and timing on placed wires
 estimate_parasitics -placement

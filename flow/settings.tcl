@@ -14,6 +14,10 @@ set start_utilization 0.58
 set aspect_ratio 1.5
 set core_margin 1.08
 
+# Die of the RTL freeze, kept while the start utilization stays within the
+# floorplan check's window. Leave it empty to size the die afresh.
+set frozen_die {205.362 136.890}
+
 # Macros
 set fifo_master fakeregfile_64x64
 set deskew_master fakeregfile_128x64
@@ -64,5 +68,7 @@ set control_region {10.0 40.0}
 set setup_margin 60
 set encoder_cells {u_tx.*encoder*}
 set encoder_padding {-left 3 -right 3}
+set fifo_row_density 0.45
+set fifo_row_band 10.8
 set encoder_loop {u_tx.*encoder.feedback_in* u_tx.*encoder.parity_*}
 set density_bin 10.8

@@ -47,69 +47,16 @@ proc loads {net} {
     return $count
 }
 
-# Undo any earlier stitching: scan inputs, lockup latches and the logic that
-# only they used. Placement may stitch chains of its own, and this stage alone
-# sets the order that the chain list records.
-set undone 0
+# Require unstitched flops, since this stage alone builds the chains
+set stitched 0
 foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match $scan_flop_pattern $master]} {
-        set si [$inst findITerm SI]
-        if {[$si getNet] ne "NULL"} {
-            $si disconnect
-            incr undone
-        }
-    } elseif {[string match DLL* $master] && [string match scan_lockup* [$inst getName]]} {
-        set latched [[$inst findITerm Q] getNet]
-        odb::dbInst_destroy $inst
-        if {$latched ne "NULL"} {
-            odb::dbNet_destroy $latched
-        }
+    if {[string match $scan_flop_pattern [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} {
+        incr stitched
     }
 }
-for {set k 0} {$k < $scan_chains} {incr k} {
-    set net [[$block findBTerm "scan_out\[$k\]"] getNet]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-            [$inst findITerm A] disconnect
-        }
-    }
+if {$stitched > 0} {
+    error "$stitched scan flip-flops already have a scan input"
 }
-set removed 1
-set dead_cells 0
-while {$removed} {
-    set removed 0
-    foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|HB|INV|TIE)} [[$inst getMaster] getName]]} {
-            continue
-        }
-        set used 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {[$iterm isOutputSignal] && $net ne "NULL" && [loads $net] > 0} {
-                set used 1
-            }
-        }
-        if {!$used} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getBTerms]] == 0} {
-                    odb::dbNet_destroy $net
-                }
-            }
-            odb::dbInst_destroy $inst
-            incr dead_cells
-            set removed 1
-        }
-    }
-}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
-    }
-}
-puts "scan stitch: $undone scan inputs cleared, $dead_cells unused buffers, inverters and ties removed"
 
 # Collect the scan flip-flops with their clock ports and places
 set flops {}
@@ -285,22 +232,42 @@ for {set k 0} {$k < $scan_chains} {incr k} {
 close $list_file
 puts [format "scan stitch: %d lockup latches, %.0f um of flop-to-flop distance" $lockups [expr {$link_length / double($dbu)}]]
 
-# Drop the ties that nothing reads any more
-foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set used 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isOutputSignal] && $net ne "NULL" && [loads $net] > 0} {
-            set used 1
+# Drop the ties and port buffers that nothing reads any more, with their nets
+set dropped 0
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|HB|INV|TIE)} [[$inst getMaster] getName]]} {
+            continue
         }
-    }
-    if {!$used} {
+        set used 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [loads $net] > 0} {
+                set used 1
+            }
+        }
+        if {$used} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+        }
         odb::dbInst_destroy $inst
+        incr dropped
+        set removed 1
     }
 }
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+puts "scan stitch: $dropped unread ties and buffers removed"
 
 # Keep the scan ports' buffers through later repairs, which would otherwise
 # trade them for pairs of inverters

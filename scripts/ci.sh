@@ -25,7 +25,7 @@ check() {
 
 check "sign-off of sources, bench, coverage and mutants" signoff run signoff/fxo.toml --only lock,design,bench,coverage,mutants -j 8
 check "bench in the four-state simulator" make sim
-check "flow to placement" make flow-place
+check "flow to placement and scan chains" make flow-stitch
 check "floorplan and scan targets" make flow-check
 check "feed points of the bumps match the power grid" make check-feed-points
 check "feed-point script against its test cases" make check-feed-points-faults
