@@ -5,6 +5,14 @@ source flow/settings.tcl
 # Corners
 set lib_dir $platform_dir/lib/NLDM
 set rc_rules $platform_dir/rcx_patterns.rules
+set layer_rc $platform_dir/setRC.tcl
+
+# Take the Liberty, extraction rules and layer RC of a kit update where given
+foreach {name variable} {FLOW_LIB_DIR lib_dir FLOW_RC_RULES rc_rules FLOW_LAYER_RC layer_rc} {
+    if {[info exists env($name)]} {
+        set $variable $env($name)
+    }
+}
 set cell_groups {AO INVBUF OA SEQ SIMPLE}
 set cell_vts {LVT RVT SLVT}
 set macro_masters [list $fifo_master $deskew_master]
@@ -28,6 +36,7 @@ set clock_wire_layer M5
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_lead 0
+set macro_clock_reach 25.0
 set insertion_limit 380
 set skew_limit 60
 
@@ -271,11 +280,40 @@ proc leaf_nets {root} {
     return $leaves
 }
 
+# Find every net of a clock tree below its root, through buffers and inverters
+proc tree_nets {root} {
+    set found {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            lappend found $net
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ![string match clk_regfile_buffer_* [$inst getName]]} {
+                    foreach pin [$inst getITerms] {
+                        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                            lappend next [$pin getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
 # Hang each register-file clock buffer on the tree net whose arrival puts the
 # register files a set lead ahead of the mean register at SS, on whatever
 # parasitics the stage has estimated. Arguments: the lead in ps.
 proc aim_regfile_clocks {lead} {
+    global macro_clock_reach
     set block [ord::get_db_block]
+    set reach [expr {round($macro_clock_reach * [$block getDbUnitsPerMicron])}]
     set registers [lmap pin [all_registers -rise_clock [get_clocks clk_core] -clock_pins] {
         expr {[regexp {^(SDFH|DFF)} [get_name [get_lib_cells -of_objects [$pin instance]]]] ? $pin : [continue]}
     }]
@@ -329,29 +367,48 @@ proc aim_regfile_clocks {lead} {
         set start [[[driver_of $nearest] getInst] findITerm A]
         set start [expr {[$start getNet] eq "NULL" ? $nearest : [$start getNet]}]
 
-        # Measure the stage from the feed to the register file, then walk up the tree
-        set feed_driver [driver_of $feed]
-        set macro_sta_pin [get_pins [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]]
-        set feed_sta_pin [get_pins [[$feed_driver getInst] getName]/[[$feed_driver getMTerm] getName]]
-        set stage [expr {[lindex [pin_latency $macro_sta_pin func_SS clk_core] 0] - [lindex [pin_latency $feed_sta_pin func_SS clk_core] 0]}]
-        set best ""
-        set best_gap inf
+        # Take as candidates the nets above that leaf and every net of the
+        # tree driven from near the buffer, which gives a finer choice of arrival
+        set candidates {}
         set net $start
         while {1} {
             set driver [driver_of $net]
             if {$driver eq ""} {
                 break
             }
+            lappend candidates $net
+            if {[$net getName] eq [$root getName] || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        lassign [$buffer getLocation] buffer_x buffer_y
+        foreach net [tree_nets $root] {
+            set driver [driver_of $net]
+            if {$driver eq "" || [lsearch -exact $candidates $net] >= 0} {
+                continue
+            }
+            lassign [[$driver getInst] getLocation] driver_x driver_y
+            if {abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y) <= $reach} {
+                lappend candidates $net
+            }
+        }
+
+        # Measure the stage from the feed to the register file, then pick the nearest arrival
+        set feed_driver [driver_of $feed]
+        set macro_sta_pin [get_pins [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]]
+        set feed_sta_pin [get_pins [[$feed_driver getInst] getName]/[[$feed_driver getMTerm] getName]]
+        set stage [expr {[lindex [pin_latency $macro_sta_pin func_SS clk_core] 0] - [lindex [pin_latency $feed_sta_pin func_SS clk_core] 0]}]
+        set best ""
+        set best_gap inf
+        foreach net $candidates {
+            set driver [driver_of $net]
             set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
             set gap [expr {[lindex [pin_latency $pin func_SS clk_core] 0] + $stage - $target}]
             if {abs($gap) < abs($best_gap)} {
                 set best $net
                 set best_gap $gap
             }
-            if {[$net getName] eq [$root getName] || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
-                break
-            }
-            set net [[[$driver getInst] findITerm A] getNet]
         }
         if {$best ne "" && $best ne $feed} {
             [$buffer findITerm A] disconnect
@@ -363,4 +420,45 @@ proc aim_regfile_clocks {lead} {
             [[$macro_pin getInst] getName] [[expr {$best eq "" ? $feed : $best}] getName] $best_gap]
     }
     puts "clock: [llength $gaps] register-file buffers aimed, $moved moved to another tree net"
+}
+
+# Keep via stacks from above out of a strip along each register file's pin
+# edge, because wires that cross the macro rows dropped vias onto the pin exits
+# there and left spacing violations that the router could not clear. Returns
+# the obstructions, which remove_pin_strips takes away after routing.
+proc add_pin_strips {} {
+    global pin_strip_outside pin_strip_inside pin_strip_layers
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set dbu [$block getDbUnitsPerMicron]
+    set strips {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+                set pin_x [[$iterm getBBox] xMin]
+                break
+            }
+        }
+        if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+            set left [expr {[$box xMin] - round($pin_strip_outside * $dbu)}]
+            set right [expr {[$box xMin] + round($pin_strip_inside * $dbu)}]
+        } else {
+            set left [expr {[$box xMax] - round($pin_strip_inside * $dbu)}]
+            set right [expr {[$box xMax] + round($pin_strip_outside * $dbu)}]
+        }
+        foreach layer $pin_strip_layers {
+            lappend strips [odb::dbObstruction_create $block [$tech findLayer $layer] $left [$box yMin] $right [$box yMax]]
+        }
+    }
+    return $strips
+}
+
+proc remove_pin_strips {strips} {
+    foreach strip $strips {
+        odb::dbObstruction_destroy $strip
+    }
 }

@@ -3,7 +3,7 @@
 source flow/backend_settings.tcl
 read_db $env(FLOW_DB)
 read_scenes {func shift} {SS TT FF}
-source $platform_dir/setRC.tcl
+source $layer_rc
 set_dont_use $backend_dont_use
 set_wire_rc -clock -layer $clock_wire_layer
 

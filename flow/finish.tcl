@@ -40,7 +40,7 @@ if {[info exists env(FLOW_MODE)]} {
     read_db $env(FLOW_DB)
     set ::clock_tree_built 1
     read_scenes {func} {SS TT FF}
-    source $platform_dir/setRC.tcl
+    source $layer_rc
     reread_modes {func}
     set block [ord::get_db_block]
 

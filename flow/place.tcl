@@ -25,9 +25,9 @@ foreach cell [get_cells $control_cells] {
 }
 puts "control region: [llength [$group getInsts]] cells"
 
-# Cap the cell density over the FIFO register-file row and a band around it.
-# The rows there are cut short by the macros, and the encoder cells crowded
-# into those partial rows beyond what the ECO's upsizing needs.
+# Cap the cell density on the partial rows around the FIFO register-file row.
+# The macros cut those rows short, and the encoder cells crowded into them
+# beyond what the ECO's upsizing needs.
 set fifo_box ""
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $fifo_master} {
@@ -43,8 +43,8 @@ foreach inst [$block getInsts] {
     }
 }
 set core [$block getCoreArea]
-lassign $fifo_box x1 y1 x2 y2
 set band [expr {round($fifo_row_band * $dbu)}]
+lassign $fifo_box x1 y1 x2 y2
 set region [list [expr {max([$core xMin], $x1 - $band) / double($dbu)}] [expr {max([$core yMin], $y1 - $band) / double($dbu)}] \
     [expr {min([$core xMax], $x2 + $band) / double($dbu)}] [expr {min([$core yMax], $y2 + $band) / double($dbu)}]]
 set fifo_row_blockage [create_blockage -region $region -max_density [expr {round(100 * $fifo_row_density)}]]

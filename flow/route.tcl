@@ -4,7 +4,7 @@ source flow/backend_settings.tcl
 read_db $env(FLOW_DB)
 set ::clock_tree_built 1
 read_scenes {func shift} {SS FF}
-source $platform_dir/setRC.tcl
+source $layer_rc
 reread_modes {func shift}
 set_dont_use $backend_dont_use
 set_wire_rc -clock -layer $clock_wire_layer
@@ -13,34 +13,8 @@ set block [ord::get_db_block]
 set out $env(FLOW_OUT)
 set summary [open $out/summary.txt w]
 
-# Keep via stacks from above out of a strip along each register file's pin
-# edge, because wires that cross the macro rows dropped vias onto the pin exits
-# there and left spacing violations that the router could not clear.
-set tech [[ord::get_db] getTech]
-set dbu [$block getDbUnitsPerMicron]
-set strips {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-            set pin_x [[$iterm getBBox] xMin]
-            break
-        }
-    }
-    if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
-        set left [expr {[$box xMin] - round($pin_strip_outside * $dbu)}]
-        set right [expr {[$box xMin] + round($pin_strip_inside * $dbu)}]
-    } else {
-        set left [expr {[$box xMax] - round($pin_strip_inside * $dbu)}]
-        set right [expr {[$box xMax] + round($pin_strip_outside * $dbu)}]
-    }
-    foreach layer $pin_strip_layers {
-        lappend strips [odb::dbObstruction_create $block [$tech findLayer $layer] $left [$box yMin] $right [$box yMax]]
-    }
-}
+# Keep via stacks from above off the register files' pin edges
+set strips [add_pin_strips]
 
 # Route on the grid
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
@@ -88,9 +62,7 @@ set report [open $out/drc_final.rpt]
 set violations [regexp -all -line {^violation type} [read $report]]
 close $report
 set antennas [check_antennas -report_file $out/antenna.rpt]
-foreach strip $strips {
-    odb::dbObstruction_destroy $strip
-}
+remove_pin_strips $strips
 puts $summary "route: $violations router violations, $antennas antenna violations"
 
 # Save before extraction, which drops the router's patches from the session
