@@ -6,6 +6,9 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/layout_compare.mk
+include eco/kit.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/fxo.toml
 EQUIVALENCE_CHECK := tools/equivalence.sh
@@ -35,7 +38,8 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module fxo $(RTL_FILES) \
 	    macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v sim/cells/ICGx1_ASAP7_75t_R.v
 
-# Every bench run in the four-state simulator
+# Every bench run in the four-state simulator, with the FIFO count monitor that
+# only an RTL build can hold
 BENCH_FILES = $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"]; print(" ".join(b["files"][:-1]))')
 BENCH_TOP_FILE = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["files"][-1])')
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -43,7 +47,7 @@ MACRO_MODELS = macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v sim/cells/
 
 sim:
 	@mkdir -p build/sim
-	@printf '%s\n' $(BENCH_FILES) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_TOP_FILE) > build/sim/files.f
+	@printf '%s\n' +define+FXO_TB_FIFO_MONITOR $(BENCH_FILES) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_TOP_FILE) > build/sim/files.f
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	    name=$${run#+test=}; \

@@ -1,0 +1,54 @@
+# Kit-update ECO on the frozen routed layout
+
+ECO := build/eco
+ECO_ENV = FLOW_LIB_DIR=$(KIT)/lib FLOW_RC_RULES=$(KIT)/rcx_patterns.rules FLOW_LAYER_RC=$(KIT)/setRC.tcl
+
+.PHONY: eco eco-route eco-final eco-banned-count eco-equivalence eco-gate eco-compare-frozen
+
+eco: $(ECO)/final/fxo.odb
+eco-route: $(ECO)/route/fxo.odb
+eco-final: $(ECO)/final/fxo.odb
+
+# Stage inputs, hashed as in the flow
+$(ECO)/route/inputs.sha256: FLOW_INPUTS = $(FLOW)/final/fxo.odb eco/eco.tcl tools/layout_hooks.tcl $(BACKEND_SETUP) \
+    $(KIT)/ban_list.txt $(KIT)/swap_map.txt $(KIT)/rcx_patterns.rules $(KIT)/setRC.tcl $(KIT)/lib/liberty_SS.txt
+$(ECO)/final/inputs.sha256: FLOW_INPUTS = $(ECO)/route/fxo.odb flow/finish.tcl flow/finish_gds.py $(BACKEND_SETUP)
+
+$(ECO)/route/inputs.sha256: $(FLOW)/final/fxo.odb kit-update
+$(ECO)/final/inputs.sha256: $(ECO)/route/fxo.odb
+
+$(ECO)/%/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(FLOW_INPUTS)); echo "CW_LANES=$(CW_LANES)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO)/route/fxo.odb $(ECO)/final/fxo.odb: FLOW_THREADS = $(BACKEND_THREADS)
+
+# Swap, repair and route again at the raised capacitance
+$(ECO)/route/fxo.odb: $(ECO)/route/inputs.sha256
+	@echo "eco: swap, repair and route on $(FLOW)/final/fxo.odb"
+	@start=$$(date +%s); \
+	$(ECO_ENV) ECO_KIT=$(KIT) FLOW_DB=$(FLOW)/final/fxo.odb FLOW_OUT=$(ECO)/route $(LAYOUT) eco/eco.tcl \
+	    > $(ECO)/route/eco.log 2>&1 || { tail -20 $(ECO)/route/eco.log; exit 1; }; \
+	echo "eco: took $$(( $$(date +%s) - start )) s"
+	@cat $(ECO)/route/summary.txt
+
+# Netlist, parasitics, GDS and reports at the raised capacitance
+$(ECO)/final/fxo.odb: $(ECO)/final/inputs.sha256
+	$(call finish_layout,$(ECO)/route/fxo.odb,$(ECO)/final,$(ECO_ENV))
+
+# No banned instance in the ECO netlist
+eco-banned-count: $(ECO)/final/fxo.odb
+	python3 scripts/count_banned.py $(KIT)/ban_list.txt $(ECO)/final/fxo.v
+
+# ECO netlist against the RTL
+eco-equivalence: $(ECO)/final/fxo.odb
+	$(EQUIVALENCE_CHECK) $(ECO)/final/fxo.v $(FLOW)/synth/stages build/equivalence/eco $(RTL_FILES)
+
+# Constraints, supplies, wires and slack of the ECO layout, at the raised capacitance
+eco-gate: $(ECO)/final/fxo.odb
+	$(ECO_ENV) GATE_RUNS="$(GATE_RUNS)" LAYOUT="$(LAYOUT)" bash scripts/flow_gate.sh $(ECO)/final $(ECO)/gate
+
+# Macros and supply wiring against the frozen layout
+eco-compare-frozen: $(ECO)/final/fxo.odb
+	$(MAKE) compare-frozen START_DEF=$(FLOW)/final/fxo.def ECO_DEF=$(ECO)/final/fxo.def

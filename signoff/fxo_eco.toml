@@ -1,0 +1,46 @@
+# Kit-update ECO of fxo: the same limits, modes and settings, with the kit
+# update's Liberty and raised capacitance at every corner
+include = ["signoff/fxo.limits.toml", "signoff/fxo.sources.toml", "signoff/fxo.common.toml"]
+name = "fxo-eco"
+design = "design.json"
+
+[vars]
+flow = "build/flow"
+eco = "build/eco"
+kit = "build/kit"
+lib = "build/kit/lib"
+
+[files]
+synth = "$flow/synth/fxo.v"
+def = "$eco/final/fxo.def"
+gds = "$eco/final/fxo.gds"
+
+# The kit's Liberty without the banned cells, so that no banned instance can
+# be timed, and its extraction rules with the raised capacitance
+[[corner]]
+name = "SS"
+lib = ["$lib/asap7sc7p5t_*_SS_nldm_*.lib*"]
+rcx = "$kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+lib = ["$lib/asap7sc7p5t_*_TT_nldm_*.lib*"]
+rcx = "$kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+lib = ["$lib/asap7sc7p5t_*_FF_nldm_*.lib*"]
+rcx = "$kit/rcx_patterns.rules"
+
+# The frozen routed layout that the ECO starts from. Macros and the supply
+# wiring on M1 to M7 are compared by the project's own check.
+[frozen]
+start = "$flow/final/fxo.def"
+keep = ["ports", "pins", "pin_order", "outline", "logic"]
+layers = ["M8", "M9"]
+reason = "the kit update may swap, size and add cells and reroute signal nets, but not move macros, pins or the power grid"
+
+# Size of the change
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_removed + cells_resized"
