@@ -77,6 +77,7 @@
       "+test=fabric_reset",
       "+test=core_reset",
       "+test=stall",
+      "+test=backpressure",
       "+test=handshake_reset",
       "+test=skew",
       "+test=line_errors",

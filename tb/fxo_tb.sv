@@ -162,6 +162,20 @@ module fxo_tb;
     bit             ready_sample_value [$];
     longint         ready_sample_accepted [$];
     longint         ready_bound_checks;
+    bit             ready_previous;
+    longint         ready_falls;
+
+    // Words that the block holds, from the FIFO's register-file enables
+    bit             fifo_accept_next;
+    bit             fifo_read_next;
+    bit             fifo_count_active;
+    longint         fifo_count;
+    longint         fifo_count_peak;
+    longint         fifo_count_checks;
+    longint         fifo_cycles_at_limit;
+    longint         fifo_falls_checked;
+    bit             fifo_ready_before;
+    bit             fifo_threshold_expected;
 
     // Sticky expectation, collected from model events
     bit [4:0]       sticky_expect;
@@ -324,6 +338,7 @@ module fxo_tb;
                 fill_words_since_core_reset = 0;
                 first_ready_cycle = -1;
                 fifo_accepted = 0;
+                ready_previous = 1'b0;
                 $display("core reset released at cycle %0d", core_cycle);
             end
         end
@@ -376,6 +391,18 @@ module fxo_tb;
         end
         check_ready_samples();
 
+        // Count the falls of otu_ready out of reset
+        if (first_ready_cycle >= 0 && rst_core_n && !in_core_reset_window()) begin
+            if (ready_previous && !ready) begin
+                ready_falls++;
+            end
+            ready_previous = ready;
+        end
+
+`ifdef FXO_TB_FIFO_MONITOR
+        check_fifo_count(ready);
+`endif
+
         // Offer the next framer word; junk while ready is low
         offer = framer_stall == 0;
         if (framer_stall > 0) begin
@@ -397,6 +424,7 @@ module fxo_tb;
             otu_data = random.bus();
             otu_sof = random.next() % 2;
         end
+        fifo_accept_next = ready && offer;
     endtask
 
     // The FIFO holds at most the words taken since reset less those already on the
@@ -425,6 +453,95 @@ module fxo_tb;
         ready_sample_value.delete();
         ready_sample_accepted.delete();
     endfunction
+
+`ifdef FXO_TB_FIFO_MONITOR
+    // Register-file enables of the ingress FIFO. A netlist has none of these
+    // names, so only RTL builds define FXO_TB_FIFO_MONITOR.
+    localparam int FIFO_MACROS = (BUS_BITS + 63) / 64;
+
+    logic [FIFO_MACROS-1:0] fifo_write_enables;
+    logic [FIFO_MACROS-1:0] fifo_read_enables;
+
+    for (genvar m = 0; m < FIFO_MACROS; m++) begin : g_fifo_probe
+        assign fifo_write_enables[m] = dut.u_tx.u_fifo.g_macro[m].u_regfile.write_enable;
+        assign fifo_read_enables[m] = dut.u_tx.u_fifo.g_macro[m].u_regfile.read_enable;
+    end
+
+    // Hold otu_ready to the words accepted since the core reset less the words
+    // read from the FIFO. The enables sampled now act at the coming edge.
+    function automatic void check_fifo_count(bit ready);
+        bit write_now;
+        bit read_now;
+
+        // Apply the edge that has just passed
+        if (fifo_count_active) begin
+            fifo_count += longint'(fifo_accept_next) - longint'(fifo_read_next);
+        end
+        fifo_read_next = 1'b0;
+
+        // Stop while the core is in reset, start again at the first otu_ready after it
+        if (in_core_reset_window()) begin
+            fifo_count_active = 1'b0;
+            return;
+        end
+        if (!fifo_count_active) begin
+            if (rst_core_n && first_ready_cycle == core_cycle) begin
+                fifo_count_active = 1'b1;
+                fifo_count = 0;
+                fifo_ready_before = 1'b0;
+            end else begin
+                if (rst_core_n && (fifo_write_enables !== '0 || fifo_read_enables !== '0)) begin
+                    board.fail($sformatf("FIFO enables write %b, read %b before otu_ready first rises after the core reset",
+                                         fifo_write_enables, fifo_read_enables), "fifo");
+                end
+                return;
+            end
+        end
+
+        // Every macro takes the same enables
+        if ($isunknown({fifo_write_enables, fifo_read_enables})
+            || (fifo_write_enables != '0 && fifo_write_enables != '1)
+            || (fifo_read_enables != '0 && fifo_read_enables != '1)) begin
+            board.fail($sformatf("FIFO macro enables disagree at cycle %0d: write %b, read %b", core_cycle,
+                                 fifo_write_enables, fifo_read_enables), "fifo");
+        end
+        write_now = fifo_write_enables[0] === 1'b1;
+        read_now = fifo_read_enables[0] === 1'b1;
+
+        // An accepted word is written at the next edge, and nothing else is
+        if (write_now != fifo_accept_next) begin
+            board.fail($sformatf("FIFO write enable is %0d at cycle %0d, but %0s word was accepted at the edge before",
+                                 write_now, core_cycle, fifo_accept_next ? "a" : "no"), "fifo");
+        end
+
+        // A read takes a stored word, and the word in the input register is not stored yet
+        if (read_now && fifo_count - longint'(write_now) < 1) begin
+            board.fail($sformatf("FIFO read at cycle %0d with %0d words held, %0d of them in the input register",
+                                 core_cycle, fifo_count, write_now), "fifo");
+        end
+
+        // otu_ready is 1 exactly when the count is at most 60, so the count stops at 61
+        fifo_count_checks++;
+        if (fifo_count > fifo_count_peak) begin
+            fifo_count_peak = fifo_count;
+        end
+        if (fifo_count == READY_LIMIT + 1) begin
+            fifo_cycles_at_limit++;
+        end
+        if (fifo_count > READY_LIMIT + 1 || fifo_count < 0) begin
+            board.fail($sformatf("the block holds %0d words at cycle %0d", fifo_count, core_cycle), "fifo");
+        end
+        if (ready != (fifo_count <= READY_LIMIT)) begin
+            board.fail($sformatf("otu_ready is %0d at cycle %0d with %0d words held", ready, core_cycle, fifo_count),
+                       "fifo");
+        end
+        if (fifo_ready_before && !ready) begin
+            fifo_falls_checked++;
+        end
+        fifo_ready_before = ready;
+        fifo_read_next = read_now;
+    endfunction
+`endif
 
     function automatic bit in_core_reset_window();
         if (!rst_core_n) begin
@@ -845,6 +962,19 @@ module fxo_tb;
         if (ready_bound_checks == 0 && framer_accepted_total > 0) begin
             board.fail("the FIFO bound never applied, so otu_ready went unchecked", "bench");
         end
+`ifdef FXO_TB_FIFO_MONITOR
+        $display("run %s: otu_ready held to the FIFO count in %0d cycles, count at most %0d, at %0d in %0d cycles, otu_ready fell %0d times",
+                 test_name, fifo_count_checks, fifo_count_peak, READY_LIMIT + 1, fifo_cycles_at_limit, fifo_falls_checked);
+        if (fifo_count_checks == 0 && framer_accepted_total > 0) begin
+            board.fail("the FIFO count was never checked", "bench");
+        end
+        if (fifo_threshold_expected && (fifo_count_peak < READY_LIMIT + 1 || fifo_falls_checked == 0)) begin
+            board.fail($sformatf("the FIFO count peaked at %0d and otu_ready fell %0d times, so the threshold went unchecked",
+                                 fifo_count_peak, fifo_falls_checked), "bench");
+        end
+`else
+        $display("run %s: FIFO count monitor not built, so otu_ready is held to the port bound alone", test_name);
+`endif
         if (lock.ambiguous > 0) begin
             board.fail($sformatf("the stimulus let %0d receive events fall where the outcome is not defined: %s",
                                  lock.ambiguous, lock.ambiguous_reason), "bench");
@@ -925,6 +1055,18 @@ module fxo_tb;
         first_ready_cycle = -1;
         fifo_accepted = 0;
         ready_bound_checks = 0;
+        ready_previous = 1'b0;
+        ready_falls = 0;
+        fifo_accept_next = 1'b0;
+        fifo_read_next = 1'b0;
+        fifo_count_active = 1'b0;
+        fifo_count = 0;
+        fifo_count_peak = 0;
+        fifo_count_checks = 0;
+        fifo_cycles_at_limit = 0;
+        fifo_falls_checked = 0;
+        fifo_ready_before = 1'b0;
+        fifo_threshold_expected = 1'b0;
         sticky_expect = '0;
         sticky_dont_care = '0;
         sof_events_seen = 0;
@@ -955,6 +1097,7 @@ module fxo_tb;
             "fabric_reset":    run_fabric_reset();
             "core_reset":      run_core_reset();
             "stall":           run_stall();
+            "backpressure":    run_backpressure();
             "handshake_reset": run_handshake_reset();
             "skew":            run_skew();
             "line_errors":     run_line_errors();

@@ -10,6 +10,7 @@ package fxo_tb_pkg;
     localparam int LOOKAHEAD      = 8;
     localparam int CHANNEL_BASE_BITS = 300;
     localparam int FIFO_WORDS     = 64;
+    localparam int READY_LIMIT    = 60;
 
     // Reset windows, in cycles from the pin edge seen at a falling clock edge
     localparam int RESET_ENTER = 3;

@@ -248,11 +248,30 @@
         check_status("lanes enabled after core reset");
     endtask
 
+    // Wait until otu_ready falls again, as it does once the FIFO is full
+    task automatic wait_ready_fall(longint limit, string where);
+        longint falls;
+        longint waited;
+        falls = ready_falls;
+        waited = 0;
+        while (ready_falls == falls && waited < limit) begin
+            @(core_tick);
+            waited++;
+        end
+        if (ready_falls == falls) begin
+            board.fail($sformatf("%s: otu_ready did not fall within %0d cycles", where, limit), "run");
+        end else begin
+            $display("%s: otu_ready falls at cycle %0d, %0d words after the core reset", where, core_cycle,
+                     fifo_accepted);
+        end
+    endtask
+
     // A 100-cycle framer stall in the middle of a frame
     task automatic run_stall();
         longint fills_before;
         channel_mixed();
         framer_sof_enable = 1'b0;
+        fifo_threshold_expected = 1'b1;
         start_run();
         wait_aligned(9000, "stall");
         wait_core(500);
@@ -265,8 +284,60 @@
         if (tx.fill_words == fills_before) begin
             board.fail("the stall produced no fill word", "run");
         end
+        wait_ready_fall(2000, "stall: FIFO full again");
         wait_intervals(1);
         check_status("after the stall");
+        clear_sticky(STICKY_UNDERRUN);
+        check_status("UNDERRUN cleared");
+    endtask
+
+    // Framer held at the FIFO threshold, then short and long stalls and the refill
+    task automatic run_backpressure();
+        longint falls_before;
+        longint fills_before;
+        channel_mixed();
+        framer_sof_enable = 1'b0;
+        fifo_threshold_expected = 1'b1;
+        start_run();
+
+        // Offer every cycle until the FIFO first closes
+        wait_ready_fall(4000, "backpressure: FIFO first full");
+
+        // Hold the FIFO at the threshold for a whole frame, which takes in the
+        // frame start and its 32 cycles of alignment marker and overhead
+        falls_before = ready_falls;
+        fills_before = tx.fill_words;
+        wait_intervals(4);
+        $display("backpressure: otu_ready fell %0d times in four intervals at the threshold", ready_falls - falls_before);
+        if (ready_falls - falls_before < 10) begin
+            board.fail("otu_ready fell fewer than 10 times while the FIFO was held full", "run");
+        end
+        if (tx.fill_words != fills_before) begin
+            board.fail("fill words were sent while the FIFO was held full", "run");
+        end
+
+        // Stalls of 1 to 4 cycles at the threshold
+        for (int length = 1; length <= 4; length++) begin
+            framer_stall = length;
+            wait_core(37);
+        end
+        if (tx.fill_words != fills_before) begin
+            board.fail("fill words were sent after short stalls at the threshold", "run");
+        end
+
+        // A stall that empties the FIFO, then the refill
+        $display("backpressure: framer stops for 90 cycles at cycle %0d, frame %0d cycle %0d", core_cycle,
+                 tx.model.frame, tx.model.frame_cycle);
+        framer_stall = 90;
+        wait_core(90);
+        wait_ready_fall(2000, "backpressure: FIFO full again");
+        wait_core(200);
+        $display("backpressure: %0d fill words", tx.fill_words - fills_before);
+        if (tx.fill_words == fills_before) begin
+            board.fail("the 90-cycle stall produced no fill word", "run");
+        end
+        wait_aligned(9000, "backpressure");
+        check_status("after the backpressure stalls");
         clear_sticky(STICKY_UNDERRUN);
         check_status("UNDERRUN cleared");
     endtask
