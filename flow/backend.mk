@@ -63,21 +63,28 @@ $(FLOW)/route/fxo.odb: $(FLOW)/route/inputs.sha256
 	@cat $(FLOW)/route/summary.txt
 
 # Final database, netlist, parasitics, GDS and timing reports of each mode
-$(FLOW)/final/fxo.odb: $(FLOW)/final/inputs.sha256
-	@echo "flow: finishing"
+#
+# Arguments: the routed database, the output folder, and settings put ahead
+# of each layout run (a kit update's views, for the ECO).
+define finish_layout
+	@echo "flow: finishing $(1)"
 	@start=$$(date +%s); \
-	FLOW_DB=$(FLOW)/route/fxo.odb FLOW_OUT=$(FLOW)/final $(LAYOUT) flow/finish.tcl \
-	    > $(FLOW)/final/finish.log 2>&1 || { tail -20 $(FLOW)/final/finish.log; exit 1; }; \
-	$(STREAM) flow/finish_gds.py $(FLOW)/final/stream.txt > $(FLOW)/final/stream.log 2>&1 \
-	    || { tail -20 $(FLOW)/final/stream.log; exit 1; }; \
-	tail -1 $(FLOW)/final/stream.log; \
+	$(3) FLOW_DB=$(1) FLOW_OUT=$(2) $(LAYOUT) flow/finish.tcl \
+	    > $(2)/finish.log 2>&1 || { tail -20 $(2)/finish.log; exit 1; }; \
+	$(STREAM) flow/finish_gds.py $(2)/stream.txt > $(2)/stream.log 2>&1 \
+	    || { tail -20 $(2)/stream.log; exit 1; }; \
+	tail -1 $(2)/stream.log; \
 	for run in $(REPORT_RUNS); do \
-	    FLOW_MODE=$${run%%:*} FLOW_CORNER=$${run#*:} FLOW_OUT=$(FLOW)/final $(LAYOUT) flow/finish.tcl \
-	        > $(FLOW)/final/report_$${run%%:*}_$${run#*:}.log 2>&1 || { tail -20 $(FLOW)/final/report_$${run%%:*}_$${run#*:}.log; exit 1; }; \
-	    cat $(FLOW)/final/timing/$${run%%:*}_$${run#*:}/summary.txt; \
+	    $(3) FLOW_MODE=$${run%%:*} FLOW_CORNER=$${run#*:} FLOW_OUT=$(2) $(LAYOUT) flow/finish.tcl \
+	        > $(2)/report_$${run%%:*}_$${run#*:}.log 2>&1 || { tail -20 $(2)/report_$${run%%:*}_$${run#*:}.log; exit 1; }; \
+	    cat $(2)/timing/$${run%%:*}_$${run#*:}/summary.txt; \
 	done; \
 	echo "flow: finishing took $$(( $$(date +%s) - start )) s"
-	@cat $(FLOW)/final/summary.txt
+	@cat $(2)/summary.txt
+endef
+
+$(FLOW)/final/fxo.odb: $(FLOW)/final/inputs.sha256
+	$(call finish_layout,$(FLOW)/route/fxo.odb,$(FLOW)/final,)
 
 # Hand-off views: abstract, pin order and copies, then one timing view a corner
 $(FLOW)/views/fxo.lef: $(FLOW)/views/inputs.sha256

@@ -37,8 +37,13 @@ set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_lead 0
 set macro_clock_reach 25.0
+set macro_clock_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set insertion_limit 380
 set skew_limit 60
+
+# Skew that the tree builder may spend, routing reserve included, and none on
+# data paths, so that the routed tree keeps 10 ps under the skew limit
+set tree_max_skew 12
 
 # Repair after the tree
 set slew_margin 20
@@ -308,10 +313,11 @@ proc tree_nets {root} {
 }
 
 # Hang each register-file clock buffer on the tree net whose arrival puts the
-# register files a set lead ahead of the mean register at SS, on whatever
-# parasitics the stage has estimated. Arguments: the lead in ps.
-proc aim_regfile_clocks {lead} {
-    global macro_clock_reach
+# register files a set lead ahead of the mean register at SS, then size the
+# buffer for what is left. Arguments: the lead in ps and the estimate that the
+# stage can make (-placement or -global_routing).
+proc aim_regfile_clocks {lead estimate} {
+    global macro_clock_reach macro_clock_buffers
     set block [ord::get_db_block]
     set reach [expr {round($macro_clock_reach * [$block getDbUnitsPerMicron])}]
     set registers [lmap pin [all_registers -rise_clock [get_clocks clk_core] -clock_pins] {
@@ -413,11 +419,36 @@ proc aim_regfile_clocks {lead} {
         if {$best ne "" && $best ne $feed} {
             [$buffer findITerm A] disconnect
             [$buffer findITerm A] connect $best
+            estimate_parasitics $estimate
             incr moved
         }
+
+        # Size the buffer for the rest of the gap
+        set best_master [$buffer getMaster]
+        set best_gap [expr {[lindex [pin_latency $macro_sta_pin func_SS clk_core] 0] - $target}]
+        foreach name $macro_clock_buffers {
+            set master [[ord::get_db] findMaster $name]
+            if {$master eq [$buffer getMaster]} {
+                continue
+            }
+            set previous [$buffer getMaster]
+            $buffer swapMaster $master
+            estimate_parasitics $estimate
+            set gap [expr {[lindex [pin_latency $macro_sta_pin func_SS clk_core] 0] - $target}]
+            if {abs($gap) < abs($best_gap)} {
+                set best_master $master
+                set best_gap $gap
+            } else {
+                $buffer swapMaster $previous
+            }
+        }
+        if {[$buffer getMaster] ne $best_master} {
+            $buffer swapMaster $best_master
+        }
+        estimate_parasitics $estimate
         lappend gaps $best_gap
-        puts [format "clock: %s feeds %s from %s, %+.1f ps from the aim" [$buffer getName] \
-            [[$macro_pin getInst] getName] [[expr {$best eq "" ? $feed : $best}] getName] $best_gap]
+        puts [format "clock: %s (%s) feeds %s from %s, %+.1f ps from the aim" [$buffer getName] [$best_master getName] \
+            [[$macro_pin getInst] getName] [[[$buffer findITerm A] getNet] getName] $best_gap]
     }
     puts "clock: [llength $gaps] register-file buffers aimed, $moved moved to another tree net"
 }

@@ -135,11 +135,11 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock: trees behind [llength $gated_nets] clock gates"
-clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_buffers
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_buffers -max_skew $tree_max_skew -useful_skew 0
 report_cts -out_file $out/cts_gated.rpt
 
 # Build the trees from the central tap and from the fabric clock port
-clock_tree_synthesis -clk_nets {clk_core_tap clk_fabric} -buf_list $tree_buffers
+clock_tree_synthesis -clk_nets {clk_core_tap clk_fabric} -buf_list $tree_buffers -max_skew $tree_max_skew -useful_skew 0
 report_cts -out_file $out/cts.rpt
 
 # Each register file gets a clock buffer of its own beside its pins, fed from
@@ -196,7 +196,7 @@ detailed_placement
 # Routing aims them again on its global routes, because the placement
 # estimate had them up to 22 ps late against the extracted wires (run full4).
 estimate_parasitics -placement
-aim_regfile_clocks $macro_clock_lead
+aim_regfile_clocks $macro_clock_lead -placement
 
 # Time against the built tree in both modes
 set ::clock_tree_built 1

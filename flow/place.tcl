@@ -43,13 +43,36 @@ foreach inst [$block getInsts] {
     }
 }
 set core [$block getCoreArea]
-set band [expr {round($fifo_row_band * $dbu)}]
+set band [expr {round($partial_row_band * $dbu)}]
 lassign $fifo_box x1 y1 x2 y2
 set region [list [expr {max([$core xMin], $x1 - $band) / double($dbu)}] [expr {max([$core yMin], $y1 - $band) / double($dbu)}] \
     [expr {min([$core xMax], $x2 + $band) / double($dbu)}] [expr {min([$core yMax], $y2 + $band) / double($dbu)}]]
-set fifo_row_blockage [create_blockage -region $region -max_density [expr {round(100 * $fifo_row_density)}]]
+set fifo_row_blockage [create_blockage -region $region -max_density [expr {round(100 * $partial_row_density)}]]
+
+# Cap the partial rows on the west side of the westmost deskew column too,
+# where the encoder region meets the receive macros
+set west_x ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $deskew_master} {
+        set x [[$inst getBBox] xMin]
+        if {$west_x eq "" || $x < $west_x} {
+            set west_x $x
+        }
+    }
+}
+set deskew_blockages {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $deskew_master || [[$inst getBBox] xMin] != $west_x} {
+        continue
+    }
+    set box [$inst getBBox]
+    set west_region [list [expr {([$box xMin] - $band) / double($dbu)}] [expr {max([$core yMin], [$box yMin] - $band) / double($dbu)}] \
+        [expr {([$box xMin] + $band) / double($dbu)}] [expr {min([$core yMax], [$box yMax] + $band) / double($dbu)}]]
+    lappend deskew_blockages [create_blockage -region $west_region -max_density [expr {round(100 * $partial_row_density)}]]
+}
+puts "deskew column: [llength $deskew_blockages] west edges held to the same density"
 puts [format "FIFO row: cells held to %.0f%% of the free area in (%.1f %.1f) (%.1f %.1f) um" \
-    [expr {100 * $fifo_row_density}] {*}$region]
+    [expr {100 * $partial_row_density}] {*}$region]
 
 # Buffer the ports and place for timing and routes
 buffer_ports
@@ -58,6 +81,9 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Drop the density cap once the cells are spread, since legalization takes
 # every blockage as hard and the row's taps lie under it
 odb::dbBlockage_destroy $fifo_row_blockage
+foreach blockage $deskew_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 # Repair slew, load and timing on placed wires
 estimate_parasitics -placement

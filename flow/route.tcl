@@ -27,8 +27,7 @@ report_corner_slack global_route {func_SS func_FF shift_SS shift_FF} $summary
 # Aim the register-file clock buffers again on the global routes, then
 # repair on them with the encoder loop held to its reserve
 global_route -start_incremental
-aim_regfile_clocks $macro_clock_lead
-estimate_parasitics -global_routing
+aim_regfile_clocks $macro_clock_lead -global_routing
 repair_limits {func shift}
 reserve_encoder_loop
 repair_timing -setup -setup_margin $route_setup_margin

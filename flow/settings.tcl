@@ -68,7 +68,7 @@ set control_region {10.0 40.0}
 set setup_margin 60
 set encoder_cells {u_tx.*encoder*}
 set encoder_padding {-left 3 -right 3}
-set fifo_row_density 0.45
-set fifo_row_band 3.24
+set partial_row_density 0.45
+set partial_row_band 3.24
 set encoder_loop {u_tx.*encoder.feedback_in* u_tx.*encoder.parity_*}
 set density_bin 10.8
