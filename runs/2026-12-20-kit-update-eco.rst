@@ -1,0 +1,44 @@
+Kit-update ECO
+==============
+
+The kit update bans the weakest drive of XOR2, XNOR2, AOI22 and OAI22 in
+every Vt and every SLVT flip-flop, and raises wire capacitance by 8% on M1 to
+M3 and 5% on M4 to M7. ``make kit-update`` derives the ban list (42 cells),
+the replacement of each, the raised extraction rules and layer RC, and the
+Liberty without the banned cells, all under ``build/kit`` (the kit-update
+guide lists them). The frozen design is commit e934108, whose whole sign-off
+is run full5.
+
+Trial on the frozen layout
+--------------------------
+
+Before any change, the frozen layout of e934108 was timed at the raised
+capacitance with the ECO's sign-off configuration and the kit's unchanged
+Liberty (run eco-trial: ``signoff run signoff/fxo_eco.toml --only timing -D
+eco=build/snap5 -D flow=build/snap5 -D lib=build/kit/lib_kit``). Its slack
+check passed at every corner in both modes. The table compares sign-off's own
+extraction of full5 (nominal) with the trial's (raised), each read by
+``scripts/port_paths.tcl`` with the kit's Liberty of that corner.
+
+==================  ======  ===========  ==========  ======
+Paths               Check   Nominal      Raised      Cost
+                            (ps)         (ps)        (ps)
+==================  ======  ===========  ==========  ======
+Encoder loop        setup   +113.3 (SS)  +105.4      -7.9
+Framer inputs       setup   +25.3 (SS)   +24.9       -0.4
+Framer inputs       hold    +30.1 (FF)   +29.7       -0.4
+SerDes receive      setup   +112.2 (SS)  +107.8      -4.4
+SerDes receive      hold    +8.9 (FF)    +9.4        +0.5
+SerDes transmit     setup   +145.1 (SS)  +137.2      -7.9
+Decoder streams     setup   +158.5 (SS)  +152.8      -5.7
+Decoder streams     hold    +52.0 (FF)   +52.4       +0.4
+Whole block         setup   +32.5 (SS)   +28.0       -4.5
+Whole block         hold    +8.9 (FF)    +9.4        +0.5
+==================  ======  ===========  ==========  ======
+
+The raised capacitance alone costs the encoder loop 7.9 ps of the 60 ps that
+the plan keeps for the update (R8, R9), which leaves +105.4 ps. The plan's
+estimate of 57 ps counted the loop's XOR cells too, which the swap makes
+stronger. The worst framer path is ``otu_valid`` into the FIFO count, now a
+path between a port and flip-flops; the worst SerDes hold at FF is a receive
+lane's input register.
