@@ -11,6 +11,7 @@ include eco/kit.mk
 include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/fxo.toml
+ECO_SIGNOFF_CONFIG := signoff/fxo_eco.toml
 EQUIVALENCE_CHECK := tools/equivalence.sh
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -26,8 +27,10 @@ help:
 	@echo "make sim           every bench run in the four-state simulator"
 	@echo "make equivalence   prove the synthesized netlist equal to the RTL"
 	@echo "make early         sign-off of constraints and taps on the placed design"
-	@echo "make signoff       rebuild to GDS and run the whole sign-off"
-	@echo "make runs-picture  copy the small picture of the routed layout into runs/"
+	@echo "make signoff       rebuild the frozen design and its ECO, sign off both, run the own checks"
+	@echo "make eco           kit-update ECO on the frozen routed layout"
+	@echo "make views         hand-off views of the ECO layout in build/eco/handoff"
+	@echo "make runs-picture  copy the small pictures of the frozen and ECO layouts into runs/"
 
 # Checks of every landing
 ci:
@@ -73,15 +76,20 @@ early: $(FLOW)/place/fxo.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place/fxo.def
 
 # Hand-off views
-views: flow-views
+views: eco-views
 
-# Rebuild to GDS, then the whole sign-off and the project's own checks
-signoff: $(FLOW)/final/fxo.odb $(FLOW)/views/fxo.lef
+# Rebuild the frozen design and its ECO to GDS, then the whole sign-off of
+# both and the project's own checks on both layouts, and the hand-off views
+signoff: $(FLOW)/final/fxo.odb $(ECO)/final/fxo.odb
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) check-own || status=1; \
+	$(MAKE) --no-print-directory check-own || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory check-own-eco || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
-# Small picture of the routed layout, which the README shows
-runs-picture: $(FLOW)/final/fxo.png
+# Small pictures of the frozen and the ECO layout; the README shows the ECO's
+runs-picture: $(FLOW)/final/fxo.png $(ECO)/final/fxo.png
 	cp $(FLOW)/final/fxo_small.png runs/fxo_routed.png
+	cp $(ECO)/final/fxo_small.png runs/fxo_eco.png

@@ -135,13 +135,13 @@ word is lost or a write names an occupied entry.
 Item   Failing case                                        Severity  Fix                                             Covered by
 =====  ==================================================  ========  ==============================================  ==========================================
 B1     The plan derived ``otu_ready`` from the count of    medium    The plan now states that the ready register     Bench threshold check in the ``stall``
-       the cycle before, which either lets the count                 takes the count and the handshake of the        and ``backpressure`` runs.
+       the cycle before, which either lets the count                 takes the count and the handshake of the        and ``backpressure`` runs of ``make sim``.
        reach 62 or drops ready at a count of 60 after a              current edge, as the interface rule and the
        read. The interface rule needs the handshake of               RTL do.
        the current edge.
-B2     The count falls when the mapper reads, which no     medium    See the testbench notes.                        Bench threshold check.
-       port shows, so the rule cannot be checked from the
-       ports alone.
+B2     The count falls when the mapper reads, which no     medium    None in the specification yet: it does not      Bench threshold check with a monitor on
+       port shows, so the rule cannot be checked from the            state when the mapper reads a word. The bench   the FIFO enables, in the RTL runs of
+       ports alone.                                                  counts the reads with a white-box monitor.      ``make sim`` only (testbench notes).
 B3     After a core reset with ``otu_sof`` on word 0, the  medium    The offset is valid in frame ``f`` when a word  Not produced by a bench run. The RTL sets
        offset of frame 0 is stated as valid but has no               below index ``8192f`` carried ``otu_sof``, so   the valid bit when the mapper takes the
        reference word.                                               never in frame 0.                               word, which meets the new statement.

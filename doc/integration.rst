@@ -13,7 +13,10 @@ The SerDes lanes enter and leave at the north edge, the framer at the south
 edge, the decoder streams at the east edge, and AHB-Lite, ``clk_fabric``, the
 resets and the scan ports at the west edge. ``clk_core`` enters at the
 south-west corner, where the DSP's clock spine ends beside its PLL. The pin
-order is written by the layout scripts and handed over with the LEF view.
+order for the DSP top is ``doc/fxo_pin_order.csv``: each port bit with its
+edge, its order along the edge, its layer and its place, written by
+``scripts/pin_order.py`` from the ECO layout (``make pin-order``). CI fails
+when it no longer matches that layout.
 Signals use M1 to M7 only. M8 and M9 carry the block's power mesh, and the
 DSP's own wires must not cross the block on them.
 
@@ -75,9 +78,11 @@ Framer
 ------
 
 The framer must be rate-locked to the block and keep ``otu_valid`` high
-while ``otu_ready`` is high. The block, not the framer, sets the average input
-rate (93.9% of cycles). If the FIFO is empty at a payload slot anyway, an
-all-ones fill word is sent there and counted.
+while ``otu_ready`` is high, except in a stall. The block, not the framer,
+sets the average input rate (93.9% of cycles). The block registers the
+framer word, valid and frame start at its boundary, so the framer's 310 ps
+budget ends at flip-flops beside the south pins. If the FIFO is empty at a
+payload slot after a stall, an all-ones fill word is sent there and counted.
 
 Decoder
 -------

@@ -10,8 +10,8 @@ Nothing of the update is committed. Scripts derive the ban list, the raised
 extraction rules and layer RC, and Liberty without the banned cells from the
 installed ASAP7 kit when you build, and write them to ``build/kit/``. The
 figures in this guide come from ``make kit-update`` on the installed kit and
-from ``make banned-count`` on the routed netlist of the current layout
-(93,754 cells and 21 register files).
+from ``make banned-count`` on the routed netlist of the frozen design
+(commit e934108, 96,010 instances).
 
 Running the update
 ------------------
@@ -27,6 +27,7 @@ and the script), as the flow's stages do. The outputs are:
 File                                Contents
 ==================================  ==================================================
 ``build/kit/ban_list.txt``          One banned cell a line, followed by its reason
+``build/kit/swap_map.txt``          The replacement of each banned cell, with its reason
 ``build/kit/rcx_patterns.rules``    Extraction rules with the raised capacitance
 ``build/kit/setRC.tcl``             Layer RC with the raised capacitance
 ``build/kit/lib/``                  The Liberty files that sign-off and the ECO load,
@@ -118,33 +119,42 @@ The list holds 42 cells. The script fails when a family is missing in any
 flavour, when a flavour lacks a corner, when a cell cannot be judged, or when
 no SLVT flip-flop is found.
 
-Banned instances in the current layout
---------------------------------------
+Banned instances in the frozen layout
+-------------------------------------
 
-The routed netlist of the current layout holds 26,335 banned instances of 12
-cells among its 93,775 instances. It holds no SLVT flip-flop, because
-synthesis and the scan swap keep every flip-flop LVT, so the ECO must replace
-gates only.
+The routed netlist of the frozen design (commit e934108) holds 27,660 banned
+instances of 12 cells among its 96,010 instances. It holds no SLVT
+flip-flop, because synthesis and the scan swap keep every flip-flop LVT, so
+the ECO replaces gates only. The ECO layout holds none (``make
+eco-banned-count``).
 
 ===========================  =========
 Cell                         Instances
 ===========================  =========
-OAI22xp33_ASAP7_75t_R        5,959
-AOI22xp33_ASAP7_75t_R        5,811
-XNOR2xp5_ASAP7_75t_L         3,602
-XNOR2xp5_ASAP7_75t_SL        3,270
-XNOR2xp5_ASAP7_75t_R         3,201
-XOR2xp5_ASAP7_75t_L          1,106
-XOR2xp5_ASAP7_75t_R          1,017
-XOR2xp5_ASAP7_75t_SL         887
-OAI22xp33_ASAP7_75t_L        455
-AOI22xp33_ASAP7_75t_L        453
-AOI22xp33_ASAP7_75t_SL       400
-OAI22xp33_ASAP7_75t_SL       174
-Total                        26,335
+OAI22xp33_ASAP7_75t_R        6,084
+AOI22xp33_ASAP7_75t_R        5,930
+XNOR2xp5_ASAP7_75t_L         5,694
+XNOR2xp5_ASAP7_75t_R         4,233
+XOR2xp5_ASAP7_75t_L          1,714
+XOR2xp5_ASAP7_75t_R          1,370
+XNOR2xp5_ASAP7_75t_SL        799
+AOI22xp33_ASAP7_75t_L        626
+OAI22xp33_ASAP7_75t_L        560
+XOR2xp5_ASAP7_75t_SL         350
+AOI22xp33_ASAP7_75t_SL       194
+OAI22xp33_ASAP7_75t_SL       106
+Total                        27,660
 ===========================  =========
 
-The DEF of the same layout gives the same count.
+Replacements
+------------
+
+``scripts/swap_map.py`` writes ``build/kit/swap_map.txt``, the replacement of
+each banned cell from the slow corner's Liberty: the next stronger drive of
+the same family and Vt (XOR2xp5 and XNOR2xp5 become x1, AOI22xp33 and
+OAI22xp33 become xp5, about half and two thirds of the drive resistance), and
+for an SLVT flip-flop the LVT flip-flop of the same name and drive. It fails
+when a banned cell has no stronger allowed drive of its family.
 
 Raised capacitance
 ------------------

@@ -249,6 +249,18 @@ timing with wire capacitance raised 8% on M1 to M3 and 5% on M4 to M7. The ban
 list and the raised parasitics are derived by script from the installed kit
 at build time. Macros, pins and the power grid stay put.
 
+Each banned cell is swapped for the next stronger drive of its family in
+the same Vt, and an SLVT flip-flop for the LVT flip-flop of the same drive.
+The swapped cells are legalized with every other cell locked, their nets are
+routed again, and setup and hold are repaired on the extracted wires at the
+raised capacitance with the banned cells barred. Latches and clock gates are
+not flip-flops and stay allowed. The ECO has its own sign-off configuration,
+``signoff/fxo_eco.toml``, with the same limits, the derived Liberty, the
+raised rules and a frozen table that holds ports, pins, pin order, outline,
+logic and the M8 and M9 grid to the frozen layout. ``scripts/compare_frozen.py``
+holds the macros and the supply wiring of M1 to M7, for which sign-off has
+no item.
+
 Sign-off
 --------
 
@@ -265,7 +277,11 @@ Clock tree                   Insertion at most 380 ps, skew at most 60 ps
 SLVT share                   At most 32% of instances
 Starting utilization         58% at 1.5:1
 Floorplan and scan targets   Pin sides, macro rows and orientation,
-                             keep-outs, routing layers, chains
+                             keep-outs, routing layers, chains, encoder
+                             region density
+Banned instances (ECO)       None in the ECO netlist or DEF
+Frozen macros and supplies   Macros and supply wiring of the ECO layout
+(ECO)                        equal the frozen layout's
 ===========================  =============================================
 
 The block is one flat level, so the flat timing across a hierarchy that a

@@ -3,7 +3,7 @@
 ECO := build/eco
 ECO_ENV = FLOW_LIB_DIR=$(KIT)/lib FLOW_RC_RULES=$(KIT)/rcx_patterns.rules FLOW_LAYER_RC=$(KIT)/setRC.tcl
 
-.PHONY: eco eco-route eco-final eco-banned-count eco-equivalence eco-gate eco-compare-frozen
+.PHONY: eco eco-route eco-final eco-banned-count eco-equivalence eco-gate eco-compare-frozen eco-views
 
 eco: $(ECO)/final/fxo.odb
 eco-route: $(ECO)/route/fxo.odb
@@ -52,3 +52,49 @@ eco-gate: $(ECO)/final/fxo.odb
 # Macros and supply wiring against the frozen layout
 eco-compare-frozen: $(ECO)/final/fxo.odb
 	$(MAKE) compare-frozen START_DEF=$(FLOW)/final/fxo.def ECO_DEF=$(ECO)/final/fxo.def
+
+# Hand-off views of the ECO layout, with the pin order and sign-off's timing
+# and drop reports beside them
+HANDOFF := $(ECO)/handoff
+ECO_SIGNOFF := build/signoff/fxo-eco
+
+$(ECO)/views/inputs.sha256: FLOW_INPUTS = $(ECO)/final/fxo.odb flow/views.tcl $(BACKEND_SETUP)
+$(ECO)/views/inputs.sha256: $(ECO)/final/fxo.odb
+$(ECO)/views/fxo.lef: FLOW_THREADS = $(BACKEND_THREADS)
+
+$(ECO)/views/fxo.lef: $(ECO)/views/inputs.sha256
+	$(call write_views,$(ECO)/final,$(ECO)/views,$(ECO_ENV))
+
+eco-views: $(ECO)/views/fxo.lef
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/signoff
+	cp $(ECO)/views/fxo.lef $(ECO)/views/fxo_SS.lib $(ECO)/views/fxo_TT.lib $(ECO)/views/fxo_FF.lib \
+	    $(ECO)/views/fxo.v $(ECO)/views/fxo.gds $(ECO)/views/fxo_*.spef $(ECO)/views/fxo_*.sdc $(HANDOFF)/
+	cp $(ECO)/route/fxo.odb $(ECO)/final/fxo.def $(HANDOFF)/
+	python3 scripts/pin_order.py $(ECO)/final/fxo.def $(HANDOFF)/fxo_pin_order.csv
+	@if [ -d $(ECO_SIGNOFF)/timing ] && [ -d $(ECO_SIGNOFF)/ir ]; then \
+	    cp -r $(ECO_SIGNOFF)/timing $(ECO_SIGNOFF)/ir $(ECO_SIGNOFF)/report.json $(HANDOFF)/signoff/; \
+	else \
+	    echo "FAIL views: no sign-off timing and drop reports in $(ECO_SIGNOFF); run make signoff first"; exit 1; \
+	fi
+	@ls $(HANDOFF)
+
+# The project's own checks on the ECO layout: four-state reset, SLVT share,
+# clock tree at the raised capacitance, scan shift, banned instances, frozen
+# macros and supply wiring, and the pin order
+.PHONY: check-own-eco
+check-own-eco: $(ECO)/final/fxo.odb
+	@status=0; \
+	$(MAKE) --no-print-directory check-xstate check-slvt check-clock-tree CHECKS=build/checks-eco \
+	    XSTATE_NETLIST=$(ECO)/final/fxo.v SLVT_DEF=$(ECO)/final/fxo.def \
+	    CLOCK_TREE_DEF=$(ECO)/final/fxo.def CLOCK_TREE_SPEF=$(ECO)/final/fxo_SS.spef || status=1; \
+	SIMULATE="$(SIMULATE_NETLIST)" bash scripts/scan_shift.sh $(ECO)/final/fxo.v $(FLOW)/stitch/chains.txt \
+	    $(ECO)/scan_shift || status=1; \
+	$(MAKE) --no-print-directory eco-banned-count eco-compare-frozen check-pin-order || status=1; \
+	exit $$status
+
+# Picture of the ECO layout
+$(ECO)/final/fxo.png: $(ECO)/final/fxo.odb flow/picture.tcl
+	@echo "eco: picture of the ECO layout"
+	FLOW_DEF=$(ECO)/final/fxo.def FLOW_OUT=$(ECO)/final $(OPENROAD_PICTURE) flow/picture.tcl \
+	    > $(ECO)/final/picture.log 2>&1 || { tail -20 $(ECO)/final/picture.log; exit 1; }
+	@grep -h "^density map" $(ECO)/final/picture.log

@@ -87,17 +87,24 @@ $(FLOW)/final/fxo.odb: $(FLOW)/final/inputs.sha256
 	$(call finish_layout,$(FLOW)/route/fxo.odb,$(FLOW)/final,)
 
 # Hand-off views: abstract, pin order and copies, then one timing view a corner
-$(FLOW)/views/fxo.lef: $(FLOW)/views/inputs.sha256
-	@echo "flow: hand-off views"
+#
+# Arguments: the final folder, the output folder, and settings put ahead of
+# each layout run.
+define write_views
+	@echo "flow: hand-off views of $(1)"
 	@start=$$(date +%s); \
-	FLOW_FINAL=$(FLOW)/final FLOW_OUT=$(FLOW)/views $(LAYOUT) flow/views.tcl \
-	    > $(FLOW)/views/views.log 2>&1 || { tail -20 $(FLOW)/views/views.log; exit 1; }; \
+	$(3) FLOW_FINAL=$(1) FLOW_OUT=$(2) $(LAYOUT) flow/views.tcl \
+	    > $(2)/views.log 2>&1 || { tail -20 $(2)/views.log; exit 1; }; \
 	for corner in SS TT FF; do \
-	    FLOW_CORNER=$$corner FLOW_FINAL=$(FLOW)/final FLOW_OUT=$(FLOW)/views $(LAYOUT) flow/views.tcl \
-	        > $(FLOW)/views/views_$$corner.log 2>&1 || { tail -20 $(FLOW)/views/views_$$corner.log; exit 1; }; \
+	    $(3) FLOW_CORNER=$$corner FLOW_FINAL=$(1) FLOW_OUT=$(2) $(LAYOUT) flow/views.tcl \
+	        > $(2)/views_$$corner.log 2>&1 || { tail -20 $(2)/views_$$corner.log; exit 1; }; \
 	done; \
 	echo "flow: views took $$(( $$(date +%s) - start )) s"
-	@ls $(FLOW)/views
+	@ls $(2)
+endef
+
+$(FLOW)/views/fxo.lef: $(FLOW)/views/inputs.sha256
+	$(call write_views,$(FLOW)/final,$(FLOW)/views,)
 
 # Gate on the final layout: constraints, macros, supplies, wires, rules and slack
 flow-gate: $(FLOW)/final/fxo.odb

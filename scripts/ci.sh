@@ -38,6 +38,13 @@ check "flow gate against damaged layouts" make flow-gate-faults
 check "scan shift through every chain" make scan-shift
 check "scan shift against a wrong chain list" make scan-shift-faults
 check "equivalence of the routed netlist" make equivalence-final
+check "kit-update scripts against their bad inputs" make check-kit-faults
+check "frozen-layout comparison against damaged layouts" make compare-frozen-faults START_DEF=build/flow/final/fxo.def
+check "kit-update ECO through routing and finishing" make eco
+check "no banned instance in the ECO netlist" make eco-banned-count
+check "ECO layout keeps the macros and supply wiring" make eco-compare-frozen
+check "pin order for the DSP top matches the ECO layout" make check-pin-order DEF=build/eco/final/fxo.def
+check "equivalence of the ECO netlist" make eco-equivalence
 
 for name in "${failures[@]}"; do
     echo "ci: failed: $name"

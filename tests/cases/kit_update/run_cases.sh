@@ -119,6 +119,14 @@ expect derive_cut_off fail "left open" \
     python3 scripts/derive_liberty.py --ban-list "$out/neutral_ban_list.txt" --out-dir "$out/derived_cut_off" \
     "$out/cut_off_SLVT_TT.lib"
 
+# Swap map on the kit's slow corner, and with a banned cell that nothing drives harder than
+expect swap_kit pass "PASS swap map: 42 banned cells mapped" \
+    python3 scripts/swap_map.py --ban-list "$ban_list" --lib-dir "$platform/lib/NLDM" -o "$out/swap_map.txt"
+{ cat "$ban_list"; echo "XOR2x2_ASAP7_75t_L strongest XOR2 in LVT, planted"; } > "$out/strongest_ban_list.txt"
+expect swap_strongest fail "XOR2x2_ASAP7_75t_L: no allowed XOR2 in LVT drives harder than it" \
+    python3 scripts/swap_map.py --ban-list "$out/strongest_ban_list.txt" --lib-dir "$platform/lib/NLDM" \
+    -o "$out/strongest_swap_map.txt"
+
 if [ $failed -ne 0 ]; then
     echo "FAIL kit cases: a script did not end as expected"
     exit 1
