@@ -31,16 +31,17 @@ Port budgets count from the block's mean clock arrival at its own registers,
 not from the clock pin. The DSP must clock the registers that face the
 block's ports at that arrival, at every corner, so the DSP's clock tree must
 be balanced to the block's insertion delay. The Liberty views of ``make
-views`` carry the arrival of each corner. In the routed layout of the whole
-sign-off run full4, the ``clk_core`` arrivals from the corner pin were:
+views`` carry the arrival of each corner. In the ECO layout (the kit-update
+ECO of commit e934108, at the raised capacitance), the ``clk_core`` arrivals
+from the corner pin are:
 
 ======  =======================  =================  ===================
 Corner  Earliest register or     Mean register      Latest register
-        register file (ps)       (ps)               (ps)
+        register file (ps)       (ps)               or register file (ps)
 ======  =======================  =================  ===================
-SS      240.1                    270.8              295.3
-TT      185.8                    211.0              231.7
-FF      156.0                    179.2              200.6
+SS      275.3                    294.3              324.2
+TT      215.0                    229.3              250.4
+FF      178.7                    194.1              209.5
 ======  =======================  =================  ===================
 
 The earliest and latest figures come from the project's clock-tree check, the
@@ -94,6 +95,27 @@ the interface specification, aligned on the FAM.
 Power
 -----
 
+Sign-off measures the block's power on the testbench's ``workload`` run
+(full-rate traffic both ways, 11.2 us) in the functional mode at TT, at the
+signed-off period. The register files have no power model of their own.
+Sign-off therefore counts each at the internal power that its Liberty view
+states (about 7.95 mW) and adds the specification's 1.6 mW (64 x 64) or
+1.8 mW (128 x 64) on top. For the DSP's budget, the figure with the register
+files at the specification's values alone is the better estimate:
+
+=================================================  ==========  ======
+Figure                                             Power (mW)  Run
+=================================================  ==========  ======
+Block as sign-off counts it                        292.2       full5
+Register files in that figure (21)                 203.8       full5
+Block with the register files at 1.6 and 1.8 mW    125.2       full5
+=================================================  ==========  ======
+
+The last figure is 292.2 - 203.8 + 36.8 mW (five 64 x 64 at 1.6 mW and
+sixteen 128 x 64 at 1.8 mW). Every figure rests on the register files'
+stated power and is an estimate. The power grid is sized for sign-off's
+292.2 mW, so the drop below is pessimistic for the smaller figure.
+
 The static IR drop limit of 2% per rail is the block's share. The drop in the
 DSP's own grid adds to it. The block's analysis feeds each rail through a
 bump every 40 um, each a pad of 15 um over the M9 straps:
@@ -116,3 +138,22 @@ layout, with OpenROAD's own drop analysis rather than sign-off's, lattices
 moved by 10 um, which leave each rail without a bump row over one
 register-file row, gave 19.2 mV on VDD and 18.2 mV on VSS against the 14 mV
 limit. Other feed points need the block's drop analysed again.
+
+Kit update
+----------
+
+The hand-off views come from the ECO layout, which was closed against the
+late kit update. It holds none of these cells, and its timing views and
+parasitics are at the raised capacitance:
+
+* XOR2xp5, XNOR2xp5, AOI22xp33 and OAI22xp33 in each of the LVT, RVT, SLVT
+  and SRAM flavours (``_ASAP7_75t_L``, ``_R``, ``_SL`` and ``_SRAM``), the
+  weakest drive of each family.
+* Every SLVT flip-flop: DFFHQNx1 to x3, DFFHQx4, DFFLQNx1 to x3, DFFLQx4,
+  SDFHx1 to x4, SDFLx1 to x4, DFFASRHQNx1 and the multi-bit DFFHQNV2X,
+  DFFHQNV4X and DFFHQNH2V2X cells, each ``_ASAP7_75t_SL``. SLVT latches and
+  clock gates stay allowed.
+* Wire capacitance 8% higher on M1 to M3 and 5% higher on M4 to M7, with
+  resistance, vias and M8 and M9 unchanged.
+
+The kit-update guide gives how each was derived from the installed kit.

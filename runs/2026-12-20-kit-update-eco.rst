@@ -42,3 +42,52 @@ estimate of 57 ps counted the loop's XOR cells too, which the swap makes
 stronger. The worst framer path is ``otu_valid`` into the FIFO count, now a
 path between a port and flip-flops; the worst SerDes hold at FF is a receive
 lane's input register.
+
+Trial of the scripts on an earlier layout
+-----------------------------------------
+
+The ECO stage was first run on the signed-off layout of eb2bfc3 (run eco1).
+It swapped 26,335 instances, routed their 47,579 nets again and repaired at
+the raised capacitance to +8.1 ps setup at SS and +8.4 ps hold at FF, with
+29 buffers added and no router violation, in 90 s on four threads. That run
+found nothing to change in the scripts.
+
+ECO of the frozen design
+------------------------
+
+``make eco`` on the frozen layout of e934108 (run eco2, six threads, 49 s for
+the swap, repair and routing):
+
+==================================  ========
+Change                              Count
+==================================  ========
+Banned instances swapped            27,660
+Nets routed again after the swap    48,283
+Cells added by the repair           0
+Cells removed                       0
+Cells resized or swapped            27,660
+Cells moved                         6,244
+Banned instances left               0
+Router and antenna violations       0
+==================================  ========
+
+=====================  ==================  ==================  ==================
+Step                   Setup at SS (ps)    Hold at SS (ps)     Hold at FF (ps)
+=====================  ==================  ==================  ==================
+Frozen (nominal)       +22.5               +28.4               +9.1
+Swapped (raised)       +71.8               -1.2                -14.8
+Repaired (raised)      +17.5               +28.0               +10.3
+=====================  ==================  ==================  ==================
+
+Figures are the flow's, on its own extraction. The stronger cells shorten
+most paths, so setup improves after the swap, while hold misses appear at FF
+on 505.7 ps of total negative slack. The repair on the extracted wires
+cleared them by sizing alone. The encoder loop, which the swap loads with the
+larger input pins of the x1 XOR cells, fell from +101.4 ps to +38.5 ps at
+SS, against the 57 ps that the plan expected the update to cost.
+
+The project's own checks on the ECO layout pass: no unknown control output
+after reset, 9.31% SLVT, insertion delay 324.2, 250.4 and 209.5 ps with skew
+48.9, 35.4 and 30.8 ps at SS, TT and FF, the scan shift through all 16
+chains, no banned instance, the macros and supply wiring equal to the frozen
+layout's, and the pin order of ``doc/fxo_pin_order.csv``.

@@ -27,11 +27,25 @@ grid-pad3              4c0e8d9  final             +9.8      0         +7.4      
 signoff-full3          4c0e8d9  sign-off          +12.45    0         +5.10     0         0      12,492       `2026-12-20-grid-bump-feed.rst`_
 grid-m7                eb2bfc3  final             +4.2      0         +8.5      0         0      12,560       `2026-12-20-grid-bump-feed.rst`_
 signoff-full4          eb2bfc3  sign-off          +7.54     0         +5.95     0         0      12,560       `2026-12-20-grid-bump-feed.rst`_
+flow1                  5e2cb35  final             +34.0     0         +10.7     0         0      12,554       `2026-12-20-closure-margins.rst`_
+place-v2               f68bb70  placement         +82.2     0         +20.6     0         n/a    12,002       `2026-12-20-closure-margins.rst`_
+flow2                  f68bb70  route             +31.3     0         +11.2     0         0      12,580       `2026-12-20-closure-margins.rst`_
+place-v4               e934108  placement         +86.6     0         +20.5     0         n/a    12,011       `2026-12-20-closure-margins.rst`_
+cts-v6                 e934108  route             +16.1     0         +12.4     0         0      12,584       `2026-12-20-closure-margins.rst`_
+flow3                  e934108  final             +19.9     0         +9.1      0         0      12,650       `2026-12-20-closure-margins.rst`_
+signoff-full5          e934108  sign-off          +25.32    0         +8.86     0         0      12,650       `2026-12-20-closure-margins.rst`_
+eco1                   4c2fe53  ECO final         +8.1      0         +8.4      0         0      13,134       `2026-12-20-kit-update-eco.rst`_
+eco-trial              e934108  timing, raised    +24.9     0         +9.4      n/a       n/a    12,650       `2026-12-20-kit-update-eco.rst`_
+eco2                   fa9b037  ECO final         +17.5     0         +10.3     0         0      13,269       `2026-12-20-kit-update-eco.rst`_
 =====================  =======  ================  ========  ========  ========  ========  =====  ===========  ============================
 
 From the clock tree on, hold is the worst of SS and FF, and from the final
 stage on, slacks are on extracted parasitics. The grid-first layout had the
 grid of 9a9cc07 with the route stage of the commit before it (61d8ce3).
+The trials v2, v4 and v6 ran in copies of the repository with the named
+change on top of the commit before it (the closure record gives each), and
+eco1 ran the ECO scripts on the layout of eb2bfc3. ECO figures are at the
+raised capacitance.
 
 .. _`2026-12-20-synthesis.rst`: 2026-12-20-synthesis.rst
 .. _`2026-12-20-placement.rst`: 2026-12-20-placement.rst
@@ -43,3 +57,5 @@ grid of 9a9cc07 with the route stage of the commit before it (61d8ce3).
 .. _`2026-12-20-final-names-and-limits.rst`: 2026-12-20-final-names-and-limits.rst
 .. _`2026-12-20-signoff-full2.rst`: 2026-12-20-signoff-full2.rst
 .. _`2026-12-20-grid-bump-feed.rst`: 2026-12-20-grid-bump-feed.rst
+.. _`2026-12-20-closure-margins.rst`: 2026-12-20-closure-margins.rst
+.. _`2026-12-20-kit-update-eco.rst`: 2026-12-20-kit-update-eco.rst
