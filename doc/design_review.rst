@@ -98,14 +98,15 @@ The runs named below are recorded in runs/.
 =====  ============================================================================  ========
 Item   Result                                                                        State
 =====  ============================================================================  ========
-R8     Encoder loop +107.8 ps at SS on the routed, extracted layout (grid-m7).       closed
-R9     Encoder region mean density 47.7%, 90th percentile 51.2%, densest bin 55.1%   open
-       against 55% (floorplan check at commit eb2bfc3). The loop margin holds.
-R10    No global-route overflow and no router violation (grid-m7, full4).            closed
-R11    Static drop 1.72% on VDD and 1.57% on VSS, fed at the bump lattices of the    closed
-       integration notes (full4).
+R8     Encoder loop +101.4 ps at SS on the frozen layout (flow3), +105.4 ps at       closed
+       the raised capacitance before the ECO (eco-trial), +38.5 ps after it (eco2).
+R9     Encoder region mean density 49.3%, densest bin 54.9% against 55% (floorplan   closed
+       check at commit e934108).
+R10    No global-route overflow and no router violation (flow3, full5).              closed
+R11    Static drop 1.64% on VDD and 1.61% on VSS, fed at the bump lattices of the    closed
+       integration notes (full5).
 S1     Sign-off's port budgets count from the mean arrival at every corner, and      closed
-       the integration notes give the arrivals per corner (full4).
+       the integration notes give the arrivals per corner of the ECO layout.
 =====  ============================================================================  ========
 
 Findings after RTL freeze
@@ -145,8 +146,8 @@ B2     The count falls when the mapper reads, which no     medium    None in the
 B3     After a core reset with ``otu_sof`` on word 0, the  medium    The offset is valid in frame ``f`` when a word  Not produced by a bench run. The RTL sets
        offset of frame 0 is stated as valid but has no               below index ``8192f`` carried ``otu_sof``, so   the valid bit when the mapper takes the
        reference word.                                               never in frame 0.                               word, which meets the new statement.
-B4     The framer rule forbade the stalls that fill words  low       The interface allows a stall with ``otu_valid``  Bench run ``stall``.
-       and the plan's sizing depend on.                              at 0 while ``otu_ready`` is 1.
+B4     The framer rule forbade the stalls that fill words  low       The interface allows a stall, with              Bench run ``stall``.
+       and the plan's sizing depend on.                              ``otu_valid`` at 0 while ``otu_ready`` is 1.
 B5     With a synchronous reset from the reset register,   low       None. The port registers take the reset one     Bench run ``core_reset``, which holds the
        ``otu_ready`` would close one edge after the                  edge ahead (``reset_next``), as the section      ports to that edge.
        domain enters reset.                                          Resets states.
