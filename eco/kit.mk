@@ -16,7 +16,8 @@ KIT_CORNERS := SS TT FF
 KIT_LIBERTY = $(foreach corner,$(KIT_CORNERS),$(foreach vt,$(KIT_LOADED_VTS),$(foreach group,$(KIT_GROUPS),\
     $(firstword $(sort $(wildcard $(KIT_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(corner)_nldm_*.lib*))))))
 
-kit-update: $(KIT)/ban_list.txt $(KIT)/swap_map.txt $(KIT)/rcx_patterns.rules $(KIT)/setRC.tcl $(KIT)/lib/liberty_SS.txt
+kit-update: $(KIT)/ban_list.txt $(KIT)/swap_map.txt $(KIT)/rcx_patterns.rules $(KIT)/setRC.tcl $(KIT)/lib/liberty_SS.txt \
+    kit-liberty-unchanged
 	@echo "kit: ban list, raised capacitance and derived Liberty in $(KIT)"
 
 # Stage inputs
@@ -87,9 +88,9 @@ check-kit-faults:
 	@echo "check: kit-update scripts against bad inputs"
 	@bash tests/cases/kit_update/run_cases.sh $(KIT)/cases
 
-# The kit's own Liberty, as sign-off loads it, for timing the frozen layout
-# at the raised capacitance before any swap
+# The kit's own Liberty, as sign-off loads it, for the ECO's sign-off
+# corners and for timing the frozen layout at the raised capacitance
 kit-liberty-unchanged:
-	@rm -rf $(KIT)/lib_kit && mkdir -p $(KIT)/lib_kit
-	@ln -s $(KIT_LIBERTY) $(KIT)/lib_kit/
+	@mkdir -p $(KIT)/lib_kit
+	@ln -sfn $(KIT_LIBERTY) $(KIT)/lib_kit/
 	@ls $(KIT)/lib_kit | wc -l | xargs echo "kit: unchanged Liberty files linked:"

@@ -8,15 +8,19 @@ design = "design.json"
 flow = "build/flow"
 eco = "build/eco"
 kit = "build/kit"
-lib = "build/kit/lib"
+lib = "build/kit/lib_kit"
 
 [files]
 synth = "$flow/synth/fxo.v"
 def = "$eco/final/fxo.def"
 gds = "$eco/final/fxo.gds"
 
-# The kit's Liberty without the banned cells, so that no banned instance can
-# be timed, and its extraction rules with the raised capacitance
+# The kit's Liberty as installed, and its extraction rules with the raised
+# capacitance. With the banned cells taken out of the Liberty, sign-off could
+# not read the frozen layout's cells: its frozen logic check counted 41,841
+# changes and its size and equivalence checks found 11 cell types without a
+# view (run eco-full1). The project's banned-instance count stands alone, and
+# the ECO itself times and repairs with the derived Liberty.
 [[corner]]
 name = "SS"
 lib = ["$lib/asap7sc7p5t_*_SS_nldm_*.lib*"]
