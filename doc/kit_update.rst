@@ -30,7 +30,7 @@ File                                Contents
 ``build/kit/swap_map.txt``          The replacement of each banned cell, with its reason
 ``build/kit/rcx_patterns.rules``    Extraction rules with the raised capacitance
 ``build/kit/setRC.tcl``             Layer RC with the raised capacitance
-``build/kit/lib/``                  The Liberty files that sign-off and the ECO load,
+``build/kit/lib/``                  The Liberty files that the ECO stage loads,
                                     without the banned cells, and one list of them
                                     per corner (``liberty_SS.txt`` and so on)
 ``build/kit/*.log``                 What each script printed, with every figure
@@ -238,6 +238,16 @@ copies of each corner in OpenSTA, which found 577 cells and no banned one at
 every corner, and reports a kept neighbour of each removed cell
 (``AOI22xp5``, ``OAI22xp5``, ``XOR2x1`` and ``DHLx1_ASAP7_75t_SL``).
 
+The ECO stage reads these copies, so that its timing and repairs never see a
+banned cell. The ECO's sign-off corners do not: given the copies, sign-off
+could not read the banned cells of the frozen layout and synthesized netlist
+that it compares the ECO with, so its frozen logic check counted 41,841
+changes and its size and equivalence checks found 11 cell types without a
+view (run eco-full1). Its corners take the kit's files as installed, linked
+under ``build/kit/lib_kit``, with the raised extraction rules, and the
+banned-instance count of the project is the only check that no banned cell
+remains.
+
 Note that these copies are the kit's own files less the banned cells. The
 register files keep their own Liberty, which holds no banned cell.
 
@@ -278,7 +288,7 @@ What is not covered
 -------------------
 
 The scripts check the derived files, not the ECO. Whether timing closes at
-the raised capacitance is for the ECO's own sign-off, and no sign-off run
-has read the derived Liberty or rules yet. The drive figure is a slope at one
+the raised capacitance is for the ECO's own sign-off, which reads the raised
+rules but the kit's own Liberty. The drive figure is a slope at one
 input slew and one load range, which is enough to rank the sizes of one
 family but is not an output resistance for any other use.

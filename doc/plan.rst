@@ -255,7 +255,7 @@ The swapped cells are legalized with every other cell locked, their nets are
 routed again, and setup and hold are repaired on the extracted wires at the
 raised capacitance with the banned cells barred. Latches and clock gates are
 not flip-flops and stay allowed. The ECO has its own sign-off configuration,
-``signoff/fxo_eco.toml``, with the same limits, the derived Liberty, the
+``signoff/fxo_eco.toml``, with the same limits, the kit's Liberty, the
 raised rules and a frozen table that holds ports, pins, pin order, outline,
 logic and the M8 and M9 grid to the frozen layout. ``scripts/compare_frozen.py``
 holds the macros and the supply wiring of M1 to M7, for which sign-off has

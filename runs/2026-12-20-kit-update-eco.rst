@@ -91,3 +91,23 @@ after reset, 9.31% SLVT, insertion delay 324.2, 250.4 and 209.5 ps with skew
 48.9, 35.4 and 30.8 ps at SS, TT and FF, the scan shift through all 16
 chains, no banned instance, the macros and supply wiring equal to the frozen
 layout's, and the pin order of ``doc/fxo_pin_order.csv``.
+
+Sign-off of the ECO
+-------------------
+
+The first whole sign-off of the ECO layout (run eco-full1) gave its corners
+the derived Liberty. It was stopped after these lines, because they show
+that sign-off cannot read the frozen layout and the synthesized netlist of
+the frozen design with the banned cells taken out::
+
+    FAIL  size         1 of 2 items passed, 85 s
+            fail mapped: 11 cell types with no Liberty and no [[macro]] entry: AOI22xp33_ASAP7_75t_L, ...
+    ERROR equiv        0 of 1 items passed, 88 s
+            error run: these cells are in no Liberty file and no [[macro]]: AOI22xp33_ASAP7_75t_L, ...
+    FAIL  frozen       6 of 7 items passed, 315 s
+            fail logic: 41841 changes: _2350_ (removed), _2355_ (removed), ...
+
+Both the frozen layout and the synthesized netlist that sign-off compares
+the ECO with hold the banned cells, which the ECO replaces. The corners now
+take the kit's Liberty as installed, with the raised rules (commit d88adf8),
+and the project's banned-instance count stands alone.
