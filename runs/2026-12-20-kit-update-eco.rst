@@ -111,3 +111,36 @@ Both the frozen layout and the synthesized netlist that sign-off compares
 the ECO with hold the banned cells, which the ECO replaces. The corners now
 take the kit's Liberty as installed, with the raised rules (commit d88adf8),
 and the project's banned-instance count stands alone.
+
+The second whole sign-off of the ECO layout (run eco-full2, corners with the
+kit's Liberty and the raised rules) ended in SIGNOFF PASS::
+
+    PASS  frozen       7 of 7 items passed, 321 s
+    PASS  slack        36 of 36 items passed, 1440 s
+    PASS  ir           2 of 2 items passed, 2442 s
+    PASS  drc          3 of 3 items passed, 2729 s
+    SIGNOFF PASS fxo-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+==============================  ===================  ===================
+Figure                          Frozen (full5)       ECO (eco-full2)
+==============================  ===================  ===================
+Setup at SS                     +25.32 ps            +23.31 ps
+Hold at FF                      +8.86 ps             +9.64 ps
+Static drop VDD, VSS            1.64%, 1.61%         1.65%, 1.62%
+Power at TT                     292.2 mW             299.4 mW
+Cell area                       12,650 um2           13,269 um2
+Frozen items (ports, pins,      n/a                  0 changes each
+pin order, outline, logic,
+M8, M9)
+Cells resized, moved            n/a                  27,660, 6,244
+Cells added, removed            n/a                  0, 0
+Nets rerouted                   n/a                  41,606
+Equivalence with the frozen     n/a                  15,384 registers and
+synthesized netlist                                  683 outputs proved
+==============================  ===================  ===================
+
+Sign-off counts 41,606 nets rerouted, the ECO stage 48,283 nets routed
+again: the stage counts every net of a swapped cell, sign-off the nets whose
+wires differ at the end. The worst setup path is the same as the frozen
+design's, ``otu_valid`` into the FIFO count register, and the worst hold
+path at FF is a SerDes receive lane's input register.

@@ -37,6 +37,8 @@ signoff-full5          e934108  sign-off          +25.32    0         +8.86     
 eco1                   4c2fe53  ECO final         +8.1      0         +8.4      0         0      13,134       `2026-12-20-kit-update-eco.rst`_
 eco-trial              e934108  timing, raised    +24.9     0         +9.4      n/a       n/a    12,650       `2026-12-20-kit-update-eco.rst`_
 eco2                   fa9b037  ECO final         +17.5     0         +10.3     0         0      13,269       `2026-12-20-kit-update-eco.rst`_
+eco-full1              fa9b037  ECO sign-off      n/a       n/a       n/a       n/a       n/a    13,269       `2026-12-20-kit-update-eco.rst`_
+eco-full2              d88adf8  ECO sign-off      +23.31    0         +9.64     0         0      13,269       `2026-12-20-kit-update-eco.rst`_
 =====================  =======  ================  ========  ========  ========  ========  =====  ===========  ============================
 
 From the clock tree on, hold is the worst of SS and FF, and from the final
