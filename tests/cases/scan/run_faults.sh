@@ -13,14 +13,22 @@ awk '
     { print }
 ' "$chains" > "$out/short_chain.txt"
 
+# Take the lengths from the list, so that the case follows the chains as built
+short=$(awk '$1 == 3 && $3 == "end" { print $2 - 1 }' "$chains")
+neighbour=$(awk '$1 == 2 && $3 == "end" { print $2 }' "$chains")
+if [ -z "$short" ] || [ -z "$neighbour" ]; then
+    echo "fault short chain: no chain 2 or 3 in $chains"
+    exit 1
+fi
+
 passed=0
 failed=0
 if SIMULATE="${SIMULATE:?}" bash scripts/scan_shift.sh "$netlist" "$out/short_chain.txt" "$out/short_chain" \
     > "$out/short_chain.log" 2>&1; then
     echo "fault short chain: NOT caught"
     failed=$((failed + 1))
-elif grep -q "^scan shift: chain 3, 939 flops, 128 bits checked, [1-9]" "$out/short_chain.log" \
-    && ! grep -q "^scan shift: chain 2, 940 flops, 128 bits checked, [1-9]" "$out/short_chain.log"; then
+elif grep -q "^scan shift: chain 3, $short flops, 128 bits checked, [1-9]" "$out/short_chain.log" \
+    && ! grep -q "^scan shift: chain 2, $neighbour flops, 128 bits checked, [1-9]" "$out/short_chain.log"; then
     echo "fault short chain: caught on chain 3 alone"
     passed=$((passed + 1))
 else
