@@ -39,6 +39,8 @@ eco-trial              e934108  timing, raised    +24.9     0         +9.4      
 eco2                   fa9b037  ECO final         +17.5     0         +10.3     0         0      13,269       `2026-12-20-kit-update-eco.rst`_
 eco-full1              fa9b037  ECO sign-off      n/a       n/a       n/a       n/a       n/a    13,269       `2026-12-20-kit-update-eco.rst`_
 eco-full2              d88adf8  ECO sign-off      +23.31    0         +9.64     0         0      13,269       `2026-12-20-kit-update-eco.rst`_
+release-fxo            4fcf24b  release           +25.32    0         +8.86     0         0      12,650       `2026-12-20-kit-update-eco.rst`_
+release-eco            d16d577  release           +23.31    0         +9.64     0         0      13,269       `2026-12-20-kit-update-eco.rst`_
 =====================  =======  ================  ========  ========  ========  ========  =====  ===========  ============================
 
 From the clock tree on, hold is the worst of SS and FF, and from the final
