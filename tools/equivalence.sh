@@ -7,6 +7,11 @@ stages=$2
 out=$3
 shift 3
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+top=${EQUIVALENCE_TOP:-fxo}
+defines=()
+for name in ${EQUIVALENCE_DEFINES:-}; do
+    defines+=(-D "$name")
+done
 
 # eqcheck refuses links in its paths and inputs in its own folder, so the inputs go one folder below
 mkdir -p "$out/in"
@@ -44,7 +49,7 @@ lib_flags=()
 for lib in "${libs[@]}"; do
     lib_flags+=(--lib "$lib")
 done
-gatesyn ref --top fxo "${lib_flags[@]}" "${remove[@]}" -o "$out/in/ref.v" --findings "$out/in/ref.findings" "$@" \
+gatesyn ref --top "$top" "${defines[@]}" "${lib_flags[@]}" "${remove[@]}" -o "$out/in/ref.v" --findings "$out/in/ref.findings" "$@" \
     > "$out/ref.log" 2>&1 || { tail -20 "$out/ref.log"; exit 1; }
 
 # An x of the RTL may take any value where the findings show one
@@ -58,8 +63,8 @@ cat > "$out/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: 'fxo'
-verilog_design2_top: 'fxo'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [${quoted%, }]
 mode: replace
 golden_x: $golden_x

@@ -6,11 +6,20 @@ set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 set_thread_count $threads
 
-# Read the slow corner, cells first and macros last
-foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+# Read the slow corner, cells first and macros last. A kit update gives its
+# own list of derived Liberty files and its ban list.
+if {[info exists env(SYNTH_LIBERTY)] && $env(SYNTH_LIBERTY) ne ""} {
+    set cell_libs [split [string trim [read [open $env(SYNTH_LIBERTY)]]] "\n"]
+} else {
+    set cell_libs {}
+    foreach vt {LVT RVT SLVT} {
+        foreach group {AO INVBUF OA SEQ SIMPLE} {
+            lappend cell_libs [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+        }
     }
+}
+foreach lib $cell_libs {
+    read_liberty $lib
 }
 read_liberty $lib_dir/fakeregfile_64x64.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
@@ -21,6 +30,21 @@ set_dont_use {*DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL DFFHQx4_* DFFLQ* DFFASRHQNx1_
 # Bar the adder cells, whose sum output served as a slow XOR3 in the encoder loop and cost it 30 ps after placement.
 set_dont_use {FAx1_* HAxp5_*}
 
+# Bar the cells that the kit update bans
+if {[info exists env(SYNTH_BAN_LIST)] && $env(SYNTH_BAN_LIST) ne ""} {
+    set banned {}
+    foreach line [split [read [open $env(SYNTH_BAN_LIST)]] "\n"] {
+        if {[regexp {^([A-Za-z0-9_]+)\s} $line -> cell]} {
+            lappend banned $cell
+        }
+    }
+    if {[llength $banned] == 0} {
+        error "no cell in the ban list $env(SYNTH_BAN_LIST)"
+    }
+    set_dont_use $banned
+    puts "synthesis: [llength $banned] banned cells barred"
+}
+
 # Keep every register of the text under its own name and polarity
 set_reset_inputs {rst_core_n rst_fabric_n}
 set_register_policy keep
@@ -30,7 +54,14 @@ set_design_rules -same_polarity
 # Name cells after their unit while optimising across units
 set_keep_hierarchy -all -across
 
-read_rtl -top fxo -parameter CW_LANES=$cw_lanes {*}$rtl_files
+set top [expr {[info exists env(SYNTH_TOP)] && $env(SYNTH_TOP) ne "" ? $env(SYNTH_TOP) : "fxo"}]
+set defines {}
+if {[info exists env(SYNTH_DEFINES)]} {
+    foreach name $env(SYNTH_DEFINES) {
+        lappend defines -define $name
+    }
+}
+read_rtl -top $top -parameter CW_LANES=$cw_lanes {*}$defines {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -effort high -stages $out_dir/stages
