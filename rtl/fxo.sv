@@ -1,7 +1,15 @@
 // FlexO-x-RS framer and lane interleaver
+
+// The 200G variant is the same design at two codeword lanes, hardened under its own name.
+`ifdef FXO_200G
+module fxo_200g #(
+    parameter int CW_LANES = 2
+) (
+`else
 module fxo #(
     parameter int CW_LANES = 4
 ) (
+`endif
     input  logic                    clk_core,
     input  logic                    clk_fabric,
     input  logic                    rst_core_n,
