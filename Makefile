@@ -9,9 +9,11 @@ include scripts/checks.mk
 include scripts/layout_compare.mk
 include eco/kit.mk
 include eco/eco.mk
+include flow/variant.mk
 
 SIGNOFF_CONFIG := signoff/fxo.toml
 ECO_SIGNOFF_CONFIG := signoff/fxo_eco.toml
+VARIANT_SIGNOFF_CONFIG := signoff/fxo_200g.toml
 EQUIVALENCE_CHECK := tools/equivalence.sh
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -27,9 +29,12 @@ help:
 	@echo "make sim           every bench run in the four-state simulator"
 	@echo "make equivalence   prove the synthesized netlist equal to the RTL"
 	@echo "make early         sign-off of constraints and taps on the placed design"
-	@echo "make signoff       rebuild the frozen design and its ECO, sign off both, run the own checks"
+	@echo "make signoff       rebuild the 400G block, its ECO and the 200G variant, sign off each, run the own checks"
 	@echo "make eco           kit-update ECO on the frozen routed layout"
 	@echo "make views         hand-off views of the ECO layout in build/eco/handoff"
+	@echo "make views-200g    hand-off views of the 200G variant in build/fxo_200g/handoff"
+	@echo "make fxo_200g-T    make flow target T for the 200G variant in build/fxo_200g"
+	@echo "make check-own-200g  the project's own checks on the 200G variant"
 	@echo "make runs-picture  copy the small pictures of the frozen and ECO layouts into runs/"
 
 # Checks of every landing
@@ -64,12 +69,15 @@ sim:
 	exit $$failed
 
 # Equivalence of the synthesized netlist
+EQUIVALENCE_OUT ?= build/equivalence
+EQUIVALENCE_ENV = EQUIVALENCE_TOP=$(FLOW_TOP) EQUIVALENCE_DEFINES="$(FLOW_DEFINES)"
+
 equivalence: $(FLOW)/synth/fxo.v
-	$(EQUIVALENCE_CHECK) $(FLOW)/synth/fxo.v $(FLOW)/synth/stages build/equivalence/synth $(RTL_FILES)
+	$(EQUIVALENCE_ENV) $(EQUIVALENCE_CHECK) $(FLOW)/synth/fxo.v $(FLOW)/synth/stages $(EQUIVALENCE_OUT)/synth $(RTL_FILES)
 
 # Equivalence of the routed netlist
 equivalence-final: $(FLOW)/final/fxo.odb
-	$(EQUIVALENCE_CHECK) $(FLOW)/final/fxo.v $(FLOW)/synth/stages build/equivalence/final $(RTL_FILES)
+	$(EQUIVALENCE_ENV) $(EQUIVALENCE_CHECK) $(FLOW)/final/fxo.v $(FLOW)/synth/stages $(EQUIVALENCE_OUT)/final $(RTL_FILES)
 
 # Sign-off of constraints and taps before routing
 early: $(FLOW)/place/fxo.odb
@@ -78,18 +86,26 @@ early: $(FLOW)/place/fxo.odb
 # Hand-off views
 views: eco-views
 
-# Rebuild the frozen design and its ECO to GDS, then the whole sign-off of
-# both and the project's own checks on both layouts, and the hand-off views
+# Rebuild the frozen design, its ECO and the 200G variant to GDS, then the
+# whole sign-off of each, one at a time, the project's own checks on every
+# layout, and the hand-off views of the ECO and of the variant
 signoff: $(FLOW)/final/fxo.odb $(ECO)/final/fxo.odb
 	@status=0; \
+	$(MAKE) --no-print-directory fxo_200g-flow-final || status=1; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory check-own-eco || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	signoff run $(VARIANT_SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory check-own-200g || status=1; \
+	$(MAKE) --no-print-directory views views-200g || status=1; \
 	exit $$status
 
 # Small pictures of the frozen and the ECO layout; the README shows the ECO's
 runs-picture: $(FLOW)/final/fxo.png $(ECO)/final/fxo.png
 	cp $(FLOW)/final/fxo_small.png runs/fxo_routed.png
 	cp $(ECO)/final/fxo_small.png runs/fxo_eco.png
+	$(MAKE) --no-print-directory fxo_200g-flow-pictures fxo_200g-build/fxo_200g/final/fxo.png
+	cp build/fxo_200g/final/fxo_small.png runs/fxo_200g_routed.png
+	cp build/fxo_200g/place/fxo_small.png runs/fxo_200g_placed.png
+	cp build/fxo_200g/place/density.png runs/fxo_200g_placed_density.png

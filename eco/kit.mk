@@ -39,8 +39,7 @@ $(KIT)/swap.sha256: $(KIT)/ban_list.txt
 $(KIT)/%.sha256: FORCE
 	@mkdir -p $(@D)
 	@test -n "$(FLOW_HOME)" || { echo "FAIL kit: FLOW_HOME is not set"; exit 1; }
-	@sha256sum $(sort $(KIT_INPUTS)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $(sort $(KIT_INPUTS)) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # Ban list from the Liberty of every Vt
 $(KIT)/ban_list.txt: $(KIT)/ban_list.sha256

@@ -5,7 +5,7 @@ BACKEND_THREADS ?= 6
 # The layout stream runs in a Python that has the klayout module
 STREAM ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(error PYTHON_EXE must name a Python that has the klayout module))
 BACKEND_SETUP := flow/settings.tcl flow/backend_settings.tcl constraints/fxo_func.sdc constraints/fxo_shift.sdc \
-    constraints/fxo_common.sdc
+    constraints/fxo_common.sdc $(FLOW_EXTRA)
 GATE_RUNS := func:SS func:FF shift:SS shift:FF
 REPORT_RUNS := func:SS func:TT func:FF shift:SS shift:FF
 
@@ -15,7 +15,7 @@ flow-stitch: $(FLOW)/stitch/fxo.odb
 flow-cts: $(FLOW)/cts/fxo.odb
 flow-route: $(FLOW)/route/fxo.odb
 flow-final: $(FLOW)/final/fxo.odb $(FLOW)/final/fxo.png
-flow-views: $(FLOW)/views/fxo.lef
+flow-views: $(FLOW)/views/$(FLOW_TOP).lef
 
 # Stage inputs, hashed as in the front of the flow
 $(FLOW)/stitch/inputs.sha256: FLOW_INPUTS = $(FLOW)/place/fxo.odb flow/stitch.tcl flow/setup.tcl $(BACKEND_SETUP)
@@ -31,7 +31,7 @@ $(FLOW)/final/inputs.sha256: $(FLOW)/route/fxo.odb
 $(FLOW)/views/inputs.sha256: $(FLOW)/final/fxo.odb
 
 # Layout runs of the back end take their own thread count
-$(FLOW)/stitch/fxo.odb $(FLOW)/cts/fxo.odb $(FLOW)/route/fxo.odb $(FLOW)/final/fxo.odb $(FLOW)/views/fxo.lef \
+$(FLOW)/stitch/fxo.odb $(FLOW)/cts/fxo.odb $(FLOW)/route/fxo.odb $(FLOW)/final/fxo.odb $(FLOW)/views/$(FLOW_TOP).lef \
     flow-gate flow-gate-faults: FLOW_THREADS = $(BACKEND_THREADS)
 
 # Scan chains
@@ -103,7 +103,7 @@ define write_views
 	@ls $(2)
 endef
 
-$(FLOW)/views/fxo.lef: $(FLOW)/views/inputs.sha256
+$(FLOW)/views/$(FLOW_TOP).lef: $(FLOW)/views/inputs.sha256
 	$(call write_views,$(FLOW)/final,$(FLOW)/views,)
 
 # Gate on the final layout: constraints, macros, supplies, wires, rules and slack
@@ -116,7 +116,8 @@ flow-gate-faults: $(FLOW)/final/fxo.odb
 
 # Scan shift through every chain of the routed netlist
 scan-shift: $(FLOW)/final/fxo.odb
-	SIMULATE="$(SIMULATE_NETLIST)" bash scripts/scan_shift.sh $(FLOW)/final/fxo.v $(FLOW)/stitch/chains.txt $(FLOW)/scan_shift
+	SIMULATE="$(SIMULATE_NETLIST)" SCAN_DEFINES="$(FLOW_DEFINES)" bash scripts/scan_shift.sh $(FLOW)/final/fxo.v \
+	    $(FLOW)/stitch/chains.txt $(FLOW)/scan_shift
 
 # A chain list with a wrong length that the shift must fail
 scan-shift-faults: $(FLOW)/final/fxo.odb

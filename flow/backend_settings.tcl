@@ -18,7 +18,8 @@ set cell_vts {LVT RVT SLVT}
 set macro_masters [list $fifo_master $deskew_master]
 
 # Cells that no back-end step may add
-set backend_dont_use {SDFH*_ASAP7_75t_SL DFFH*_ASAP7_75t_SL DLL*_ASAP7_75t_SL DHL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+set backend_dont_use [concat {SDFH*_ASAP7_75t_SL DFFH*_ASAP7_75t_SL DLL*_ASAP7_75t_SL DHL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL} \
+    $banned_cells]
 
 # Scan stitching
 set scan_flop_pattern SDFH*
@@ -482,10 +483,51 @@ proc add_pin_strips {} {
             set right [expr {[$box xMax] + round($pin_strip_outside * $dbu)}]
         }
         foreach layer $pin_strip_layers {
-            lappend strips [odb::dbObstruction_create $block [$tech findLayer $layer] $left [$box yMin] $right [$box yMax]]
+            lassign [clear_of_supply_straps $layer $left $right [$box yMin] [$box yMax] $box] low high
+            lappend strips [odb::dbObstruction_create $block [$tech findLayer $layer] $low [$box yMin] $high [$box yMax]]
         }
     }
     return $strips
+}
+
+# Narrow a strip's part outside the macro so that it keeps the layer's spacing
+# from the supply straps beside it, which already keep signal vias away there
+proc clear_of_supply_straps {layer_name left right bottom top box} {
+    global supply_strap_boxes
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    if {[$layer getType] ne "ROUTING"} {
+        return [list $left $right]
+    }
+    if {![info exists supply_strap_boxes($layer_name)]} {
+        set supply_strap_boxes($layer_name) {}
+        foreach net [[ord::get_db_block] getNets] {
+            if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
+                continue
+            }
+            foreach swire [$net getSWires] {
+                foreach wire [$swire getWires] {
+                    if {![$wire isVia] && [$wire getTechLayer] eq $layer} {
+                        lappend supply_strap_boxes($layer_name) [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+                    }
+                }
+            }
+        }
+    }
+    # Two pitches clear the spacing that the straps' width asks for (0.072 um on M5)
+    set spacing [expr {2 * [$layer getPitch]}]
+    foreach strap $supply_strap_boxes($layer_name) {
+        lassign $strap x0 y0 x1 y1
+        if {$y1 <= $bottom || $y0 >= $top} {
+            continue
+        }
+        if {$x0 >= [$box xMax] && $x0 < $right + $spacing} {
+            set right [expr {max([$box xMax], $x0 - $spacing)}]
+        }
+        if {$x1 <= [$box xMin] && $x1 > $left - $spacing} {
+            set left [expr {min([$box xMin], $x1 + $spacing)}]
+        }
+    }
+    return [list $left $right]
 }
 
 proc remove_pin_strips {strips} {

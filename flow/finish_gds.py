@@ -23,7 +23,17 @@ def read_list(path):
 
 
 entries = read_list(sys.argv[1])
-top_name = "fxo"
+
+# Take the top cell's name from the DEF's DESIGN statement
+top_name = None
+with open(entries["def"][0]) as handle:
+    for line in handle:
+        words = line.split()
+        if words[:1] == ["DESIGN"] and len(words) >= 2:
+            top_name = words[1]
+            break
+if top_name is None:
+    sys.exit(f"stream: no DESIGN statement in {entries['def'][0]}")
 
 # Read the DEF with the technology's layer map and the LEF files named here,
 # not those of the technology file, whose paths count from the DEF's folder.

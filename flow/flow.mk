@@ -4,11 +4,39 @@ ifndef SYNTHESIZE
 include tools/tools.mk
 endif
 
-FLOW := build/flow
+FLOW ?= build/flow
 CW_LANES ?= 4
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC := constraints/fxo_func.sdc constraints/fxo_common.sdc
 FLOW_SETUP := flow/settings.tcl flow/setup.tcl $(FLOW_SDC)
+
+# A variant names its top, its defines and a settings file flow/NAME.tcl, and
+# a kit update's folder gives the Liberty, layer RC and ban list of every stage.
+FLOW_TOP ?= fxo
+FLOW_DEFINES ?=
+FLOW_VARIANT ?=
+FLOW_KIT ?=
+FLOW_KEYS := CW_LANES=$(CW_LANES)
+FLOW_EXTRA :=
+ifneq ($(FLOW_VARIANT),)
+FLOW_EXTRA += flow/$(FLOW_VARIANT).tcl
+FLOW_KEYS += FLOW_TOP=$(FLOW_TOP) FLOW_DEFINES=$(FLOW_DEFINES) FLOW_VARIANT=$(FLOW_VARIANT)
+endif
+ifneq ($(FLOW_KIT),)
+FLOW_KIT_FILES := $(FLOW_KIT)/ban_list.txt $(FLOW_KIT)/setRC.tcl $(FLOW_KIT)/rcx_patterns.rules $(FLOW_KIT)/lib/liberty_SS.txt
+FLOW_EXTRA += $(FLOW_KIT_FILES)
+FLOW_KEYS += FLOW_KIT=$(FLOW_KIT)
+export FLOW_LIB_DIR := $(FLOW_KIT)/lib
+export FLOW_RC_RULES := $(FLOW_KIT)/rcx_patterns.rules
+export FLOW_LAYER_RC := $(FLOW_KIT)/setRC.tcl
+export FLOW_BAN_LIST := $(FLOW_KIT)/ban_list.txt
+export SYNTH_LIBERTY := $(FLOW_KIT)/lib/liberty_SS.txt
+export SYNTH_BAN_LIST := $(FLOW_KIT)/ban_list.txt
+endif
+export FLOW_VARIANT
+export SYNTH_TOP := $(FLOW_TOP)
+export SYNTH_DEFINES := $(FLOW_DEFINES)
+FLOW_SETUP += $(FLOW_EXTRA)
 
 .PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-pictures flow-check \
         flow-check-faults flow-counts flow-clean FORCE
@@ -33,12 +61,13 @@ flow-pictures: $(FLOW)/floorplan/fxo.png $(FLOW)/place/fxo.png
 #
 # Each stage reruns when the content of its inputs changes. The stamp below is
 # rewritten only when their hashes differ, so dates alone never start a stage.
-$(FLOW)/synth/inputs.sha256: FLOW_INPUTS = $(FLOW_RTL) tools/synth.tcl $(FLOW_SDC)
+$(FLOW)/synth/inputs.sha256: FLOW_INPUTS = $(FLOW_RTL) tools/synth.tcl $(FLOW_SDC) $(FLOW_KIT_FILES)
 $(FLOW)/floorplan/inputs.sha256: FLOW_INPUTS = $(FLOW)/synth/fxo.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(FLOW_SETUP)
 $(FLOW)/scan/inputs.sha256: FLOW_INPUTS = $(FLOW)/floorplan/fxo.odb flow/scan_swap.tcl $(FLOW_SETUP)
 $(FLOW)/pdn/inputs.sha256: FLOW_INPUTS = $(FLOW)/scan/fxo.odb flow/pdn.tcl $(FLOW_SETUP)
 $(FLOW)/place/inputs.sha256: FLOW_INPUTS = $(FLOW)/pdn/fxo.odb flow/place.tcl $(FLOW_SETUP)
 
+$(FLOW)/synth/inputs.sha256: $(FLOW_KIT_FILES)
 $(FLOW)/floorplan/inputs.sha256: $(FLOW)/synth/fxo.v
 $(FLOW)/scan/inputs.sha256: $(FLOW)/floorplan/fxo.odb
 $(FLOW)/pdn/inputs.sha256: $(FLOW)/scan/fxo.odb
@@ -46,12 +75,12 @@ $(FLOW)/place/inputs.sha256: $(FLOW)/pdn/fxo.odb
 
 $(FLOW)/%/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(FLOW_INPUTS)); echo "CW_LANES=$(CW_LANES)"; } > $@.new
+	@{ sha256sum $(sort $(FLOW_INPUTS)); printf '%s\n' $(FLOW_KEYS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis
 $(FLOW)/synth/fxo.v: $(FLOW)/synth/inputs.sha256
-	@echo "flow: synthesis of fxo with CW_LANES=$(CW_LANES)"
+	@echo "flow: synthesis of $(FLOW_TOP) with CW_LANES=$(CW_LANES)"
 	@rm -rf $(FLOW)/synth/stages
 	$(SYNTHESIZE) $(FLOW)/synth $(CW_LANES) $(FLOW_THREADS) constraints/fxo_func.sdc $(FLOW_RTL) \
 	    > $(FLOW)/synth/synth.log 2>&1 || { tail -20 $(FLOW)/synth/synth.log; exit 1; }
@@ -95,7 +124,7 @@ $(FLOW)/%/fxo.png: $(FLOW)/%/fxo.odb flow/picture.tcl
 # The chains are built in the stitch stage, so the check reads its layout.
 flow-check: $(FLOW)/floorplan/fxo.odb $(FLOW)/stitch/fxo.odb
 	@echo "flow: floorplan and scan check"
-	CHECK_CHAINS=1 CHECK_START=$(FLOW)/floorplan/fxo.def CHECK_DEF=$(FLOW)/stitch/fxo.def $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_CHAINS=1 CHECK_CW_LANES=$(CW_LANES) CHECK_START=$(FLOW)/floorplan/fxo.def CHECK_DEF=$(FLOW)/stitch/fxo.def $(OPENROAD) scripts/check_floorplan.tcl
 
 # Faults that the check must catch
 flow-check-faults: $(FLOW)/floorplan/fxo.odb $(FLOW)/stitch/fxo.odb
@@ -105,7 +134,7 @@ flow-check-faults: $(FLOW)/floorplan/fxo.odb $(FLOW)/stitch/fxo.odb
 	    > $(FLOW)/check/faults.log 2>&1 || { tail -20 $(FLOW)/check/faults.log; exit 1; }
 	@failed=0; for fault in $$(cat $(FLOW)/check/faults.txt); do \
 	    name=$${fault%%:*}; expected=$${fault#*:}; \
-	    if CHECK_CHAINS=1 CHECK_START=$(FLOW)/floorplan/fxo.def CHECK_DEF=$(FLOW)/check/$$name.def \
+	    if CHECK_CHAINS=1 CHECK_CW_LANES=$(CW_LANES) CHECK_START=$(FLOW)/floorplan/fxo.def CHECK_DEF=$(FLOW)/check/$$name.def \
 	        $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/check/$$name.log 2>&1; then \
 	        echo "fault $$name: not caught"; failed=1; \
 	    elif grep -q "^FAIL $$expected" $(FLOW)/check/$$name.log; then \

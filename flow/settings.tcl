@@ -6,8 +6,26 @@ set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set flop_vts {L R SL}
 
+# Design
+set design_top fxo
+
 # Flip-flops stay LVT scan flip-flops, and repairs use no cell that synthesis bars
 set dont_use {DFF* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DHL* DLL* ICG* FAx1_* HAxp5_*}
+
+# Read the kit update's ban list, whose cells no step may use
+set banned_cells {}
+if {[info exists env(FLOW_BAN_LIST)] && $env(FLOW_BAN_LIST) ne ""} {
+    set file [open $env(FLOW_BAN_LIST)]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^([A-Za-z0-9_]+)\s} $line -> cell]} {
+            lappend banned_cells $cell
+        }
+    }
+    close $file
+    if {[llength $banned_cells] == 0} {
+        error "no cell in the ban list $env(FLOW_BAN_LIST)"
+    }
+}
 
 # Floorplan
 set start_utilization 0.58
@@ -72,3 +90,8 @@ set partial_row_density 0.45
 set partial_row_band 3.24
 set encoder_loop {u_tx.*encoder.feedback_in* u_tx.*encoder.parity_*}
 set density_bin 10.8
+
+# Settings of a variant, which override the ones above
+if {[info exists env(FLOW_VARIANT)] && $env(FLOW_VARIANT) ne ""} {
+    source flow/$env(FLOW_VARIANT).tcl
+}

@@ -14,8 +14,11 @@ if {[info exists env(FLOW_DB)]} {
     read_lef $platform_dir/lef/$deskew_master.lef
 }
 
-# Read the slow corner
+# Read the slow corner, from a kit update's Liberty where given
 set lib_dir $platform_dir/lib/NLDM
+if {[info exists env(FLOW_LIB_DIR)]} {
+    set lib_dir $env(FLOW_LIB_DIR)
+}
 foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
         read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
@@ -26,8 +29,12 @@ read_liberty $lib_dir/$deskew_master.lib
 
 if {![info exists env(FLOW_DB)]} {
     read_verilog $env(FLOW_NETLIST)
-    link_design fxo
+    link_design $design_top
 }
 read_sdc constraints/fxo_func.sdc
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use
+if {[info exists env(FLOW_LAYER_RC)]} {
+    source $env(FLOW_LAYER_RC)
+} else {
+    source $platform_dir/setRC.tcl
+}
+set_dont_use [concat $dont_use $banned_cells]

@@ -30,10 +30,11 @@ if {[info exists env(FLOW_CORNER)]} {
     read_scenes {func} [list $corner] $model_sdc
     read_spef $final/fxo_$corner.spef
     reread_modes {func} $model_sdc
-    write_timing_model -scene func_$corner -library_name fxo_$corner -cell_name fxo $out/fxo_$corner.lib
+    write_timing_model -scene func_$corner -library_name ${design_top}_$corner -cell_name $design_top \
+        $out/${design_top}_$corner.lib
 } else {
     # Write the abstract
-    write_abstract_lef $out/fxo.lef
+    write_abstract_lef $out/$design_top.lef
 
     # Write the pins by edge, west to east on the north and south edges and south to north on the others
     set block [ord::get_db_block]
@@ -53,7 +54,7 @@ if {[info exists env(FLOW_CORNER)]} {
             }
         }
     }
-    set order [open $out/fxo_pins.txt w]
+    set order [open $out/${design_top}_pins.txt w]
     puts $order "# edge position_um pin layer x_um y_um"
     foreach edge {north east south west} {
         foreach pin [lsort -integer -index 1 [lsearch -all -inline -index 0 -exact $pins $edge]] {
@@ -65,8 +66,12 @@ if {[info exists env(FLOW_CORNER)]} {
     close $order
     puts "views: [llength $pins] pin shapes by edge"
 
-    # Copy the netlist, parasitics, constraints and layout beside the abstract
-    foreach file [concat [list $final/fxo.v $final/fxo.gds] [glob $final/fxo_*.spef] [glob constraints/fxo_*.sdc]] {
+    # Copy the netlist, parasitics and layout beside the abstract under the design's name, and the
+    # constraints, which every level shares, under their own
+    foreach file [concat [list $final/fxo.v $final/fxo.gds] [glob $final/fxo_*.spef]] {
+        file copy -force $file $out/[regsub {^fxo} [file tail $file] $design_top]
+    }
+    foreach file [glob constraints/fxo_*.sdc] {
         file copy -force $file $out/[file tail $file]
     }
 }

@@ -11,8 +11,12 @@ set least_channel 8.0
 set corner_reach 5.0
 set encoder_density_limit 0.55
 set chain_count 16
-set deskew_count 16
-set fifo_count 5
+
+# Count the register files from the size parameter: a deskew macro for each
+# logical lane, and FIFO macros for 80 bits a codeword lane
+set cw_lanes [expr {[info exists env(CHECK_CW_LANES)] ? $env(CHECK_CW_LANES) : 4}]
+set deskew_count [expr {4 * $cw_lanes}]
+set fifo_count [expr {(80 * $cw_lanes + 63) / 64}]
 
 set passed 0
 set failed 0

@@ -30,7 +30,8 @@ check-own: check-xstate flow-check check-slvt check-clock-tree scan-shift
 check-xstate:
 	@echo "check: four-state reset simulation of $(XSTATE_NETLIST)"
 	@test -n "$(SIMULATE_NETLIST)" || { echo "FAIL xstate: no SIMULATE_NETLIST in tools/tools.mk"; exit 1; }
-	@SIMULATE="$(SIMULATE_NETLIST)" scripts/xstate_check.sh $(XSTATE_NETLIST) $(CHECKS)/xstate
+	@SIMULATE="$(SIMULATE_NETLIST)" XSTATE_DEFINES="$(FLOW_DEFINES)" scripts/xstate_check.sh $(XSTATE_NETLIST) \
+	    $(CHECKS)/xstate
 
 # SLVT share of the instances
 check-slvt:
@@ -83,7 +84,7 @@ check-own-faults:
 #
 # signoff/fxo.sources.toml is generated from the power grid stage's DEF and
 # committed; check-feed-points fails when the grid has moved away from it.
-FEED_POINTS := signoff/fxo.sources.toml
+FEED_POINTS ?= signoff/fxo.sources.toml
 
 .PHONY: feed-points check-feed-points check-feed-points-faults
 

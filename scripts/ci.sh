@@ -1,53 +1,88 @@
 #!/usr/bin/env bash
 # Checks of every landing
+#
+# The 400G block and its ECO run in one lane and the 200G variant in another,
+# side by side. Each check's output goes to its lane's log, which is printed
+# when the lane ends.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+mkdir -p build/ci
+exec 3>&1
 
-# Run one check and count it
+# Run one check of a lane and record its result
 check() {
     local name=$1
     shift
+    echo "ci: $lane: $name" >&3
     echo "ci: $name"
     local start=$SECONDS
     if "$@"; then
-        passed=$((passed + 1))
-        echo "ci: $name passed in $((SECONDS - start)) s"
+        echo "PASS $name" >> "build/ci/$lane.results"
+        echo "ci: $lane: $name passed in $((SECONDS - start)) s" >&3
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "ci: $name FAILED in $((SECONDS - start)) s"
+        echo "FAIL $name" >> "build/ci/$lane.results"
+        echo "ci: $lane: $name FAILED in $((SECONDS - start)) s" >&3
     fi
 }
 
-check "sign-off of sources, bench, coverage and mutants" signoff run signoff/fxo.toml --only lock,design,bench,coverage,mutants -j 8
-check "bench in the four-state simulator" make sim
-check "flow to placement and scan chains" make flow-stitch
-check "floorplan and scan targets" make flow-check
-check "feed points of the bumps match the power grid" make check-feed-points
-check "feed-point script against its test cases" make check-feed-points-faults
-check "floorplan check against damaged layouts" make flow-check-faults
-check "early sign-off of the placed design" make early
-check "equivalence of the synthesized netlist" make equivalence
-check "flow through detailed routing" make flow-final
-check "flow gate on the routed layout" make flow-gate
-check "flow gate against damaged layouts" make flow-gate-faults
-check "scan shift through every chain" make scan-shift
-check "scan shift against a wrong chain list" make scan-shift-faults
-check "equivalence of the routed netlist" make equivalence-final
-check "kit-update scripts against their bad inputs" make check-kit-faults
-check "frozen-layout comparison against damaged layouts" make compare-frozen-faults START_DEF=build/flow/final/fxo.def
-check "kit-update ECO through routing and finishing" make eco
-check "no banned instance in the ECO netlist" make eco-banned-count
-check "ECO layout keeps the macros and supply wiring" make eco-compare-frozen
-check "pin order for the DSP top matches the ECO layout" make check-pin-order DEF=build/eco/final/fxo.def
-check "equivalence of the ECO netlist" make eco-equivalence
+# The 400G block, its kit-update ECO and the project's scripts
+lane_400g() {
+    check "sign-off of sources, bench, coverage and mutants" signoff run signoff/fxo.toml --only lock,design,bench,coverage,mutants -j 8
+    check "bench in the four-state simulator" make sim
+    check "flow to placement and scan chains" make flow-stitch
+    check "floorplan and scan targets" make flow-check
+    check "feed points of the bumps match the power grid" make check-feed-points
+    check "feed-point script against its test cases" make check-feed-points-faults
+    check "floorplan check against damaged layouts" make flow-check-faults
+    check "early sign-off of the placed design" make early
+    check "equivalence of the synthesized netlist" make equivalence
+    check "flow through detailed routing" make flow-final
+    check "flow gate on the routed layout" make flow-gate
+    check "flow gate against damaged layouts" make flow-gate-faults
+    check "scan shift through every chain" make scan-shift
+    check "scan shift against a wrong chain list" make scan-shift-faults
+    check "equivalence of the routed netlist" make equivalence-final
+    check "kit-update scripts against their bad inputs" make check-kit-faults
+    check "frozen-layout comparison against damaged layouts" make compare-frozen-faults START_DEF=build/flow/final/fxo.def
+    check "kit-update ECO through routing and finishing" make eco
+    check "no banned instance in the ECO netlist" make eco-banned-count
+    check "ECO layout keeps the macros and supply wiring" make eco-compare-frozen
+    check "pin order for the DSP top matches the ECO layout" make check-pin-order DEF=build/eco/final/fxo.def
+    check "equivalence of the ECO netlist" make eco-equivalence
+}
 
-for name in "${failures[@]}"; do
-    echo "ci: failed: $name"
+# The 200G variant on the updated kit
+lane_200g() {
+    check "200G: sign-off of sources and bench" signoff run signoff/fxo_200g.toml --only lock,design,bench \
+        --out build/signoff-ci/fxo_200g
+    check "200G: flow to placement and scan chains" make fxo_200g-flow-stitch
+    check "200G: floorplan and scan targets" make fxo_200g-flow-check
+    check "200G: feed points of the bumps match the power grid" make fxo_200g-check-feed-points
+    check "200G: early sign-off of the placed design" make fxo_200g-early
+    check "200G: flow through detailed routing" make fxo_200g-flow-final
+    check "200G: no banned instance in the netlist and layout" make fxo_200g-banned-count
+    check "200G: pin order for the DSP top matches the layout" make check-pin-order \
+        DEF=build/fxo_200g/final/fxo.def PIN_ORDER=doc/fxo_200g_pin_order.csv
+    check "200G: equivalence of the routed netlist" make fxo_200g-equivalence-final
+}
+
+started=$SECONDS
+rm -f build/ci/*.results
+lane=400g lane_400g > build/ci/400g.log 2>&1 &
+first=$!
+lane=200g lane_200g > build/ci/200g.log 2>&1 &
+second=$!
+wait $first $second
+
+# Print each lane's log, then the failures and the count
+for lane in 400g 200g; do
+    echo "ci: log of the $lane lane"
+    cat "build/ci/$lane.log"
 done
+cat build/ci/*.results | grep "^FAIL" | sed 's/^FAIL /ci: failed: /'
+passed=$(cat build/ci/*.results | grep -c "^PASS")
+failed=$(cat build/ci/*.results | grep -c "^FAIL")
+echo "ci: both lanes took $((SECONDS - started)) s"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

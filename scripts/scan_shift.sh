@@ -39,6 +39,9 @@ cat "$out/chains.svh"
 
 # Compile and run
 {
+    for name in ${SCAN_DEFINES:-}; do
+        echo "+define+$name"
+    done
     for model in "$out"/models/*.v; do
         echo "-v $model"
     done

@@ -87,6 +87,9 @@ echo "xstate: $modules cell models in $out_dir/cells.v"
 # Cell models that the netlist leaves unused stand as tops of their own, which
 # costs little and spares a library option.
 {
+    for name in ${XSTATE_DEFINES:-}; do
+        echo "+define+$name"
+    done
     echo "$PWD/scripts/xstate_tb.sv"
     echo "$netlist"
     echo "$out_dir/cells.v"

@@ -2,7 +2,11 @@
 `timescale 1ps/1ps
 module fxo_xstate_tb;
 
+`ifdef FXO_200G
+    localparam int CW_LANES = 2;
+`else
     localparam int CW_LANES = 4;
+`endif
     localparam int BUS_BITS = 80 * CW_LANES;
     localparam int CORE_HALF_PS = 345;
     localparam int FABRIC_HALF_PS = 1000;
@@ -49,7 +53,11 @@ module fxo_xstate_tb;
     logic [15:0]          scan_in = '0;
     logic [15:0]          scan_out;
 
+`ifdef FXO_200G
+    fxo_200g dut (
+`else
     fxo dut (
+`endif
         .clk_core       (clk_core),
         .clk_fabric     (clk_fabric),
         .rst_core_n     (rst_core_n),

@@ -8,6 +8,11 @@ module scan_shift_tb;
     `include "chains.svh"
 
     localparam int CHECKS = 128;
+`ifdef FXO_200G
+    localparam int CW_LANES = 2;
+`else
+    localparam int CW_LANES = 4;
+`endif
     localparam real HALF_PERIOD = 5.0;
 
     logic        tester_clock = 1'b0;
@@ -18,13 +23,17 @@ module scan_shift_tb;
     wire         ahb_hresp;
     wire  [31:0] ahb_hrdata;
     wire         otu_ready;
-    wire  [3:0]  dec_cw_start;
-    wire  [319:0] dec_data;
-    wire  [3:0]  dec_valid;
-    wire  [319:0] serdes_tx_data;
+    wire  [CW_LANES-1:0]    dec_cw_start;
+    wire  [80*CW_LANES-1:0] dec_data;
+    wire  [CW_LANES-1:0]    dec_valid;
+    wire  [80*CW_LANES-1:0] serdes_tx_data;
 
     // Both clock ports follow the one tester clock
+`ifdef FXO_200G
+    fxo_200g dut (
+`else
     fxo dut (
+`endif
         .ahb_hready     (1'b1),
         .ahb_hreadyout  (ahb_hreadyout),
         .ahb_hresp      (ahb_hresp),
@@ -46,10 +55,10 @@ module scan_shift_tb;
         .dec_cw_start   (dec_cw_start),
         .dec_data       (dec_data),
         .dec_valid      (dec_valid),
-        .otu_data       (320'd0),
+        .otu_data       ('0),
         .scan_in        (scan_in),
         .scan_out       (scan_out),
-        .serdes_rx_data (320'd0),
+        .serdes_rx_data ('0),
         .serdes_tx_data (serdes_tx_data)
     );
 
