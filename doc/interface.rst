@@ -2,23 +2,26 @@ Motherwort-FXO interface specification
 =======================================
 
 Motherwort-FXO (level ``fxo``) is the FlexO-x-RS framer and lane interleaver
-of one 400G host port. This document gives what is seen at its ports and
-registers, in enough detail to verify the block from it. Sizes are given for
-the planned ``CW_LANES = 4``. The rules in the tables of `Sizes`_ give the
-other values.
+of one 400G host port. Its 200G variant (level ``fxo_200g``) is the same
+design at ``CW_LANES = 2``, built as a block of its own. This document gives
+what is seen at their ports and registers, in enough detail to verify either
+block from it. Sizes are given for ``CW_LANES = 4``. The rules in the tables
+of `Sizes`_ give the values at 2, and `Ports of the 200G variant`_ gives the
+port widths that change.
 
 Sizes
 -----
 
-============================================  ==================  ======
-Quantity                                      Rule                At 4
-============================================  ==================  ======
-Codeword lanes (FlexO instances)              ``CW_LANES``        4
-Symbols per cycle, each way                   8 x CW_LANES        32
-Logical lanes, 20 bits (2 symbols) a cycle    4 x CW_LANES        16
-SerDes lanes each way, 40 bits a cycle        2 x CW_LANES        8
-Bus width of SerDes, framer and decoder       80 x CW_LANES       320
-============================================  ==================  ======
+============================================  ==================  ======  ======
+Quantity                                      Rule                At 4    At 2
+============================================  ==================  ======  ======
+Codeword lanes (FlexO instances)              ``CW_LANES``        4       2
+Symbols per cycle, each way                   8 x CW_LANES        32      16
+Logical lanes, 20 bits (2 symbols) a cycle    4 x CW_LANES        16      8
+SerDes lanes each way, 40 bits a cycle        2 x CW_LANES        8       4
+Bus width of SerDes, framer and decoder       80 x CW_LANES       320     160
+Framer frame (OTUCn, n = CW_LANES)            122,368 x n bits    OTUC4   OTUC2
+============================================  ==================  ======  ======
 
 ``CW_LANES`` may be 2, 3 or 4. Register fields of lanes that do not exist
 read as zero and ignore writes.
@@ -38,7 +41,7 @@ rst_core_n           in   1      async       Core domain reset, active low
 rst_fabric_n         in   1      async       Fabric domain reset, active low
 otu_data             in   320    clk_core    Framer word
 otu_valid            in   1      clk_core    otu_data holds a word
-otu_sof              in   1      clk_core    The word starts an OTUC4 frame
+otu_sof              in   1      clk_core    The word starts an OTUCn frame
 otu_ready            out  1      clk_core    The block accepts a word at this edge
 serdes_tx_data       out  320    clk_core    Transmit SerDes lanes, lane p is bits 40p+39:40p
 serdes_rx_data       in   320    clk_core    Receive SerDes lanes, lane p is bits 40p+39:40p
@@ -59,6 +62,23 @@ scan_en              in   1      both        Scan shift enable, 0 in functional 
 scan_in              in   16     both        Scan chain inputs
 scan_out             out  16     both        Scan chain outputs, 0 until the chains are stitched
 ===================  ===  =====  ==========  ==============================================
+
+Ports of the 200G variant
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 200G variant has the same ports, clocks and scan chains. These widths
+change.
+
+===================  ===  =====  ==============================================
+Port                 Dir  Width  Description
+===================  ===  =====  ==============================================
+otu_data             in   160    Framer word
+serdes_tx_data       out  160    Transmit SerDes lanes 0 to 3, lane p is bits 40p+39:40p
+serdes_rx_data       in   160    Receive SerDes lanes 0 to 3
+dec_data             out  160    Decoder streams 0 and 1, stream c is bits 80c+79:80c
+dec_valid            out  2      Stream c holds 8 codeword symbols
+dec_cw_start         out  2      Stream c holds the first 8 symbols of a codeword
+===================  ===  =====  ==============================================
 
 Symbols and bit order
 ---------------------
@@ -94,9 +114,10 @@ The framer is rate-locked to the block and keeps ``otu_valid`` at 1 while
 while and the FIFO drains. ``otu_valid`` and ``otu_data`` are ignored while
 ``otu_ready`` is 0.
 
-``otu_sof`` marks a word whose bit 0 is the first bit of an OTUC4 frame. An
-OTUC4 frame is 489,472 bits (1529.6 words), so such a word occurs once in five
-frames, every 7,648 words.
+``otu_sof`` marks a word whose bit 0 is the first bit of an OTUCn frame, with
+n equal to ``CW_LANES``. An OTUC4 frame is 489,472 bits and an OTUC2 frame
+244,736 bits. Either is 1529.6 words of its bus, so such a word occurs once in
+five frames, every 7,648 words.
 
 FlexO frame of one instance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -212,7 +233,9 @@ Bits        Content
 Transmit lane map. Position ``j`` (0 to 15) carries the logical lane that
 field ``j`` of ``TX_MAP`` names. The map is sampled at the first cycle of
 every marker, so each interval is sent with one map. A map that names a lane
-twice sends that lane twice.
+twice sends that lane twice. At ``CW_LANES = 2`` there are positions 0 to 7,
+and a field that names lane 8 or above sends zeros in codeword cycles and the
+marker of the lane number that it names.
 
 Bit interleave. SerDes lane ``p`` carries position ``2p`` in its even bits and
 position ``2p+1`` in its odd bits: bit ``2b`` of the SerDes word is bit ``b`` of
@@ -262,8 +285,10 @@ after a reset of the core.
 Deskew and alignment
 ~~~~~~~~~~~~~~~~~~~~
 
-Alignment is armed when every stream is locked and the 16 lane numbers are
-all different. The first marker after arming, on any stream, opens a window
+Alignment is armed when every stream is locked and the lane numbers of the
+streams are 0 to ``4C - 1``, each once (16 lane numbers at ``CW_LANES = 4``,
+8 at 2). A stream locked on a lane number of ``4C`` or more keeps alignment
+from being armed. The first marker after arming, on any stream, opens a window
 of 406 cycles. If every stream sees its marker within that window (at most
 406 cycles after the first), the streams are aligned on those markers, and
 each stream's skew (the arrival of its marker after the first, in cycles) is
@@ -298,8 +323,8 @@ distribution.
 
 While aligned, ``dec_valid`` is 1 in the 2,176 data cycles of each interval
 and 0 in the 6 cycles of the marker gap. ``dec_cw_start`` is 1 in the first
-valid cycle after each gap and every 68 valid cycles after that. All four
-bits of ``dec_valid`` and ``dec_cw_start`` are equal. While ``dec_valid`` is
+valid cycle after each gap and every 68 valid cycles after that. All bits of
+``dec_valid`` and ``dec_cw_start`` are equal. While ``dec_valid`` is
 0, ``dec_data`` and ``dec_cw_start`` are zero.
 
 Control
@@ -341,6 +366,13 @@ Offset       Name             Access  Reset         Fields
 0x03C        BAD_MARKER_CNT   RO      0x00000000    Bad markers on all streams, saturating at 0xFFFF
 0x040+4s     SKEW[s]          RO      0x00000000    Bits 8:0, skew of stream ``s`` in cycles, valid while ALIGNED
 ===========  ===============  ======  ============  ======================================================
+
+At ``CW_LANES = 2``, ``ID`` resets to 0x46584F02 and ``RX_LANE_EN`` to
+0x000000FF. Streams, slots and positions 8 to 15 do not exist, so
+``TX_MAP_HI``, ``RX_MAP_HI``, ``LANE_ID_HI`` and ``SKEW[8]`` to ``SKEW[15]``
+read as zero and ignore writes, as do bits 31:8 of ``RX_LANE_EN`` and
+``LOCK``. A field of ``RX_MAP_LO`` that names stream 8 or above feeds its slot
+with zeros while the override is set.
 
 The read-only status registers other than ``STATUS`` show the latest status
 snapshot from the core. Counts are kept in the core, start at zero after a
