@@ -47,23 +47,29 @@ lint:
 	    macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v sim/cells/ICGx1_ASAP7_75t_R.v
 
 # Every bench run in the four-state simulator, with the FIFO count monitor that
-# only an RTL build can hold
-BENCH_FILES = $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"]; print(" ".join(b["files"][:-1]))')
-BENCH_TOP_FILE = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["files"][-1])')
-BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+# only an RTL build can hold. SIM_DESIGN names another design description, such
+# as designs/fxo_200g.json, whose defines and bench defines go into the file list.
+SIM_DESIGN ?= design.json
+SIM_DIR = build/sim$(if $(filter design.json,$(SIM_DESIGN)),,/$(basename $(notdir $(SIM_DESIGN))))
+BENCH_FILES = $(shell python3 -c 'import json; b = json.load(open("$(SIM_DESIGN)"))["bench"]; print(" ".join(b["files"][:-1]))')
+BENCH_TOP_FILE = $(shell python3 -c 'import json; print(json.load(open("$(SIM_DESIGN)"))["bench"]["files"][-1])')
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(SIM_DESIGN)"))["bench"]["top"])')
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))')
+BENCH_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["files"]))')
+BENCH_DEFINES = $(shell python3 -c 'import json; d = json.load(open("$(SIM_DESIGN)")); print(" ".join(dict.fromkeys((d.get("defines") or []) + (d["bench"].get("defines") or []))))')
 MACRO_MODELS = macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v sim/cells/ICGx1_ASAP7_75t_R.v
 
 sim:
-	@mkdir -p build/sim
-	@printf '%s\n' +define+FXO_TB_FIFO_MONITOR $(BENCH_FILES) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_TOP_FILE) > build/sim/files.f
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' +define+FXO_TB_FIFO_MONITOR $(addprefix +define+,$(BENCH_DEFINES)) $(BENCH_FILES) $(MACRO_MODELS) $(BENCH_RTL_FILES) $(BENCH_TOP_FILE) > $(SIM_DIR)/files.f
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	    name=$${run#+test=}; \
-	    $(SIMULATE) -f build/sim/files.f -I tb --top fxo_tb $$run > build/sim/$$name.log 2>&1; \
-	    if [ $$? -eq 0 ] && tail -1 build/sim/$$name.log | grep -qx "BENCH PASS"; then \
+	    $(SIMULATE) -f $(SIM_DIR)/files.f -I tb --top $(BENCH_TOP) $$run > $(SIM_DIR)/$$name.log 2>&1; \
+	    if [ $$? -eq 0 ] && tail -1 $(SIM_DIR)/$$name.log | grep -qx "BENCH PASS"; then \
 	        echo "sim: $$name passed"; \
 	    else \
-	        echo "sim: $$name FAILED, see build/sim/$$name.log"; failed=1; \
+	        echo "sim: $$name FAILED, see $(SIM_DIR)/$$name.log"; failed=1; \
 	    fi; \
 	done; \
 	exit $$failed

@@ -234,8 +234,8 @@ Transmit lane map. Position ``j`` (0 to 15) carries the logical lane that
 field ``j`` of ``TX_MAP`` names. The map is sampled at the first cycle of
 every marker, so each interval is sent with one map. A map that names a lane
 twice sends that lane twice. At ``CW_LANES = 2`` there are positions 0 to 7,
-and a field that names lane 8 or above sends zeros in codeword cycles and the
-marker of the lane number that it names.
+and a position whose field names lane 8 or above sends zeros, in codeword and
+marker cycles alike.
 
 Bit interleave. SerDes lane ``p`` carries position ``2p`` in its even bits and
 position ``2p+1`` in its odd bits: bit ``2b`` of the SerDes word is bit ``b`` of
@@ -372,7 +372,8 @@ At ``CW_LANES = 2``, ``ID`` resets to 0x46584F02 and ``RX_LANE_EN`` to
 ``TX_MAP_HI``, ``RX_MAP_HI``, ``LANE_ID_HI`` and ``SKEW[8]`` to ``SKEW[15]``
 read as zero and ignore writes, as do bits 31:8 of ``RX_LANE_EN`` and
 ``LOCK``. A field of ``RX_MAP_LO`` that names stream 8 or above feeds its slot
-with zeros while the override is set.
+with zeros while the override is set. A write to ``TX_MAP_HI`` or
+``RX_MAP_HI`` is still a configuration write and sets ``CFG_PENDING``.
 
 The read-only status registers other than ``STATUS`` show the latest status
 snapshot from the core. Counts are kept in the core, start at zero after a

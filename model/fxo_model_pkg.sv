@@ -3,12 +3,19 @@ package fxo_model_pkg;
     timeunit 1ns;
     timeprecision 1ps;
 
-    // Sizes at CW_LANES = 4
+    // Codeword lanes, 2 for the 200G variant
+`ifdef FXO_200G
+    localparam int CW_LANES        = 2;
+`else
     localparam int CW_LANES        = 4;
+`endif
     localparam int LANES           = 4 * CW_LANES;
     localparam int SERDES_LANES    = 2 * CW_LANES;
     localparam int BUS_BITS        = 80 * CW_LANES;
     localparam int CYCLE_SYMBOLS   = 8 * CW_LANES;
+
+    // Lane numbers that a marker can carry, whatever the size
+    localparam int MARKER_LANES    = 16;
 
     // Frame and line structure
     localparam int ROW_SYMBOLS          = 544;
@@ -35,8 +42,8 @@ package fxo_model_pkg;
     localparam logic [9:0]  FILL_SYMBOL    = 10'h3FF;
 
     // Register defaults
-    localparam logic [63:0] DEFAULT_MAP    = 64'hFEDCBA98_76543210;
-    localparam logic [31:0] ID_VALUE       = 32'h46584F04;
+    localparam logic [4*LANES-1:0] DEFAULT_MAP = (4*LANES)'(64'hFEDCBA98_76543210);
+    localparam logic [31:0]        ID_VALUE    = {24'h46584F, 8'(CW_LANES)};
 
     typedef bit [9:0]          symbol_t;
     typedef bit [19:0]         lane_word_t;
@@ -260,7 +267,7 @@ package fxo_model_pkg;
 
     // Marker checks of the receive lock
     function automatic bit marker_is_candidate(marker_t bits);
-        return bits[47:0] == MARKER_PATTERN && bits[55:48] == ~bits[63:56] && bits[55:48] < LANES;
+        return bits[47:0] == MARKER_PATTERN && bits[55:48] == ~bits[63:56] && bits[55:48] < MARKER_LANES;
     endfunction
 
     function automatic int marker_bad_nibbles(marker_t bits);
@@ -285,11 +292,15 @@ package fxo_model_pkg;
         return bits[55:48] == lane_byte || bits[63:56] == ~lane_byte;
     endfunction
 
-    // Deal the 32 cycle symbols onto logical lanes
+    // Deal the cycle symbols onto logical lanes
     // Symbols are held instance-major: bits 80i+10s+9:80i+10s
+    // A lane number beyond the lanes of this size carries zeros.
     function automatic lane_word_t deal_lane(bus_t symbols, int lane);
         int instance_index;
         int low_symbol;
+        if (lane >= LANES) begin
+            return '0;
+        end
         instance_index = lane % CW_LANES;
         low_symbol = lane / CW_LANES;
         return {symbols[80*instance_index + 10*(low_symbol+4) +: 10],
@@ -301,7 +312,7 @@ package fxo_model_pkg;
         return int'(map[4*position +: 4]);
     endfunction
 
-    // Bit interleave of 16 positions onto 8 SerDes lanes
+    // Bit interleave of the positions onto the SerDes lanes
     function automatic bus_t interleave(lane_word_t position_word [0:LANES-1]);
         bus_t line;
         for (int p = 0; p < SERDES_LANES; p++) begin
@@ -336,7 +347,7 @@ package fxo_model_pkg;
     function automatic bus_t line_of_marker(int word, map_t map);
         lane_word_t position_word [0:LANES-1];
         for (int j = 0; j < LANES; j++) begin
-            position_word[j] = marker_word(map_field(map, j), word);
+            position_word[j] = (map_field(map, j) < LANES) ? marker_word(map_field(map, j), word) : '0;
         end
         return interleave(position_word);
     endfunction
@@ -352,7 +363,7 @@ package fxo_model_pkg;
         present = '0;
         for (int j = 0; j < LANES; j++) begin
             lane = map_field(map, j);
-            if (!seen[lane]) begin
+            if (lane < LANES && !seen[lane]) begin
                 seen[lane] = 1'b1;
                 word = deinterleave(line, j);
                 symbols[80*(lane % CW_LANES) + 10*(lane / CW_LANES) +: 10]     = word[9:0];
@@ -364,12 +375,12 @@ package fxo_model_pkg;
         return symbols;
     endfunction
 
-    // Decoder stream symbol s of stream c comes from slot 4(s mod 4) + c
+    // Decoder stream symbol s of stream c comes from slot C(s mod 4) + c
     function automatic int dec_slot(int stream, int s);
         return CW_LANES * (s % 4) + stream;
     endfunction
 
-    // Lane l carries instance l mod 4, cycle symbols l div 4 and l div 4 + 4
+    // Lane l carries instance l mod C, cycle symbols l div C and l div C + 4
     function automatic int lane_symbol_index(int lane, int half);
         return 8 * (lane % CW_LANES) + lane / CW_LANES + 4 * half;
     endfunction
@@ -802,7 +813,9 @@ package fxo_model_pkg;
                 all_locked = 1'b1;
                 ids = '0;
                 for (int s = 0; s < LANES; s++) begin
-                    if (!is_locked(s) || ids[lane_id[s]]) begin
+                    if (!is_locked(s) || lane_id[s] >= LANES) begin
+                        all_locked = 1'b0;
+                    end else if (ids[lane_id[s]]) begin
                         all_locked = 1'b0;
                     end else begin
                         ids[lane_id[s]] = 1'b1;
@@ -977,7 +990,7 @@ package fxo_model_pkg;
             errors += report_failure("Markers: complement fields and lane recovery");
         end
 
-        // Dealing: lane l takes instance l mod 4, symbols l div 4 and l div 4 + 4
+        // Dealing: lane l takes instance l mod C, symbols l div C and l div C + 4
         for (int k = 0; k < BUS_BITS / 32; k++) begin
             random_state = random_state ^ (random_state << 13);
             random_state = random_state ^ (random_state >> 17);
@@ -994,19 +1007,34 @@ package fxo_model_pkg;
             lane = k % LANES;
             word = deal_lane(symbols, lane);
             if (word[10*(k / LANES) +: 10] != symbols[80*i + 10*s +: 10]) begin
-                errors += report_failure("Dealing: lane l takes instance l mod 4, symbols l div 4 and l div 4 + 4");
+                errors += report_failure("Dealing: lane l takes instance l mod C, symbols l div C and l div C + 4");
             end
         end
 
-        // Line round trip under a permuted map
-        map = 64'h0123456789ABCDEF;
+        // Line round trip under the reversed map
+        for (int j = 0; j < LANES; j++) begin
+            map[4*j +: 4] = 4'(LANES - 1 - j);
+        end
         line = line_of_symbols(symbols, map);
         back = symbols_of_line(line, map, present);
         if (back != symbols || present != '1) begin
-            errors += report_failure("Line round trip under a permuted map");
+            errors += report_failure("Line round trip under the reversed map");
         end
         if (deinterleave(line, 3) != deal_lane(symbols, map_field(map, 3))) begin
-            errors += report_failure("Line round trip under a permuted map");
+            errors += report_failure("Line round trip under the reversed map");
+        end
+
+        // Lane numbers beyond this size send zeros in codeword and marker cycles
+        if (LANES < MARKER_LANES) begin
+            map[4*1 +: 4] = 4'(LANES);
+            line = line_of_symbols(symbols, map);
+            if (deinterleave(line, 1) != '0 || deinterleave(line, 0) != deal_lane(symbols, LANES - 1)) begin
+                errors += report_failure("Lane numbers beyond this size send zeros in codeword cycles");
+            end
+            line = line_of_marker(2, map);
+            if (deinterleave(line, 1) != '0 || deinterleave(line, 0) != marker_word(LANES - 1, 2)) begin
+                errors += report_failure("Lane numbers beyond this size send zeros in marker cycles");
+            end
         end
 
         // Decoder order is the inverse of the dealing

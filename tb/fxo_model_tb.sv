@@ -11,7 +11,7 @@ module fxo_model_tb;
     int rows_checked;
     bus_t word_value;
 
-    // Run rounds 0 to 8 of markers with stream 15 late by the given skew. With relock set, stream 0
+    // Run rounds 0 to 8 of markers with the last stream late by the given skew. With relock set, stream 0
     // sees bad markers in rounds 3 to 5. Returns the number of results that differ from the expected ones.
     function automatic int lock_scenario(int late_skew, bit relock, bit expect_aligned, int expect_failures,
                                          longint expect_interval);
@@ -41,9 +41,9 @@ module fxo_model_tb;
             || (expect_aligned && lock.skew[LANES - 1] != late_skew) || lock.ambiguous != 0) begin
             failures = 1;
         end
-        $display("model self-test: skew %0d%0s: aligned %0d on interval %0d, %0d failed rounds, skew of stream 15 %0d%0s",
+        $display("model self-test: skew %0d%0s: aligned %0d on interval %0d, %0d failed rounds, skew of stream %0d %0d%0s",
                  late_skew, relock ? " with a relock of stream 0" : "", lock.aligned, lock.aligned_interval,
-                 lock.skew_error_count, lock.skew[LANES - 1], failures ? " (not as expected)" : "");
+                 lock.skew_error_count, LANES - 1, lock.skew[LANES - 1], failures ? " (not as expected)" : "");
         return failures;
     endfunction
 
@@ -87,7 +87,8 @@ module fxo_model_tb;
 
                 // Check FAM and overhead of row 0
                 if (tx_model.frame_cycle == 11) begin
-                    if (symbols[80*2 + 10*6 +: 10] != 10'd2 || symbols[80*2 + 10*7 +: 10] != 10'h3FD) begin
+                    if (symbols[80*(CW_LANES/2) + 10*6 +: 10] != 10'(CW_LANES/2)
+                        || symbols[80*(CW_LANES/2) + 10*7 +: 10] != 10'h3FF - 10'(CW_LANES/2)) begin
                         errors++;
                     end
                 end
@@ -117,7 +118,7 @@ module fxo_model_tb;
             end
             tx_model.advance();
         end
-        $display("model self-test: %0d rows of four instances checked", rows_checked);
+        $display("model self-test: %0d rows of %0d instances checked", rows_checked, CW_LANES);
 
         // Payload is recovered in order after descrambling
         begin
@@ -151,9 +152,10 @@ module fxo_model_tb;
             end
         end
 
-        // Lock and alignment on synthetic marker arrivals
+        // Lock and alignment on synthetic marker arrivals. The late marker at 410
+        // cycles opens a round of its own, so rounds 2 to 8 each fail twice.
         errors += lock_scenario(406, 0, 1, 0, 2);
-        errors += lock_scenario(410, 0, 0, 7, -1);
+        errors += lock_scenario(410, 0, 0, 14, -1);
         errors += lock_scenario(300, 1, 1, 1, 8);
 
         if (errors == 0) begin

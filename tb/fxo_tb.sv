@@ -37,6 +37,10 @@ module fxo_tb;
     localparam bit [4:0] STICKY_LOCK_LOST  = 5'h08;
     localparam bit [4:0] STICKY_ALIGN_LOST = 5'h10;
 
+    // Register fields of the streams, slots and positions that this size has
+    localparam bit [31:0] LANE_BITS     = 32'((64'd1 << LANES) - 1);
+    localparam bit [31:0] MAP_HIGH_BITS = (LANES > 8) ? 32'((64'd1 << (4 * (LANES - 8))) - 1) : 32'h0;
+
     // Clocks and resets
     real        core_period_ns;
     logic       clk_core = 1'b0;
@@ -68,7 +72,11 @@ module fxo_tb;
     logic [15:0]          scan_in;
     logic [15:0]          scan_out;
 
+`ifdef FXO_200G
+    fxo_200g dut (
+`else
     fxo dut (
+`endif
         .clk_core       (clk_core),
         .clk_fabric     (clk_fabric),
         .rst_core_n     (rst_core_n),
@@ -231,23 +239,32 @@ module fxo_tb;
 
     // Register model
 
+    // Register words of a lane map
+    function automatic bit [31:0] map_low(map_t map);
+        return 32'(64'(map));
+    endfunction
+
+    function automatic bit [31:0] map_high(map_t map);
+        return 32'(64'(map) >> 32);
+    endfunction
+
     function automatic void reset_register_model();
         reg_ctrl       = 32'h0;
-        reg_rx_lane_en = 32'h0000_FFFF;
+        reg_rx_lane_en = LANE_BITS;
         reg_marker_cfg = 32'h3;
-        reg_tx_map_lo  = 32'h7654_3210;
-        reg_tx_map_hi  = 32'hFEDC_BA98;
-        reg_rx_map_lo  = 32'h7654_3210;
-        reg_rx_map_hi  = 32'hFEDC_BA98;
+        reg_tx_map_lo  = map_low(DEFAULT_MAP);
+        reg_tx_map_hi  = map_high(DEFAULT_MAP);
+        reg_rx_map_lo  = map_low(DEFAULT_MAP);
+        reg_rx_map_hi  = map_high(DEFAULT_MAP);
     endfunction
 
     function automatic config_t register_config();
         config_t value;
         value.rx_map_override = reg_ctrl[0];
-        value.rx_lane_enable  = reg_rx_lane_en[15:0];
+        value.rx_lane_enable  = reg_rx_lane_en[LANES-1:0];
         value.marker_allow    = reg_marker_cfg[3:0];
-        value.tx_map          = {reg_tx_map_hi, reg_tx_map_lo};
-        value.rx_map          = {reg_rx_map_hi, reg_rx_map_lo};
+        value.tx_map          = map_t'({reg_tx_map_hi, reg_tx_map_lo});
+        value.rx_map          = map_t'({reg_rx_map_hi, reg_rx_map_lo});
         value.cycle           = core_cycle;
         return value;
     endfunction
@@ -260,12 +277,12 @@ module fxo_tb;
     function automatic void register_write(bit [11:0] addr, bit [31:0] data);
         case ({addr[11:2], 2'b00})
             ADDR_CTRL:       reg_ctrl       = data & 32'h1;
-            ADDR_RX_LANE_EN: reg_rx_lane_en = data & 32'hFFFF;
+            ADDR_RX_LANE_EN: reg_rx_lane_en = data & LANE_BITS;
             ADDR_MARKER_CFG: reg_marker_cfg = data & 32'hF;
             ADDR_TX_MAP_LO:  reg_tx_map_lo  = data;
-            ADDR_TX_MAP_HI:  reg_tx_map_hi  = data;
+            ADDR_TX_MAP_HI:  reg_tx_map_hi  = data & MAP_HIGH_BITS;
             ADDR_RX_MAP_LO:  reg_rx_map_lo  = data;
-            ADDR_RX_MAP_HI:  reg_rx_map_hi  = data;
+            ADDR_RX_MAP_HI:  reg_rx_map_hi  = data & MAP_HIGH_BITS;
             ADDR_STICKY:     sticky_expect  = sticky_expect & ~data[4:0];
             default: ;
         endcase
@@ -274,22 +291,26 @@ module fxo_tb;
         end
     endfunction
 
-    // Fields that a read of a read-write register must return, and their mask
+    // Fields that a read must return, and their mask.
+    // Below 16 streams the fields of missing streams read as zero.
     function automatic bit register_expected(bit [11:0] addr, output bit [31:0] value, output bit [31:0] mask);
+        bit missing_fields;
+        missing_fields = LANES < MARKER_LANES;
         mask = 32'hFFFF_FFFF;
+        value = 32'h0;
         case ({addr[11:2], 2'b00})
             ADDR_ID:         value = ID_VALUE;
             ADDR_CTRL:       begin value = reg_ctrl;       mask = 32'h1;    end
-            ADDR_RX_LANE_EN: begin value = reg_rx_lane_en; mask = 32'hFFFF; end
+            ADDR_RX_LANE_EN: begin value = reg_rx_lane_en; mask = missing_fields ? 32'hFFFF_FFFF : 32'hFFFF; end
             ADDR_MARKER_CFG: begin value = reg_marker_cfg; mask = 32'hF;    end
             ADDR_TX_MAP_LO:  value = reg_tx_map_lo;
             ADDR_TX_MAP_HI:  value = reg_tx_map_hi;
             ADDR_RX_MAP_LO:  value = reg_rx_map_lo;
             ADDR_RX_MAP_HI:  value = reg_rx_map_hi;
+            ADDR_LOCK:       begin mask = ~LANE_BITS;     if (!missing_fields) return 1'b0; end
+            ADDR_LANE_ID_HI: begin mask = ~MAP_HIGH_BITS; if (MAP_HIGH_BITS == '1) return 1'b0; end
             default: begin
-                if (addr[11:2] > 10'h1F) begin
-                    value = 32'h0;
-                end else begin
+                if (!(addr[11:2] > 10'h1F || (missing_fields && addr[11:2] >= ADDR_SKEW[11:2] + 10'(LANES)))) begin
                     return 1'b0;
                 end
             end
@@ -842,7 +863,7 @@ module fxo_tb;
             board.fail($sformatf("%s: STATUS reads %h, expected %h", where, value & 32'h7, expected), "status");
         end
         ahb_read(ADDR_LOCK, value);
-        if (value[LANES-1:0] != locked) begin
+        if (value[LANES-1:0] != locked || (LANES < MARKER_LANES && (value & ~LANE_BITS) != 32'h0)) begin
             board.fail($sformatf("%s: LOCK reads %h, expected %h", where, value, locked), "status");
         end
         for (int half = 0; half < 2; half++) begin
@@ -850,7 +871,12 @@ module fxo_tb;
             for (int k = 0; k < 8; k++) begin
                 int s;
                 s = 8 * half + k;
-                if (locked[s] && value[4*k +: 4] != 4'(lock.lane_id[s])) begin
+                if (s >= LANES) begin
+                    if (value[4*k +: 4] != 4'd0) begin
+                        board.fail($sformatf("%s: LANE_ID of missing stream %0d reads %0d", where, s,
+                                             value[4*k +: 4]), "status");
+                    end
+                end else if (locked[s] && value[4*k +: 4] != 4'(lock.lane_id[s])) begin
                     board.fail($sformatf("%s: LANE_ID of stream %0d reads %0d, expected %0d", where, s,
                                          value[4*k +: 4], lock.lane_id[s]), "status");
                 end
@@ -880,6 +906,12 @@ module fxo_tb;
                 difference = int'(value[8:0]) - lock.skew[s];
                 if (difference != 0 && !(lock.skew_offsets_mixed && (difference == 1 || difference == -1))) begin
                     board.fail($sformatf("%s: SKEW[%0d] reads %0d, expected %0d", where, s, value[8:0], lock.skew[s]), "status");
+                end
+            end
+            for (int s = LANES; s < MARKER_LANES; s++) begin
+                ahb_read(ADDR_SKEW + 12'(4 * s), value);
+                if (value != 32'h0) begin
+                    board.fail($sformatf("%s: SKEW[%0d] of a missing stream reads %h", where, s, value), "status");
                 end
             end
         end
@@ -1112,8 +1144,9 @@ module fxo_tb;
 
     initial begin
         longint limit_ns;
+        // The variant's lock_offsets run takes 20 lock rounds, so its default is longer
         if (!$value$plusargs("watchdog_ns=%d", limit_ns)) begin
-            limit_ns = 80000;
+            limit_ns = (LANES < MARKER_LANES) ? 160000 : 80000;
         end
         #(limit_ns * 1.0ns);
         if (!run_done) begin

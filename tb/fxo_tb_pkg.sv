@@ -19,7 +19,7 @@ package fxo_tb_pkg;
     // Configuration as the register bank holds it
     typedef struct {
         bit          rx_map_override;
-        bit [15:0]   rx_lane_enable;
+        bit [LANES-1:0] rx_lane_enable;
         bit [3:0]    marker_allow;
         map_t        tx_map;
         map_t        rx_map;
@@ -29,7 +29,7 @@ package fxo_tb_pkg;
     function automatic config_t default_config(longint cycle);
         config_t value;
         value.rx_map_override = 1'b0;
-        value.rx_lane_enable  = 16'hFFFF;
+        value.rx_lane_enable  = '1;
         value.marker_allow    = 4'd3;
         value.tx_map          = DEFAULT_MAP;
         value.rx_map          = DEFAULT_MAP;
@@ -62,11 +62,11 @@ package fxo_tb_pkg;
         endfunction
 
         function bus_t bus();
-            bus_t value;
-            for (int k = 0; k < BUS_BITS / 64; k++) begin
+            bit [64*((BUS_BITS+63)/64)-1:0] value;
+            for (int k = 0; k < (BUS_BITS + 63) / 64; k++) begin
                 value[64*k +: 64] = next();
             end
-            return value;
+            return bus_t'(value);
         endfunction
     endclass
 
@@ -513,8 +513,14 @@ package fxo_tb_pkg;
             if (model.in_marker()) begin
                 expected = line_of_marker(model.interval_offset, map_now);
                 if (line != expected) begin
-                    board.fail($sformatf("marker word %0d of interval %0d differs on the line", model.interval_offset,
-                                         interval_global), "tx");
+                    int position;
+                    position = 0;
+                    while (deinterleave(line, position) == deinterleave(expected, position)) begin
+                        position++;
+                    end
+                    board.fail($sformatf("marker word %0d of interval %0d differs on the line: position %0d is %h, expected %h",
+                                         model.interval_offset, interval_global, position,
+                                         deinterleave(line, position), deinterleave(expected, position)), "tx");
                 end
             end else begin
                 if (model.cycle_words(first_word, last_word)) begin
@@ -721,7 +727,7 @@ package fxo_tb_pkg;
                 word = word ^ flips;
 
                 // Mark the codeword symbols that errors touched
-                if (tx.checked_in_interval && tx.checked_g >= 0 && flips != '0) begin
+                if (tx.checked_in_interval && tx.checked_g >= 0 && flips != '0 && lane < LANES) begin
                     int record_slot;
                     record_slot = int'(tx.checked_g % RECORD_DEPTH);
                     if (flips[9:0] != '0) begin
@@ -871,7 +877,8 @@ package fxo_tb_pkg;
             measuring = 1'b0;
         endfunction
 
-        // Slot l carries the logical lane of the stream that feeds it
+        // Slot l carries the logical lane of the stream that feeds it. A stream
+        // number beyond this size feeds zeros, which lane 15 stands for here.
         function map_t compute_slots(config_t value, longint interval);
             map_t lanes;
             int slot;
@@ -879,7 +886,7 @@ package fxo_tb_pkg;
             for (int l = 0; l < LANES; l++) begin
                 int stream;
                 stream = value.rx_map_override ? int'(value.rx_map[4*l +: 4]) : lock.slot_stream[l];
-                lanes[4*l +: 4] = 4'(board.carried_lane[slot][stream]);
+                lanes[4*l +: 4] = (stream < LANES) ? 4'(board.carried_lane[slot][stream]) : 4'(MARKER_LANES - 1);
             end
             return lanes;
         endfunction
@@ -890,10 +897,17 @@ package fxo_tb_pkg;
             slot = int'(g % RECORD_DEPTH);
             for (int c = 0; c < CW_LANES; c++) begin
                 for (int s = 0; s < 8; s++) begin
+                    int lane;
                     int index;
-                    index = lane_symbol_index(map_field(lanes, dec_slot(c, s)), s / 4);
-                    value[80*c + 10*s +: 10] = board.record_symbols[slot][10*index +: 10];
-                    touched[8*c + s] = board.record_touched[slot][index];
+                    lane = map_field(lanes, dec_slot(c, s));
+                    if (lane >= LANES) begin
+                        value[80*c + 10*s +: 10] = '0;
+                        touched[8*c + s] = 1'b0;
+                    end else begin
+                        index = lane_symbol_index(lane, s / 4);
+                        value[80*c + 10*s +: 10] = board.record_symbols[slot][10*index +: 10];
+                        touched[8*c + s] = board.record_touched[slot][index];
+                    end
                 end
             end
             return value;
@@ -1155,7 +1169,11 @@ package fxo_tb_pkg;
             if (valid_count == INTERVAL_DATA_CYCLES - 1 && interval_clean
                 && board.history[candidate_entry[0]].rx_map_override) begin
                 for (int l = 0; l < LANES; l++) begin
-                    override_pairs[LANES * l + int'(board.history[candidate_entry[0]].rx_map[4*l +: 4])] = 1'b1;
+                    int stream;
+                    stream = int'(board.history[candidate_entry[0]].rx_map[4*l +: 4]);
+                    if (stream < LANES) begin
+                        override_pairs[LANES * l + stream] = 1'b1;
+                    end
                 end
             end
 

@@ -11,18 +11,21 @@
         end
     endtask
 
+    // Throughput floor of 31.8 symbols per cycle at CW_LANES = 4, scaled to the size
+    localparam real MIN_RATE = 31.8 * real'(CW_LANES) / 4.0;
+
     task automatic print_figures();
         real tx_rate;
         real rx_rate;
         tx_rate = 0.0;
         rx_rate = 0.0;
         if (tx.measure_last_start > tx.measure_first_start && tx.measure_first_start >= 0) begin
-            tx_rate = 32.0 * real'(tx.measure_data_at_last) / real'(tx.measure_last_start - tx.measure_first_start);
+            tx_rate = real'(CYCLE_SYMBOLS) * real'(tx.measure_data_at_last) / real'(tx.measure_last_start - tx.measure_first_start);
             $display("workload: transmit %0d codeword cycles over %0d line cycles", tx.measure_data_at_last,
                      tx.measure_last_start - tx.measure_first_start);
         end
         if (rx.measure_last_start > rx.measure_first_start && rx.measure_first_start >= 0) begin
-            rx_rate = 32.0 * real'(rx.measure_valid_at_last) / real'(rx.measure_last_start - rx.measure_first_start);
+            rx_rate = real'(CYCLE_SYMBOLS) * real'(rx.measure_valid_at_last) / real'(rx.measure_last_start - rx.measure_first_start);
             $display("workload: receive %0d checked decoder cycles over %0d cycles", rx.measure_valid_at_last,
                      rx.measure_last_start - rx.measure_first_start);
         end
@@ -30,8 +33,8 @@
         $display("FIGURE rx_symbols_per_cycle %0.3f", rx_rate);
         $display("FIGURE rx_latency_cycles %0d", rx.latency_max);
         $display("FIGURE cycles %0d", core_cycle);
-        if (tx_rate < 31.8 || rx_rate < 31.8) begin
-            board.fail("throughput is below 31.8 symbols per cycle", "run");
+        if (tx_rate < MIN_RATE || rx_rate < MIN_RATE) begin
+            board.fail($sformatf("throughput is below %0.1f symbols per cycle", MIN_RATE), "run");
         end
     endtask
 
@@ -48,29 +51,76 @@
         check_status("workload");
     endtask
 
-    // Every bit offset 0 to 19 across two lock rounds
+    // Every bit offset 0 to 19 on some stream, and below 16 streams every offset on every stream
     task automatic run_lock_offsets();
+        int first_offset;
+        int used_offsets [$];
+        string where;
         for (int s = 0; s < LANES; s++) begin
             channel.source_position[s] = (3 * s + 1) % LANES;
             channel.set_delay(s, (29 * s) % 120, s);
         end
         start_run();
-        wait_aligned(9000, "offsets 0 to 15");
+        where = $sformatf("offsets 0 to %0d", LANES - 1);
+        wait_aligned(9000, where);
         wait_intervals(1);
-        check_status("offsets 0 to 15");
+        check_status(where);
 
-        // Move every stream by four bits while the lanes are disabled
-        rx.allow_disturbance = 1'b1;
-        config_write(ADDR_RX_LANE_EN, 32'h0);
-        for (int s = 0; s < LANES; s++) begin
-            channel.set_delay(s, (29 * s) % 120, s + 4);
+        // Move every stream to the next offsets while the lanes are disabled
+        first_offset = 0;
+        while (first_offset + LANES < 20) begin
+            first_offset = (first_offset + 2 * LANES <= 20) ? first_offset + LANES : 20 - LANES;
+            rx.allow_disturbance = 1'b1;
+            config_write(ADDR_RX_LANE_EN, 32'h0);
+            for (int s = 0; s < LANES; s++) begin
+                channel.set_delay(s, (29 * s) % 120, s + first_offset);
+            end
+            config_write(ADDR_RX_LANE_EN, LANE_BITS);
+            rx.allow_disturbance = 1'b0;
+            sticky_dont_care = STICKY_LOCK_LOST;
+            where = $sformatf("offsets %0d to %0d", first_offset, first_offset + LANES - 1);
+            wait_aligned(9000, where);
+            wait_intervals(1);
+            check_status(where);
+            used_offsets.push_back(first_offset);
         end
-        config_write(ADDR_RX_LANE_EN, 32'hFFFF);
-        rx.allow_disturbance = 1'b0;
-        sticky_dont_care = STICKY_LOCK_LOST;
-        wait_aligned(9000, "offsets 4 to 19");
-        wait_intervals(1);
-        check_status("offsets 4 to 19");
+
+        // Below 16 streams, give every stream the offsets that it has not had yet
+        if (LANES < MARKER_LANES) begin
+            for (int rotation = 1; rotation < 20; rotation++) begin
+                bit used;
+                used = 1'b0;
+                foreach (used_offsets[k]) begin
+                    used |= used_offsets[k] == rotation;
+                end
+                if (used) begin
+                    continue;
+                end
+                rx.allow_disturbance = 1'b1;
+                config_write(ADDR_RX_LANE_EN, 32'h0);
+                for (int s = 0; s < LANES; s++) begin
+                    channel.set_delay(s, (29 * s) % 120, (s + rotation) % 20);
+                end
+                config_write(ADDR_RX_LANE_EN, LANE_BITS);
+                rx.allow_disturbance = 1'b0;
+                wait_locked(3 * INTERVAL_CYCLES, $sformatf("offsets rotated by %0d", rotation));
+                check_status($sformatf("offsets rotated by %0d", rotation));
+            end
+        end
+    endtask
+
+    // Wait until the lock model has every stream locked
+    task automatic wait_locked(longint limit, string where);
+        longint waited;
+        waited = 0;
+        while (lock.lock_mask() != '1 && waited < limit) begin
+            @(core_tick);
+            waited++;
+        end
+        if (lock.lock_mask() != '1) begin
+            board.fail($sformatf("%s: the lock model has streams %b locked after %0d cycles", where, lock.lock_mask(),
+                                 limit), "bench");
+        end
     endtask
 
     // Overhead SOF offset, a misplaced otu_sof and a missing one
@@ -237,12 +287,12 @@
 
         // Core reset with receive lanes disabled, then enable them
         rx.allow_disturbance = 1'b1;
-        config_write(ADDR_RX_LANE_EN, 32'h5A5A);
+        config_write(ADDR_RX_LANE_EN, 32'h5A5A & LANE_BITS);
         rx.allow_disturbance = 1'b0;
         core_reset(60);
         wait_intervals(2);
         check_status("lanes disabled through core reset");
-        config_write(ADDR_RX_LANE_EN, 32'hFFFF);
+        config_write(ADDR_RX_LANE_EN, LANE_BITS);
         wait_aligned(9000, "lanes enabled after core reset");
         wait_intervals(1);
         check_status("lanes enabled after core reset");
@@ -359,8 +409,8 @@
             map = permuted_map(k + 1);
             wait_core(400);
             $display("handshake: fabric reset %0d fabric cycles after a lane-map write", delays_fabric[k]);
-            ahb_write(ADDR_TX_MAP_LO, map[31:0]);
-            ahb_write(ADDR_TX_MAP_HI, map[63:32]);
+            ahb_write(ADDR_TX_MAP_LO, map_low(map));
+            ahb_write(ADDR_TX_MAP_HI, map_high(map));
             wait_fabric(delays_fabric[k]);
             fabric_reset(5);
             wait_intervals(1);
@@ -372,8 +422,8 @@
             map = permuted_map(k + 7);
             wait_core(400);
             $display("handshake: core reset %0d core cycles after a lane-map write", delays_core[k]);
-            ahb_write(ADDR_TX_MAP_LO, map[31:0]);
-            ahb_write(ADDR_TX_MAP_HI, map[63:32]);
+            ahb_write(ADDR_TX_MAP_LO, map_low(map));
+            ahb_write(ADDR_TX_MAP_HI, map_high(map));
             wait_core(delays_core[k]);
             core_reset(40);
             wait_intervals(1);
@@ -410,12 +460,30 @@
         check_status("SKEW_ERROR cleared");
 
         // Bring the late stream to 406 cycles
-        config_write(ADDR_RX_LANE_EN, 32'h7FFF);
+        config_write(ADDR_RX_LANE_EN, LANE_BITS >> 1);
         channel.set_delay(LANES - 1, 406, 7);
-        config_write(ADDR_RX_LANE_EN, 32'hFFFF);
+        config_write(ADDR_RX_LANE_EN, LANE_BITS);
         wait_aligned(9000, "skew 406");
         wait_intervals(1);
         check_status("skew 406");
+
+        // Below 16 streams, every stream but one buffers the full 406 cycles,
+        // with the last stream late and then the first
+        if (LANES < MARKER_LANES) begin
+            sticky_dont_care = STICKY_LOCK_LOST;
+            for (int late = LANES - 1; late >= 0; late -= LANES - 1) begin
+                rx.allow_disturbance = 1'b1;
+                config_write(ADDR_RX_LANE_EN, 32'h0);
+                for (int s = 0; s < LANES; s++) begin
+                    channel.set_delay(s, (s == late) ? 406 : 0, 7);
+                end
+                config_write(ADDR_RX_LANE_EN, LANE_BITS);
+                rx.allow_disturbance = 1'b0;
+                wait_aligned(9000, $sformatf("skew 406 on every stream but %0d", late));
+                wait_intervals(1);
+                check_status($sformatf("skew 406 on every stream but %0d", late));
+            end
+        end
     endtask
 
     // Flip one bit in each of the first nibbles of the common pattern, spread over the 12
@@ -430,9 +498,17 @@
 
     // Random bit errors, single bad markers, then a relock of the leading lane
     task automatic run_line_errors();
+        int damaged [5];
         longint first_interval;
         marker_t pattern_nibbles;
         int leading;
+
+        // Pick five streams other than the leading one
+        if (LANES > 11) begin
+            damaged = '{3, 5, 7, 9, 11};
+        end else begin
+            damaged = '{1, 2, 3, 5, 7};
+        end
 
         channel_mixed();
         start_run();
@@ -442,11 +518,11 @@
 
         // Single damaged markers, good and bad by the rules
         first_interval = tx.interval_global + 2;
-        channel.damage_marker(3, first_interval, pattern_damage(4));
-        channel.damage_marker(5, first_interval, pattern_damage(3));
-        channel.damage_marker(7, first_interval, {56'd0, 16'hFFFF, 48'd0});
-        channel.damage_marker(9, first_interval + 1, {64'd0, 8'hFF, 48'd0});
-        channel.damage_marker(11, first_interval + 1, {56'd0, 8'h01, 8'h00, 48'd0} | pattern_damage(3));
+        channel.damage_marker(damaged[0], first_interval, pattern_damage(4));
+        channel.damage_marker(damaged[1], first_interval, pattern_damage(3));
+        channel.damage_marker(damaged[2], first_interval, {56'd0, 16'hFFFF, 48'd0});
+        channel.damage_marker(damaged[3], first_interval + 1, {64'd0, 8'hFF, 48'd0});
+        channel.damage_marker(damaged[4], first_interval + 1, {56'd0, 8'h01, 8'h00, 48'd0} | pattern_damage(3));
         wait_intervals(3);
         check_status("random errors and single bad markers");
         $display("line errors: %0d bit errors touched %0d symbols so far", channel.errors_injected,
@@ -480,6 +556,45 @@
         $display("line errors: no errors and no nibble allowance from cycle %0d", core_cycle);
         wait_intervals(4);
         check_status("clean markers with no allowance");
+        if (LANES < MARKER_LANES) begin
+            run_lane_beyond_size(LANES - 1);
+        end
+    endtask
+
+    // Below 16 lanes: a stream locked on a lane number beyond the size keeps
+    // alignment from being armed until it locks on its own lane again
+    task automatic run_lane_beyond_size(int stream);
+        int lane;
+        int beyond;
+        marker_t mask;
+        longint first_interval;
+
+        // Turn the lane and complement bytes of the stream's markers into another lane's
+        lane = lock.lane_id[stream];
+        beyond = lane + LANES;
+        mask = '0;
+        mask[55:48] = 8'(lane ^ beyond);
+        mask[63:56] = 8'(lane ^ beyond);
+        mask[119:112] = 8'(lane ^ beyond);
+        first_interval = tx.interval_global + 2;
+        for (int k = 0; k < 7; k++) begin
+            channel.damage_marker(stream, first_interval + k, mask);
+        end
+        $display("line errors: stream %0d carries markers of lane %0d on intervals %0d to %0d", stream, beyond,
+                 first_interval, first_interval + 6);
+        wait_intervals(8);
+        if (lock.lane_id[stream] != beyond || !lock.is_locked(stream) || lock.aligned) begin
+            board.fail($sformatf("stream %0d is not locked on lane %0d alone", stream, beyond), "bench");
+        end
+        check_status($sformatf("stream %0d locked on lane %0d", stream, beyond));
+        clear_sticky(5'h1F);
+
+        // Its own markers return, and it loses lock and relocks while the lanes
+        // are not aligned, which must not set ALIGN_LOST
+        wait_intervals(5);
+        wait_aligned(9000, "relock after the lane beyond the size");
+        wait_intervals(1);
+        check_status("relock after the lane beyond the size");
     endtask
 
     // Transmit lane map and receive override map against traffic
@@ -498,8 +613,8 @@
         // Transmit lane map
         map = permuted_map(3);
         $display("lane maps: transmit map %h", map);
-        config_write(ADDR_TX_MAP_LO, map[31:0]);
-        config_write(ADDR_TX_MAP_HI, map[63:32]);
+        config_write(ADDR_TX_MAP_LO, map_low(map));
+        config_write(ADDR_TX_MAP_HI, map_high(map));
         wait_intervals(1);
 
         // Receive override with the slots swapped, then with the true map
@@ -510,14 +625,14 @@
                 end
             end
         end
-        swapped = {true_map[31:0], true_map[63:32]};
+        swapped = (true_map << (2 * LANES)) | (true_map >> (2 * LANES));
         $display("lane maps: receive override map %h (true map %h)", swapped, true_map);
-        config_write(ADDR_RX_MAP_LO, swapped[31:0]);
-        config_write(ADDR_RX_MAP_HI, swapped[63:32]);
+        config_write(ADDR_RX_MAP_LO, map_low(swapped));
+        config_write(ADDR_RX_MAP_HI, map_high(swapped));
         config_write(ADDR_CTRL, 32'h1);
         wait_intervals(1);
-        config_write(ADDR_RX_MAP_LO, true_map[31:0]);
-        config_write(ADDR_RX_MAP_HI, true_map[63:32]);
+        config_write(ADDR_RX_MAP_LO, map_low(true_map));
+        config_write(ADDR_RX_MAP_HI, map_high(true_map));
         wait_intervals(1);
         config_write(ADDR_CTRL, 32'h0);
         wait_intervals(1);
@@ -526,11 +641,14 @@
         map = DEFAULT_MAP;
         map[4*5 +: 4] = 4'd2;
         $display("lane maps: lane 2 sent twice, lane 5 not at all");
-        config_write(ADDR_TX_MAP_LO, map[31:0]);
+        config_write(ADDR_TX_MAP_LO, map_low(map));
         wait_intervals(1);
-        config_write(ADDR_TX_MAP_LO, DEFAULT_MAP[31:0]);
-        config_write(ADDR_TX_MAP_HI, DEFAULT_MAP[63:32]);
+        config_write(ADDR_TX_MAP_LO, map_low(DEFAULT_MAP));
+        config_write(ADDR_TX_MAP_HI, map_high(DEFAULT_MAP));
         wait_intervals(1);
+        if (LANES < MARKER_LANES) begin
+            run_missing_lanes(true_map);
+        end
         check_status("lane maps");
 
         // Every slot and stream pair of the override map, one rotation per interval
@@ -540,8 +658,8 @@
                 map[4*l +: 4] = 4'((l + rotation) % LANES);
             end
             $display("lane maps: receive override map %h", map);
-            config_write(ADDR_RX_MAP_LO, map[31:0]);
-            config_write(ADDR_RX_MAP_HI, map[63:32]);
+            config_write(ADDR_RX_MAP_LO, map_low(map));
+            config_write(ADDR_RX_MAP_HI, map_high(map));
             wait_intervals(1);
         end
         wait_intervals(1);
@@ -555,6 +673,38 @@
         check_status("override rotations");
     endtask
 
+    // Below 16 lanes: a transmit position that names a missing lane, and an
+    // override slot that names a missing stream, for one interval each
+    task automatic run_missing_lanes(map_t true_map);
+        map_t map;
+        int stream;
+
+        // Let the stream of lane 5 take position 5 while lane 5 is not sent
+        map = DEFAULT_MAP;
+        map[4*5 +: 4] = 4'(LANES + 2);
+        for (int s = 0; s < LANES; s++) begin
+            if (channel.routed_lane[s] == 5) begin
+                stream = s;
+            end
+        end
+        channel.source_position[stream] = 5;
+        $display("lane maps: position 5 names lane %0d, which stream %0d takes", LANES + 2, stream);
+        config_write(ADDR_TX_MAP_LO, map_low(map));
+        wait_intervals(1);
+        config_write(ADDR_TX_MAP_LO, map_low(DEFAULT_MAP));
+        wait_intervals(1);
+
+        // Override slot 3 with a stream that does not exist
+        map = true_map;
+        map[4*3 +: 4] = 4'(LANES + 4);
+        $display("lane maps: receive override map %h, slot 3 from stream %0d", map, LANES + 4);
+        config_write(ADDR_RX_MAP_LO, map_low(map));
+        config_write(ADDR_CTRL, 32'h1);
+        wait_intervals(1);
+        config_write(ADDR_CTRL, 32'h0);
+        wait_intervals(1);
+    endtask
+
     // Reset values, read and write, W1C, unmapped addresses and CFG_PENDING
     task automatic run_registers();
         bit [11:0] read_only [] = '{ADDR_ID, ADDR_STATUS, ADDR_LOCK, ADDR_LANE_ID_LO, ADDR_LANE_ID_HI,
@@ -562,6 +712,7 @@
         bit [11:0] read_write [] = '{ADDR_CTRL, ADDR_RX_LANE_EN, ADDR_MARKER_CFG, ADDR_TX_MAP_LO, ADDR_TX_MAP_HI,
                                      ADDR_RX_MAP_LO, ADDR_RX_MAP_HI};
         bit [11:0] unmapped [] = '{12'h080, 12'h084, 12'h0C0, 12'h100, 12'h7FC, 12'hFFC};
+        bit [11:0] high_maps [] = '{ADDR_TX_MAP_HI, ADDR_RX_MAP_HI};
         bit [31:0] patterns [] = '{32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'hFFFF_FFFF, 32'h0000_0000};
         bit [31:0] value;
         bit [31:0] previous [int];
@@ -601,10 +752,10 @@
         ahb_write(ADDR_CTRL, 32'h0);
         ahb_write(ADDR_RX_LANE_EN, 32'h0);
         ahb_write(ADDR_MARKER_CFG, 32'h3);
-        ahb_write(ADDR_TX_MAP_LO, DEFAULT_MAP[31:0]);
-        ahb_write(ADDR_TX_MAP_HI, DEFAULT_MAP[63:32]);
-        ahb_write(ADDR_RX_MAP_LO, DEFAULT_MAP[31:0]);
-        ahb_write(ADDR_RX_MAP_HI, DEFAULT_MAP[63:32]);
+        ahb_write(ADDR_TX_MAP_LO, map_low(DEFAULT_MAP));
+        ahb_write(ADDR_TX_MAP_HI, map_high(DEFAULT_MAP));
+        ahb_write(ADDR_RX_MAP_LO, map_low(DEFAULT_MAP));
+        ahb_write(ADDR_RX_MAP_HI, map_high(DEFAULT_MAP));
 
         // Writes to read-only and unmapped addresses change nothing
         foreach (read_only[k]) begin
@@ -628,8 +779,14 @@
             read_check(12'(4 * a), "after writes to other addresses");
         end
 
+        // The SKEW registers of missing streams read as zero and ignore writes
+        for (int s = LANES; s < MARKER_LANES; s++) begin
+            ahb_write(ADDR_SKEW + 12'(4 * s), 32'hFFFF_FFFF);
+            read_check(ADDR_SKEW + 12'(4 * s), "write to the SKEW register of a missing stream");
+        end
+
         // CFG_PENDING from a write until the core applies it
-        ahb_write(ADDR_TX_MAP_LO, DEFAULT_MAP[31:0]);
+        ahb_write(ADDR_TX_MAP_LO, map_low(DEFAULT_MAP));
         ahb_read(ADDR_STATUS, value);
         if (!value[1]) begin
             board.fail("CFG_PENDING is 0 right after a configuration write", "run");
@@ -644,6 +801,28 @@
             board.fail("CFG_PENDING never clears", "run");
         end
 
+        // Below 16 lanes the high map registers hold no field, but a write to
+        // either is still a configuration write
+        if (LANES < MARKER_LANES) begin
+            foreach (high_maps[k]) begin
+                ahb_write(high_maps[k], 32'hFFFF_FFFF);
+                ahb_read(ADDR_STATUS, value);
+                if (!value[1]) begin
+                    board.fail($sformatf("CFG_PENDING is 0 right after a write to %h", high_maps[k]), "run");
+                end
+                polls = 0;
+                while (value[1] && polls < 40) begin
+                    ahb_read(ADDR_STATUS, value);
+                    polls++;
+                end
+                $display("registers: CFG_PENDING clears %0d status reads after a write to %h", polls, high_maps[k]);
+                if (value[1]) begin
+                    board.fail($sformatf("CFG_PENDING never clears after a write to %h", high_maps[k]), "run");
+                end
+                read_check(high_maps[k], "write to a map register without fields");
+            end
+        end
+
         // A write while a snapshot is in flight reads back at once
         ahb_write(ADDR_RX_MAP_LO, 32'h1111_2222);
         ahb_write(ADDR_RX_MAP_LO, 32'h3333_4444);
@@ -652,8 +831,8 @@
         if (!value[1]) begin
             board.fail("CFG_PENDING is 0 while a later write waits for its snapshot", "run");
         end
-        config_write(ADDR_RX_MAP_LO, DEFAULT_MAP[31:0], 1'b0);
-        config_write(ADDR_RX_LANE_EN, 32'hFFFF);
+        config_write(ADDR_RX_MAP_LO, map_low(DEFAULT_MAP), 1'b0);
+        config_write(ADDR_RX_LANE_EN, LANE_BITS);
         rx.allow_disturbance = 1'b0;
 
         // Sticky bits: underrun and SOF error, cleared one at a time
