@@ -3,9 +3,15 @@
 # fxo_200g-TARGET makes TARGET of the flow for the variant in build/fxo_200g:
 # the same RTL at CW_LANES = 2 under its own top, with the kit update's
 # Liberty, layer RC and ban list from synthesis on.
+#
+# The bump lattice sits 15 um west and 2 um north of the die's centre, with
+# VSS 20 um east of VDD in the same rows, so that each end of both deskew rows
+# has a pad of each rail near it.
+VARIANT_FEED_LATTICE := --shift -15 2 --offset-y 0
 
 VARIANT_200G := FLOW=build/fxo_200g CW_LANES=2 FLOW_TOP=fxo_200g FLOW_DEFINES=FXO_200G \
     FLOW_VARIANT=fxo_200g FLOW_KIT=$(KIT) FEED_POINTS=signoff/fxo_200g.sources.toml \
+    FEED_LATTICE="$(VARIANT_FEED_LATTICE)" \
     EQUIVALENCE_OUT=build/equivalence/fxo_200g SIGNOFF_CONFIG=signoff/fxo_200g.toml
 
 fxo_200g-%: FORCE

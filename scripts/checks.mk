@@ -85,15 +85,16 @@ check-own-faults:
 # signoff/fxo.sources.toml is generated from the power grid stage's DEF and
 # committed; check-feed-points fails when the grid has moved away from it.
 FEED_POINTS ?= signoff/fxo.sources.toml
+FEED_LATTICE ?=
 
 .PHONY: feed-points check-feed-points check-feed-points-faults
 
 feed-points: $(FLOW)/pdn/fxo.odb
-	python3 scripts/feed_points.py $(FLOW)/pdn/fxo.def $(FEED_POINTS)
+	python3 scripts/feed_points.py $(FEED_LATTICE) $(FLOW)/pdn/fxo.def $(FEED_POINTS)
 
 check-feed-points: $(FLOW)/pdn/fxo.odb
 	@echo "check: feed points against the power grid"
-	@python3 scripts/feed_points.py --check $(FLOW)/pdn/fxo.def $(FEED_POINTS)
+	@python3 scripts/feed_points.py --check $(FEED_LATTICE) $(FLOW)/pdn/fxo.def $(FEED_POINTS)
 
 check-feed-points-faults:
 	@echo "check: feed-point script against its test cases"

@@ -56,6 +56,7 @@ lane_400g() {
 lane_200g() {
     check "200G: sign-off of sources and bench" signoff run signoff/fxo_200g.toml --only lock,design,bench \
         --out build/signoff-ci/fxo_200g
+    check "200G: bench in the four-state simulator" make sim SIM_DESIGN=designs/fxo_200g.json
     check "200G: flow to placement and scan chains" make fxo_200g-flow-stitch
     check "200G: floorplan and scan targets" make fxo_200g-flow-check
     check "200G: feed points of the bumps match the power grid" make fxo_200g-check-feed-points

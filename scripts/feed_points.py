@@ -130,7 +130,10 @@ def main():
     parser.add_argument("--pitch", type=float, default=40.0, help="bump pitch of one rail, um")
     parser.add_argument("--pad", type=float, default=15.0, help="pad size, um")
     parser.add_argument("--offset", type=float, default=20.0, help="VSS lattice offset in x and y, um")
+    parser.add_argument("--offset-y", type=float, help="VSS lattice offset in y where it differs from x, um")
     parser.add_argument("--step", type=float, default=1.0, help="point spacing along a strap, um")
+    parser.add_argument("--shift", type=float, nargs=2, default=(0.0, 0.0), metavar=("DX", "DY"),
+                        help="move of both lattices from the die's centre, um")
     parser.add_argument("--check", action="store_true", help="compare with the output file instead of writing it")
     args = parser.parse_args()
 
@@ -139,9 +142,20 @@ def main():
     centre_x = (x0 + x1) / 2
     centre_y = (y0 + y1) / 2
     half = args.pad / 2
-    origins = {"VDD": (centre_x, centre_y), "VSS": (centre_x + args.offset, centre_y + args.offset)}
+    shift_x, shift_y = args.shift
+    offset_x = args.offset
+    offset_y = args.offset if args.offset_y is None else args.offset_y
+    origins = {"VDD": (centre_x + shift_x, centre_y + shift_y),
+               "VSS": (centre_x + shift_x + offset_x, centre_y + shift_y + offset_y)}
 
-    lines = [HEADER.format(pad=args.pad, pitch=args.pitch, offset=args.offset, step=args.step)]
+    header = HEADER.format(pad=args.pad, pitch=args.pitch, offset=offset_x, step=args.step)
+    if offset_x != offset_y:
+        header = header.replace(f"VSS moved by {offset_x} um in x and y;",
+                                f"VSS moved by {offset_x} um in x and {offset_y} um in y;")
+    if shift_x or shift_y:
+        header = header.replace("VDD centred on the die,",
+                                f"VDD centred on the die\n# and moved by {shift_x} um in x and {shift_y} um in y,")
+    lines = [header]
     lines.append("[power]")
     summary = []
     for net in ("VDD", "VSS"):

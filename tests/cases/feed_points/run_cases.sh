@@ -36,6 +36,13 @@ expect stale fail "differs from the points" \
     python3 scripts/feed_points.py --check $cases/grid_good.def "$out/stale.toml"
 expect missing fail "cannot read" \
     python3 scripts/feed_points.py --check $cases/grid_good.def "$out/absent.toml"
+expect moved pass "VDD: 4 pads, 125 points; VSS: 6 pads, 200 points" \
+    python3 scripts/feed_points.py --shift -15 2 --offset-y 0 $cases/grid_good.def "$out/moved.toml"
+expect moved_header pass "moved by -15.0 um in x and 2.0 um in y" cat "$out/moved.toml"
+expect moved_check pass "matches" \
+    python3 scripts/feed_points.py --check --shift -15 2 --offset-y 0 $cases/grid_good.def "$out/moved.toml"
+expect moved_unmoved fail "differs from the points" \
+    python3 scripts/feed_points.py --check $cases/grid_good.def "$out/moved.toml"
 expect no_vss_m9 fail "net VSS has no M9 strap" \
     python3 scripts/feed_points.py $cases/grid_no_vss_m9.def "$out/no_vss_m9.toml"
 expect pad_uncovered fail "VSS pad at (70.000, 20.000) has no M9 strap under it" \
