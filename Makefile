@@ -94,15 +94,17 @@ views: eco-views
 
 # Rebuild the frozen design, its ECO and the 200G variant to GDS, then the
 # whole sign-off of each, one at a time, the project's own checks on every
-# layout, and the hand-off views of the ECO and of the variant
+# layout, and the hand-off views of the ECO and of the variant.
+# SIGNOFF_FLAGS=--release holds every sign-off to the release bars.
+SIGNOFF_FLAGS ?=
 signoff: $(FLOW)/final/fxo.odb $(ECO)/final/fxo.odb
 	@status=0; \
 	$(MAKE) --no-print-directory fxo_200g-flow-final || status=1; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own-eco || status=1; \
-	signoff run $(VARIANT_SIGNOFF_CONFIG) || status=1; \
+	signoff run $(VARIANT_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own-200g || status=1; \
 	$(MAKE) --no-print-directory views views-200g || status=1; \
 	exit $$status

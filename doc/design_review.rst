@@ -159,3 +159,60 @@ B7     The FIFO's empty test was not defined. A count of   low       The plan st
        an entry in the edge that writes it.
 B8     The new boundary budgets were not derived.          low       The plan's timing budget gives them.            Sign-off timing (full5).
 =====  ==================================================  ========  ==============================================  ==========================================
+
+200G variant
+------------
+
+The plan of the 200G variant (the plan's "200G variant" section) was
+reviewed in the same way, with only the requirements and the plan, once the
+variant's first synthesis and floorplan had sized it. The variant's first
+placement and routing trials (runs 200g-place-1 and 200g-final-1) had run
+before the review, and no finding changed their floorplan.
+
+=====  ==================================================  ========  ==============================================  ==========================================
+Item   Failing case                                        Severity  Fix                                             Covered by
+=====  ==================================================  ========  ==============================================  ==========================================
+V1     The bump rule puts the last VDD column 33.95 um     medium    The variant's lattice is placed for its die:    Sign-off drop: 2.88% on VDD with the 400G
+       from the east edge (22.5 um in the 400G block),               15 um west and 2 um north of the centre, with   rule (200g-ir1), 1.57% on VDD and 1.97% on
+       over the east deskew pair (38.9 mW). A sheet model            VSS 20 um east of VDD in the same rows, so      VSS with the variant's lattice (200g-full2).
+       of the M8 and M9 mesh gives 1.16 to 1.21 times the            that both channels of each deskew row have a    The VSS margin of 0.03% stays listed.
+       400G block's worst drop there, near 1.9% of 2%.               pad of each rail beside them.
+V2     A lane-map field or a received lane number of 8     medium    The interface specification states the          Bench run ``lane_maps`` at CW_LANES = 2
+       to 15 names no lane at CW_LANES = 2, and the plan             outcome at 2: a transmit position naming such   passes (200g-full2).
+       gave no outcome, so RTL and netlist could differ.             a lane sends zeros, a receive slot mapped to
+                                                                     such a stream gets zeros, and a stream locked
+                                                                     on such a number keeps alignment from being
+                                                                     armed. The RTL compares the fields with
+                                                                     existing lanes and indexes no array with them.
+V3     The 2,380 um2 of receive logic fills the band and   low       None to the outline: the placer spreads the     Placement of 200g-place-1: no global-route
+       the channels beside the deskew macros to about                receive logic west of the rows, as the plan     overflow, routing of 200g-final-3 with no
+       82%, so about 700 um2 must go west of the rows.               says, and the receive paths close.              violation, sign-off setup +41.99 ps (200g-full2).
+V4     Hold at FF was not planned: the register files'     low       The flow repairs hold at SS and FF and reports  Flow hold at FF +10.8 ps (200g-final-3),
+       58 ps of hold against a 29 to 45 ps clock-to-                 both at every stage.                            sign-off hold +10.69 ps at FF (200g-full2).
+       output leaves 840 to 1,500 inputs 13 to 29 ps
+       short, about 100 to 175 um2 of hold buffers.
+V5     If only the layer values of the RC were raised,     low       The raised layer RC also raises both            Kit-update script's layer table; the
+       the placement estimate (set_wire_rc) would miss               ``set_wire_rc`` values by 8%, and every stage   placement of 200g-place-1 read it.
+       the update, and the 82.6 ps loop slack would be               of the variant reads that file.
+       too high.
+V6     The plan said six synchronizer flip-flops stay      low       The plan states that the six flip-flops of the  Floorplan and scan check: 7,817 scan
+       unscanned, while the design has more                          two reset synchronizers stay unscanned and the  flip-flops, 6 unscanned (200g-own1).
+       synchronizers.                                                handshake synchronizers are scanned.
+V7     The frame figures named OTUC4, which at 160-bit     low       The plan and the interface specification name   Bench run ``sof`` at CW_LANES = 2.
+       words repeats every 15,296 words.                             the client OTUC2 at CW_LANES = 2, 1,529.6
+                                                                     words of 160 bits, with the same 7,648-word
+                                                                     period.
+V8     The FIFO row's position and width disagreed.        low       The plan gives y = 7.6 um and the 8.64 um       Floorplan check (200g-own1).
+                                                                     channels.
+V9     The banned-cell count covered only the ECO.         low       The count runs on the variant's netlist and     Own banned count: 0 in the netlist and the
+                                                                     layout.                                         DEF (200g-own1), and in CI.
+V10    The 400G block's clock arrivals do not hold for     low       The integration notes give the variant's own    Own clock-tree check (200g-own1) and
+       the variant.                                                  arrivals at each corner.                        sign-off's arrivals.
+V11    The plan gave 9.6 to 9.8 mW a register file, and    low       The plan gives 9.5 and 9.7 mW, and the          Sign-off power 155.3 mW (200g-full2).
+       the drop limit's load was not said.                           integration notes give both powers; the grid
+                                                                     is sized for sign-off's.
+V12    The variant's power was taken as half the 400G      low       The variant has its own bench at CW_LANES = 2,  Sign-off bench and power (200g-full2).
+       block's, with no bench planned at CW_LANES = 2.               whose workload run gives its power.
+V13    The budget gave 605 ps to the register files'       low       The plan gives 555 ps.                          None needed.
+       setup, without their 50 ps setup.
+=====  ==================================================  ========  ==============================================  ==========================================

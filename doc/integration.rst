@@ -161,3 +161,87 @@ parasitics are at the raised capacitance:
   resistance, vias and M8 and M9 unchanged.
 
 The kit-update guide gives how each was derived from the installed kit.
+
+200G variant
+------------
+
+The 200G variant, ``fxo_200g``, is hardened as a block of its own from the
+same RTL at ``CW_LANES = 2``, on the updated kit from synthesis on. It holds
+none of the banned cells, and its timing views and parasitics are at the
+raised capacitance. Its die is 147.852 x 98.550 um. Its pins keep the 400G
+block's edges, with four SerDes lanes each way on the north edge, 160 framer
+bits on the south edge and two decoder streams on the east edge, and
+``doc/fxo_200g_pin_order.csv`` gives their order, written from its routed
+layout by ``scripts/pin_order.py``.
+
+Its ``clk_core`` arrivals from the corner pin are:
+
+======  =======================  =================  ===================
+Corner  Earliest register or     Mean register      Latest register
+        register file (ps)       (ps)               or register file (ps)
+======  =======================  =================  ===================
+SS      255.0                    268.8              286.8
+TT      195.6                    208.4              218.1
+FF      162.4                    175.9              185.9
+======  =======================  =================  ===================
+
+The earliest and latest figures come from the project's clock-tree check and
+the means from sign-off's clock arrival at the block's registers (run
+200g-full2). The DSP must clock the registers that face the variant's ports
+at these arrivals, which differ from the 400G block's.
+
+The variant's bumps lie on the same 40 um lattice per rail with 15 um pads,
+but placed for its die, 15 um west and 2 um north of its centre, with VSS
+20 um east of VDD in the same rows. Measured from the block's lower left
+corner:
+
+======  ===================================  ======================
+Rail    Pad columns, x (um)                  Pad rows, y (um)
+======  ===================================  ======================
+VDD     18.9, 58.9, 98.9, 138.9              11.3, 51.3, 91.3
+VSS     38.9, 78.9, 118.9                    11.3, 51.3, 91.3
+======  ===================================  ======================
+
+Sign-off feeds a point every 1 um along the centre line of each M9 strap of
+the rail under a pad (``signoff/fxo_200g.sources.toml``). With the 400G
+block's rule on this die the drop was 2.88% on VDD, so other feed points need
+the variant's drop analysed again.
+
+=================================================  ==========  ==========
+Figure                                             Power (mW)  Run
+=================================================  ==========  ==========
+Block as sign-off counts it                        155.3       200g-full2
+Register files in that figure (11)                 106.7       200g-full2
+Block with the register files at 1.6 and 1.8 mW    67.8        200g-full2
+Static drop, VDD and VSS                           1.57%,      200g-full2
+                                                   1.97%
+=================================================  ==========  ==========
+
+The figure with the register files at the specification's values is the
+total less the register files' 106.7 mW plus 19.2 mW (three 64 x 64 at
+1.6 mW and eight 128 x 64 at 1.8 mW). The drop is for sign-off's 155.3 mW and
+leaves 0.03% of the VSS limit, at a register-file clock buffer at the north
+end of a deskew channel.
+
+``make views-200g`` writes the variant's views into ``build/fxo_200g/handoff``
+under the name ``fxo_200g``: GDS, abstract LEF, Liberty at SS, TT and FF,
+netlist, parasitics, the SDC of each mode (shared with the 400G block), the
+routed database and DEF, the pin order, and sign-off's timing and drop
+reports. As for the 400G block, its three parasitic files are one extraction
+written under each corner's name.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the ECO layout into ``build/eco/handoff``:
+the GDS, the abstract LEF, Liberty timing views at SS, TT and FF, the netlist,
+the parasitics, the SDC of each mode, the routed database and DEF, the pin
+order, and sign-off's timing and drop reports.
+
+The three parasitic files ``fxo_SS.spef``, ``fxo_TT.spef`` and
+``fxo_FF.spef`` are byte for byte the same. The kit has one set of extraction
+rules, which holds one process corner for every timing corner, so the layout
+is extracted once (at the raised capacitance) and the file is written under
+each corner's name. They are not three corner extractions. The corners differ
+only in the cells' Liberty, and you should read the same parasitics with each
+of them.

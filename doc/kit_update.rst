@@ -248,6 +248,11 @@ under ``build/kit/lib_kit``, with the raised extraction rules, and the
 banned-instance count of the project is the only check that no banned cell
 remains.
 
+The 200G variant is built on these copies from synthesis on, so nothing in
+its netlists holds a banned cell, and its sign-off corners read the copies
+with the raised rules. Its whole sign-off passed so (run 200g-full2), and
+the project's count also finds no banned instance in its netlist and DEF.
+
 Note that these copies are the kit's own files less the banned cells. The
 register files keep their own Liberty, which holds no banned cell.
 

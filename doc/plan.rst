@@ -74,8 +74,10 @@ been written, which the count less the input register gives. The input
 register adds one cycle to the transmit latency. At 94% average drain, a full
 FIFO covers a framer stall of about 60 cycles before fill words appear.
 
-SOF prediction. An OTUC4 frame is 489,472 bits, 1,529.6 words. Word-aligned
-frame starts recur every five frames, 7,648 words. That is less than the
+SOF prediction. The client is OTUCn with n equal to ``CW_LANES``. An OTUC4
+frame is 489,472 bits, 1,529.6 words of 320 bits, and an OTUC2 frame 244,736
+bits, 1,529.6 words of 160 bits. Word-aligned frame starts recur every five
+frames, 7,648 words, at either size. That is less than the
 8,192 words of a FlexO frame, so every frame holds at least one expected
 marked word, and its offset fits 13 bits.
 
@@ -126,8 +128,8 @@ The framer inputs end at the input register. At SS that path has 690 - 310
 - 20 - 15 ps of setup and about 19 ps of derate, about 326 ps, for the wire
 from the south pins, and at FF it needs only the flip-flop's hold and 8 ps
 of uncertainty. The register files' 50 ps write hold then falls on paths
-between flip-flops, which also have 605 ps to the register files' setup at
-SS. ``otu_ready`` leaves a register with 690 - 310 - 20 - 65 = 295 ps for its
+between flip-flops, which at SS also have 690 - 20 - 65 - 50 = 555 ps from
+the flip-flop to the register files' setup. ``otu_ready`` leaves a register with 690 - 310 - 20 - 65 = 295 ps for its
 wire.
 
 Floorplan
@@ -261,11 +263,122 @@ logic and the M8 and M9 grid to the frozen layout. ``scripts/compare_frozen.py``
 holds the macros and the supply wiring of M1 to M7, for which sign-off has
 no item.
 
+200G variant
+------------
+
+The 200G variant, level ``fxo_200g``, is the same RTL at ``CW_LANES = 2``
+under its own top-module name (the macro ``FXO_200G`` selects it). It is a
+new tape-out after the kit update, so it is built on the updated kit from
+synthesis on rather than by ECO. The banned cells are ``dont_use`` in
+synthesis, in every repair and in the clock tree. Synthesis and every layout
+stage read the derived Liberty, without the banned cells, and the layer RC
+with the raised capacitance, which the placement and global-route estimates,
+the clock tree, the repair on extracted wires and the final extraction all
+use. Its sign-off corners read the same Liberty and the raised extraction
+rules. Clocks, uncertainty, modes, port budgets, the insertion and skew
+limits, the SLVT cap, the 1.5:1 outline at 58% starting utilization, the pin
+edges, the layers, the drop limit and the receive latency are those of the
+400G block.
+
+=============================================  ===========  ============
+Quantity                                       400G         200G
+=============================================  ===========  ============
+Symbols a cycle each way                       32           16
+Throughput after the marker gap                31.91        15.96
+Logical lanes, lane-lock units, deskew macros  16           8
+SerDes lanes each way                          8            4
+Ingress FIFO macros (160 / 64, rounded up)     5            3
+Synthesized cells                              81,629       43,432
+Flip-flops                                     15,367       7,823
+=============================================  ===========  ============
+
+The variant's figures come from its first synthesis and floorplan, with the
+kit update's Liberty (run 200g-place-1).
+
+Outline. The synthesized cells take 5,198.1 um2 and the 11 register files
+2,949.4 um2 (eight of 8.36 x 33.6 um and three of 8.36 x 28.0 um), so a 58%
+start needs 14,047 um2 of core. With the 1.08 um core margin and whole rows
+and sites, the die is 147.852 x 98.550 um (1.500:1, 14,571 um2) and the core
+145.692 x 96.390 um (14,043 um2), a start of 58.02%.
+
+Register-file rows. The eight deskew macros stand in two rows of four, two
+mirrored pairs a row, with the pins of each pair facing a 10.8 um channel.
+Lane ``p`` feeds streams ``2p`` (north row) and ``2p+1`` (south row) in column
+``p``. A pair is 2 x 8.36 + 10.8 = 27.52 um wide, so the rows span 57.2 um
+from the east edge and the receive region starts at x = 87.4 um, 41% of the
+width (60% in the 400G block, whose rows are twice as long for a die 1.39
+times as wide). The rows take 67.2 um of the 98.55 um height and leave a band
+of 24.9 um between their halos for the lock units, gearboxes and crossbar,
+against 63.5 um in the 400G block. Receive logic is about 2,380 um2 (Liberty
+area of the lock, gearbox, alignment and crossbar units), and the band and
+the four channels beside the macros hold about 2,900 um2 of rows, so the
+placer spreads the rest of it west of the rows. The three FIFO macros stand
+in one row at y = 7.6 um (5.4 um above the 2.16 um edge clearance), a facing
+pair and a single macro, each pin edge facing an 8.64 um channel, 44.5 um
+wide in all (3 x 8.36 + 2 x 8.64 + 2 x 1.08 um of halo), centred in the
+85.2 um transmit region.
+
+Pins. The north edge carries the four transmit lanes, 40 pins each, spread
+over the transmit region (21.3 um a lane), and the four receive lanes, each
+straight above the north deskew macro of its even stream (13.76 um a lane).
+The south edge carries ``otu_data`` in groups of 64, 64 and 32 below the FIFO
+macros that store them, and ``otu_valid``, ``otu_sof`` and ``otu_ready`` at
+its west end. The east edge carries the two decoder streams, 82 pins each, in
+the band between the deskew rows: 164 pins at two M4 tracks (0.096 um) need
+15.7 um of the 24.9 um band. The west edge carries the 86 ``ahb_`` pins, the
+fabric clock, the resets and ``scan_en`` in 40 um, and the 32 scan pins in 12
+um, as in the 400G block. ``clk_core`` enters at the south-west corner.
+
+Clock. The trunk runs from the south-west corner pin to a central tap as in
+the 400G block. The farthest register files, at the north-east, lie about
+240 um of Manhattan distance from the pin, against about 340 um in the 400G
+block, so the insertion delay is expected below the 400G block's 322 ps at SS.
+The register-file clock pins hang on the register tree, and the tree builder
+may spend at most 12 ps of skew.
+
+Power grid and bumps. The straps and mesh are those of the 400G block.
+Sign-off counts each register file at its Liberty power plus the
+specification's figure, about 9.5 mW for a 64 x 64 and 9.7 mW for a 128 x 64,
+so the 11 register files draw about 106 mW and the logic about half of the
+400G block's 88 mW, some 150 mW in 14,571 um2, the 400G block's power
+density. The drop is set less by that density than by how far the bumps lie
+from the register-file rows and from the large clock buffers that drive the
+register files' clock pins, which sit where the pin edges of each deskew pair
+meet the north and south ends of the rows. The 400G block's rule (VDD centred
+on the die, VSS moved by 20 um in x and y) leaves the variant without a VDD
+column over the east deskew pair and without a VSS row along the north edge,
+and gave 2.88% on VDD and 2.03% on VSS. The variant's lattice is therefore
+placed 15 um west and 2 um north of the die's centre, with VSS 20 um east of
+VDD in the same rows:
+
+======  ===================================  ======================
+Rail    Pad columns, x (um)                  Pad rows, y (um)
+======  ===================================  ======================
+VDD     18.9, 58.9, 98.9, 138.9              11.3, 51.3, 91.3
+VSS     38.9, 78.9, 118.9                    11.3, 51.3, 91.3
+======  ===================================  ======================
+
+Each pad row lies over one end of the register-file rows or over the band,
+and each channel between a deskew pair has a pad of each rail within 8 um of
+it. The feed points are generated from the variant's grid into
+``signoff/fxo_200g.sources.toml``. The trials of other lattices are in the
+variant's run record.
+
+Scan. The 7,817 scan flip-flops (the six flip-flops of the two reset
+synchronizers stay unscanned, and the handshake synchronizers are scanned) are stitched into 16 chains of about 489 by location, with lockup
+latches where a chain passes from the fabric to the core domain.
+
+Timing. At placement, with ideal clocks at SS and the raised capacitance,
+setup has 82.6 ps of slack, on the encoder loop, and hold 21.0 ps (run
+200g-place-1). The loop is built from the allowed cells from the start, so it
+needs no reserve for a later update.
+
 Sign-off
 --------
 
 The machine's ``signoff`` command is the sign-off, configured for ``fxo`` in
-``signoff/fxo.toml`` with the specification's limits. The project's own
+``signoff/fxo.toml``, for its ECO in ``signoff/fxo_eco.toml`` and for the 200G
+variant in ``signoff/fxo_200g.toml``, with the specification's limits. The project's own
 scripts cover what it does not measure:
 
 ===========================  =============================================
@@ -279,7 +392,8 @@ Starting utilization         58% at 1.5:1
 Floorplan and scan targets   Pin sides, macro rows and orientation,
                              keep-outs, routing layers, chains, encoder
                              region density
-Banned instances (ECO)       None in the ECO netlist or DEF
+Banned instances (ECO and    None in the netlist or DEF of the ECO and
+200G variant)                of the variant
 Frozen macros and supplies   Macros and supply wiring of the ECO layout
 (ECO)                        equal the frozen layout's
 ===========================  =============================================

@@ -41,6 +41,14 @@ eco-full1              fa9b037  ECO sign-off      n/a       n/a       n/a       
 eco-full2              d88adf8  ECO sign-off      +23.31    0         +9.64     0         0      13,269       `2026-12-20-kit-update-eco.rst`_
 release-fxo            4fcf24b  release           +25.32    0         +8.86     0         0      12,650       `2026-12-20-kit-update-eco.rst`_
 release-eco            d16d577  release           +23.31    0         +9.64     0         0      13,269       `2026-12-20-kit-update-eco.rst`_
+200g-synth             877de13  synthesis         n/a       n/a       n/a       n/a       n/a    5,198        `2026-12-20-200g-variant.rst`_
+200g-place-1           877de13  placement         +82.6     0         +21.0     0         n/a    6,071        `2026-12-20-200g-variant.rst`_
+200g-final-1           877de13  final             +40.8     0         +10.7     0         3      6,505        `2026-12-20-200g-variant.rst`_
+200g-final-3           877de13  final             +39.7     0         +10.8     0         0      6,506        `2026-12-20-200g-variant.rst`_
+200g-full1             877de13  sign-off          +41.99    0         +10.69    0         0      6,506        `2026-12-20-200g-variant.rst`_
+200g-ir1               cf38bae  power and drop    n/a       n/a       n/a       n/a       n/a    6,506        `2026-12-20-200g-variant.rst`_
+200g-flip              cf38bae  final             +38.2     0         +12.3     0         2      6,426        `2026-12-20-200g-variant.rst`_
+200g-full2             2543859  sign-off          +41.99    0         +10.69    0         0      6,506        `2026-12-20-200g-variant.rst`_
 =====================  =======  ================  ========  ========  ========  ========  =====  ===========  ============================
 
 From the clock tree on, hold is the worst of SS and FF, and from the final
@@ -49,7 +57,11 @@ grid of 9a9cc07 with the route stage of the commit before it (61d8ce3).
 The trials v2, v4 and v6 ran in copies of the repository with the named
 change on top of the commit before it (the closure record gives each), and
 eco1 ran the ECO scripts on the layout of eb2bfc3. ECO figures are at the
-raised capacitance.
+raised capacitance. The 200G variant's runs (prefix 200g-) are at the raised
+capacitance throughout, and their area is without its 11 register files
+(2,949.4 um2). 200g-final-1 ran the scripts of 877de13 before its change to
+the pin strips, and 200g-flip ran with the north deskew row upside down in a
+copy of the repository.
 
 .. _`2026-12-20-synthesis.rst`: 2026-12-20-synthesis.rst
 .. _`2026-12-20-placement.rst`: 2026-12-20-placement.rst
@@ -63,3 +75,4 @@ raised capacitance.
 .. _`2026-12-20-grid-bump-feed.rst`: 2026-12-20-grid-bump-feed.rst
 .. _`2026-12-20-closure-margins.rst`: 2026-12-20-closure-margins.rst
 .. _`2026-12-20-kit-update-eco.rst`: 2026-12-20-kit-update-eco.rst
+.. _`2026-12-20-200g-variant.rst`: 2026-12-20-200g-variant.rst

@@ -34,3 +34,20 @@ fxo-eco,setup_slack_ns,0.023306
 fxo-eco,synth_cells,81608
 fxo-eco,timed_endpoints,66260
 fxo-eco,wire_length_um,632053
+fxo_200g,bench_cycles,15946
+fxo_200g,bench_rx_latency_cycles,13
+fxo_200g,bench_rx_symbols_per_cycle,15.956
+fxo_200g,bench_tx_symbols_per_cycle,15.956
+fxo_200g,cell_area_um2,6505.67
+fxo_200g,core_area_um2,14043.3
+fxo_200g,die_area_um2,14570.8
+fxo_200g,excepted_endpoints,544
+fxo_200g,exceptions,8
+fxo_200g,hold_slack_ns,0.010692
+fxo_200g,max_delays_ns,0.69
+fxo_200g,period_ns,0.69
+fxo_200g,power_mw,155.304
+fxo_200g,setup_slack_ns,0.04199
+fxo_200g,synth_cells,43421
+fxo_200g,timed_endpoints,33760
+fxo_200g,wire_length_um,293323

@@ -54,6 +54,7 @@ lane_400g() {
 
 # The 200G variant on the updated kit
 lane_200g() {
+    check "200G: kit update's ban list, raised capacitance and derived Liberty" make kit-update
     check "200G: sign-off of sources and bench" signoff run signoff/fxo_200g.toml --only lock,design,bench \
         --out build/signoff-ci/fxo_200g
     check "200G: bench in the four-state simulator" make sim SIM_DESIGN=designs/fxo_200g.json
