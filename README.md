@@ -37,13 +37,14 @@ ports straight into the FIFO register files, the wires that the kit update
 loads next. That change went through the same review as the plan
 (`doc/design_review.rst`, "Framer input register").
 
-The variant needed no RTL change. `rtl/fxo.sv` names the top `fxo_200g` at
-`CW_LANES = 2` when the macro `FXO_200G` is defined, and is otherwise the
-400G block's top: its synthesized netlist is byte for byte release 1.0's,
-and eqcheck proves the RTL at `CW_LANES = 4` equal to it. The shared flow
-scripts took the variant's top, kit and settings without moving either
-routed layout of release 1.0: rebuilt from these scripts, both routed DEFs
-are byte for byte the signed-off ones.
+The variant needed no change to the logic of the RTL. `rtl/fxo.sv` names the
+top `fxo_200g` at `CW_LANES = 2` when the macro `FXO_200G` is defined, and is
+otherwise the 400G block's top: its synthesized netlist is byte for byte
+release 1.0's, and the equivalence checker proves the RTL at `CW_LANES = 4`
+equal to it. The shared flow scripts took the variant's top, kit and settings
+without moving either routed layout of release 1.0: rebuilt from these scripts
+in a fresh clone of commit 2543859, both routed DEFs are byte for byte the
+signed-off ones.
 
 ## Targets and results
 
@@ -90,7 +91,7 @@ RTL, and notes that 2,522 of its 49,857 compare points rest on 64 random runs
 of 20,000 cycles rather than a proof: 2,480 registers of the encoders, 22 of
 the scrambler, 16 marker flags of the lane-lock units and four bits of the
 status collector's marker counter (1,278 of 25,437 points in the variant).
-The project's own equivalence run (eqcheck, in CI on the routed netlist and
+The project's own equivalence run (in CI, on the routed netlist and
 on the ECO netlist) proves every output and every register-file input pin of
 the netlist equal to the RTL over all cycles, with `scan_en` at 0 and the
 registers free rather than paired: a difference in those registers that
