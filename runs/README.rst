@@ -49,6 +49,9 @@ release-eco            d16d577  release           +23.31    0         +9.64     
 200g-ir1               cf38bae  power and drop    n/a       n/a       n/a       n/a       n/a    6,506        `2026-12-20-200g-variant.rst`_
 200g-flip              cf38bae  final             +38.2     0         +12.3     0         2      6,426        `2026-12-20-200g-variant.rst`_
 200g-full2             2543859  sign-off          +41.99    0         +10.69    0         0      6,506        `2026-12-20-200g-variant.rst`_
+release-fxo-1.1        34e8502  release           +25.32    0         +8.86     0         0      12,650       `2026-12-20-200g-variant.rst`_
+release-eco-1.1        34e8502  release           +23.31    0         +9.64     0         0      13,269       `2026-12-20-200g-variant.rst`_
+release-200g           34e8502  release           +41.99    0         +10.69    0         0      6,506        `2026-12-20-200g-variant.rst`_
 =====================  =======  ================  ========  ========  ========  ========  =====  ===========  ============================
 
 From the clock tree on, hold is the worst of SS and FF, and from the final

@@ -16,15 +16,20 @@ as a block of its own on the updated kit from synthesis on.
 
 ![ECO layout](runs/fxo_eco.png)
 
-**Status: the 400G block is signed off as release 1.0; the 200G variant
-passes its whole sign-off.** The 400G frozen design (commit e934108) passes
-its whole sign-off (run full5), and its kit-update ECO passes the whole
-sign-off of `signoff/fxo_eco.toml` at the raised capacitance (run
-eco-full2). The 200G variant passes the whole sign-off of
-`signoff/fxo_200g.toml` (run 200g-full2). The project's own checks pass on
-all three layouts, and no item is open in `signoff/pending`. Release 1.1,
-the commit at which `signoff run --release` passes on all three
-configurations, is not yet named.
+**Status: signed off, release 1.1.** The 400G frozen design (commit e934108)
+passes its whole sign-off (run full5), its kit-update ECO passes the whole
+sign-off of `signoff/fxo_eco.toml` at the raised capacitance (run eco-full2),
+and the 200G variant passes the whole sign-off of `signoff/fxo_200g.toml`
+(run 200g-full2). The project's own checks pass on all three layouts, and no
+item is open in `signoff/pending`. Release 1.1 is commit 34e8502: from a
+fresh clone of it, `make signoff SIGNOFF_FLAGS=--release` rebuilt all three
+layouts, ended `signoff run --release` in SIGNOFF PASS for `fxo` (28
+checks), `fxo-eco` (29) and `fxo_200g` (28), passed every own check, built
+both hand-offs and exited with status 0 after 5,590 s (runs release-fxo-1.1,
+release-eco-1.1 and release-200g). The clone lies outside the project's
+workspace, so sign-off's lock comparison had nothing to compare there; it
+passes in the workspace (run 200g-full2). Its three routed DEFs were byte for
+byte the signed-off ones, the 400G block's those of release 1.0.
 
 Release 1.0 is commit d16d577: the 400G block of the frozen design (commit
 e934108) and its kit-update ECO. The frozen design is the RTL of commit
@@ -141,29 +146,32 @@ project's sign-off. The test command is
 
 It runs two lanes side by side. The 400G lane runs sign-off's checks of the
 sources, the bench, coverage and mutants, the bench in the four-state
-simulator, the flow from synthesis to detailed routing, the floorplan and
-scan check and the flow gate (each also on damaged layouts), the check that
-the committed bump feed points match the power grid (and the feed-point
-script's own test cases), the early sign-off of the placed design, the scan
-shift through every chain, the equivalence of the synthesized and the routed
-netlists with the RTL, the kit-update scripts and the frozen-layout
-comparison on their bad inputs, and the ECO through routing and finishing
-with its banned-instance count, its frozen macros and supply wiring, the pin
-order and the equivalence of its netlist. The 200G lane builds the kit
-update, runs sign-off's checks of the sources and the bench and the bench in
-the four-state simulator at `CW_LANES = 2`, the variant's flow through
-detailed routing at full size, its floorplan and scan check, its feed points,
-its early sign-off, its banned count, its pin order and the equivalence of
-its routed netlist. CI ends with a count of passed and failed checks.
-A fresh clone of commit 2543859 ran it with an empty HOME in 1,540 s (31 of 32 checks passed; the one failure, the variant's sign-off started before its kit update was built, is fixed). CI does not run the whole sign-off of any layout, nor the
-static IR drop, which only the whole sign-off measures.
+simulator, the flow from synthesis to detailed routing, the floorplan and scan
+check and the flow gate (each also on damaged layouts), the check that the
+committed bump feed points match the power grid (and the feed-point script's
+own test cases), the early sign-off of the placed design, the scan shift
+through every chain, the equivalence of the synthesized and the routed
+netlists with the RTL, the kit-update scripts and the frozen-layout comparison
+on their bad inputs, and the ECO through routing and finishing with its
+banned-instance count, its frozen macros and supply wiring, the pin order and
+the equivalence of its netlist. The 200G lane builds the kit update, runs
+sign-off's checks of the sources and the bench and the bench in the four-state
+simulator at `CW_LANES = 2`, the variant's flow through detailed routing at
+full size, its floorplan and scan check, its feed points, its early sign-off,
+its banned count, its pin order and the equivalence of its routed netlist. CI
+ends with a count of passed and failed checks. A fresh clone of commit 07cc6d8
+ran it with an empty HOME in 1,222 s (20 minutes), 33 checks passed and none
+failed, and its three routed DEFs were byte for byte the signed-off ones. CI
+does not run the whole sign-off of any layout, nor the static IR drop, which
+only the whole sign-off measures.
 
 `make signoff` rebuilds the 400G frozen design, its ECO and the 200G variant
 to GDS, runs the whole sign-off of each (`signoff/fxo.toml`,
 `signoff/fxo_eco.toml` and `signoff/fxo_200g.toml`), one at a time, the
 project's own checks on every layout, and builds the hand-off views of the
 ECO and of the variant. `SIGNOFF_FLAGS=--release` gives every sign-off the
-release bars.
+release bars. Run so as one command from a fresh clone of commit 34e8502, it
+exited with status 0 after 5,590 s (1 hour 33 minutes).
 
 `make views` writes the views of the ECO layout into `build/eco/handoff` and
 `make views-200g` those of the variant into `build/fxo_200g/handoff`: GDS,
