@@ -105,3 +105,8 @@ min = 15.9
 [[goal]]
 figure = "bench_rx_latency_cycles"
 max = 16
+
+# outline at 58% starting utilization, 1.5:1 (147.852 x 98.550 um at the first synthesis), with 1% room
+[[goal]]
+figure = "die_area_um2"
+max = 14720
