@@ -216,3 +216,29 @@ V12    The variant's power was taken as half the 400G      low       The variant
 V13    The budget gave 605 ps to the register files'       low       The plan gives 555 ps.                          None needed.
        setup, without their 50 ps setup.
 =====  ==================================================  ========  ==============================================  ==========================================
+
+Listed weaknesses
+-----------------
+
+These weaknesses stay listed at release 1.1. None of them is an open item of
+sign-off, and ``signoff/pending`` is empty.
+
+* The variant's static drop keeps only 0.03% of the VSS limit (1.97%, run
+  200g-full2), at a register-file clock buffer at the north end of a deskew
+  channel. A layout with the north deskew row upside down kept 0.5% but left
+  two router violations (run 200g-flip).
+* The 400G block's core clock skew at SS keeps 10.7 ps (frozen layout) and
+  11.1 ps (ECO layout) under the 60 ps limit, by the project's clock-tree
+  check. The two westmost FIFO register files are the latest sinks.
+* The variant's densest encoder bin is 59.5% (floorplan check). This is over
+  the 55% that the 400G plan kept for its ECO, which the variant does not
+  need because no ECO is planned for it.
+* The exact check of the ``otu_ready`` threshold needs a white-box monitor
+  that only the RTL runs of ``make sim`` hold, because the interface
+  specification does not say when the mapper reads a word (Testbench,
+  section "What it leaves out").
+* The ECO's sign-off reads the kit's own Liberty, so only the project's
+  banned-instance count shows that no banned cell remains in the ECO layout.
+  The variant's sign-off reads the derived Liberty.
+* Every power and drop figure rests on the register files' stated power and
+  is an estimate (Integration notes, section "Power").

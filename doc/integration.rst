@@ -245,3 +245,31 @@ is extracted once (at the raised capacitance) and the file is written under
 each corner's name. They are not three corner extractions. The corners differ
 only in the cells' Liberty, and you should read the same parasitics with each
 of them.
+
+Netlist equivalence
+-------------------
+
+Sign-off's ``rtl`` check proves 12,862 of the 400G block's 15,384 registers'
+next states, its 683 outputs and its 3,056 register-file inputs equal to the
+RTL. It also notes that 2,522 of its 49,857 compare points rest on 64 random
+runs of 20,000 cycles rather than on a proof:
+
+==========================================  ==============
+Compare points left to random runs          Points
+==========================================  ==============
+Registers of the encoders                   2,480
+Registers of the scrambler                  22
+Marker flags of the lane-lock units         16
+Bits of the status collector's marker       4
+counter
+==========================================  ==============
+
+In the variant, 1,278 of 25,437 compare points rest on the random runs.
+
+The project's own equivalence run covers these registers in a different way.
+In CI it proves every output and every register-file input pin of the
+netlist equal to the RTL over all cycles, on the 400G block's routed netlist,
+on the ECO netlist and on the variant's routed netlist. It holds ``scan_en``
+at 0 and leaves the registers free rather than paired with the RTL's. A
+difference in those registers that reaches a port or a register file would
+be found, but their next states are not proved one by one.

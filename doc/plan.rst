@@ -400,3 +400,34 @@ Frozen macros and supplies   Macros and supply wiring of the ECO layout
 
 The block is one flat level, so the flat timing across a hierarchy that a
 partitioned design would need does not apply.
+
+Checks in CI
+~~~~~~~~~~~~
+
+``make ci`` runs the checks of every landing in two lanes side by side and
+ends with a count of passed and failed checks. The 400G lane runs:
+
+* sign-off's checks of the sources, the bench, coverage and mutants
+* the bench in the four-state simulator
+* the flow from synthesis to detailed routing
+* the floorplan and scan check and the flow gate, each also on damaged
+  layouts
+* the check that the committed bump feed points match the power grid, and
+  the feed-point script's own test cases
+* the early sign-off of the placed design and the scan shift through every
+  chain
+* the equivalence of the synthesized and the routed netlists with the RTL
+* the kit-update scripts and the frozen-layout comparison on their bad inputs
+* the ECO through routing and finishing, with its banned-instance count, its
+  frozen macros and supply wiring, the pin order and the equivalence of its
+  netlist
+
+The 200G lane builds the kit update first. It then runs sign-off's checks of
+the sources and the bench and the bench in the four-state simulator at
+``CW_LANES = 2``, followed by the variant's flow through detailed routing at
+full size, its floorplan and scan check, its feed points, its early
+sign-off, its banned-instance count, its pin order and the equivalence of its
+routed netlist.
+
+CI runs no whole sign-off of any layout. The static IR drop, which only the
+whole sign-off measures, is therefore not checked in CI.

@@ -158,19 +158,5 @@ byte release 1.0's, and the variant's was the one signed off in 200g-full2.
 Release 1.1
 -----------
 
-From a fresh clone of commit 34e8502 with an empty build folder, ``make
-signoff SIGNOFF_FLAGS=--release`` rebuilt the 400G frozen layout, its ECO
-and the variant, ran ``signoff run --release`` on each in turn (runs
-release-fxo-1.1, release-eco-1.1 and release-200g), the own checks on every
-layout and both hand-offs, and exited with status 0 after 5,590 s::
-
-    SIGNOFF PASS fxo: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS fxo-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
-    SIGNOFF PASS fxo_200g: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-
-Each run's recorded figures matched ``runs/signoff.csv`` (19, 20 and 19
-items). The lock comparison had nothing to compare in a clone outside the
-project's workspace; in the workspace it passed (200g-full2). The three
-routed DEFs of the clone were byte for byte the signed-off ones, and the 400G
-block's those of release 1.0.
-
+The release runs of commit 34e8502 (release-fxo-1.1, release-eco-1.1 and
+release-200g) are recorded in the Releases record (section "Release 1.1").

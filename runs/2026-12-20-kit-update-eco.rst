@@ -148,21 +148,6 @@ path at FF is a SerDes receive lane's input register.
 Release runs
 ------------
 
-``signoff run --release`` was run on both configurations, each into a
-folder of its own. The frozen design's (run release-fxo, layout of e934108)
-ended in SIGNOFF PASS with 29 checks, the record check included: its 19
-figures matched ``runs/signoff.csv``::
-
-    PASS  record       19 of 19 items passed, 0 s
-    SIGNOFF PASS fxo: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-The ECO's (run release-eco, commit d16d577) ended in SIGNOFF PASS with 30
-checks, its 20 recorded figures matching ``runs/signoff.csv``::
-
-    PASS  frozen       7 of 7 items passed
-    PASS  record       20 of 20 items passed, 0 s
-    SIGNOFF PASS fxo-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-
-A fresh clone of d16d577 passed CI with an empty HOME (22 checks in about 24
-minutes), the ECO through finishing included, and its routed DEFs of the
-frozen and the ECO layout were byte for byte those signed off here.
+The release runs of both configurations (release-fxo and release-eco) and
+the fresh-clone CI run of release 1.0 are recorded in the Releases record
+(section "Release 1.0").

@@ -39,8 +39,8 @@ eco-trial              e934108  timing, raised    +24.9     0         +9.4      
 eco2                   fa9b037  ECO final         +17.5     0         +10.3     0         0      13,269       `2026-12-20-kit-update-eco.rst`_
 eco-full1              fa9b037  ECO sign-off      n/a       n/a       n/a       n/a       n/a    13,269       `2026-12-20-kit-update-eco.rst`_
 eco-full2              d88adf8  ECO sign-off      +23.31    0         +9.64     0         0      13,269       `2026-12-20-kit-update-eco.rst`_
-release-fxo            4fcf24b  release           +25.32    0         +8.86     0         0      12,650       `2026-12-20-kit-update-eco.rst`_
-release-eco            d16d577  release           +23.31    0         +9.64     0         0      13,269       `2026-12-20-kit-update-eco.rst`_
+release-fxo            4fcf24b  release           +25.32    0         +8.86     0         0      12,650       `releases.rst`_
+release-eco            d16d577  release           +23.31    0         +9.64     0         0      13,269       `releases.rst`_
 200g-synth             877de13  synthesis         n/a       n/a       n/a       n/a       n/a    5,198        `2026-12-20-200g-variant.rst`_
 200g-place-1           877de13  placement         +82.6     0         +21.0     0         n/a    6,071        `2026-12-20-200g-variant.rst`_
 200g-final-1           877de13  final             +40.8     0         +10.7     0         3      6,505        `2026-12-20-200g-variant.rst`_
@@ -49,9 +49,9 @@ release-eco            d16d577  release           +23.31    0         +9.64     
 200g-ir1               cf38bae  power and drop    n/a       n/a       n/a       n/a       n/a    6,506        `2026-12-20-200g-variant.rst`_
 200g-flip              cf38bae  final             +38.2     0         +12.3     0         2      6,426        `2026-12-20-200g-variant.rst`_
 200g-full2             2543859  sign-off          +41.99    0         +10.69    0         0      6,506        `2026-12-20-200g-variant.rst`_
-release-fxo-1.1        34e8502  release           +25.32    0         +8.86     0         0      12,650       `2026-12-20-200g-variant.rst`_
-release-eco-1.1        34e8502  release           +23.31    0         +9.64     0         0      13,269       `2026-12-20-200g-variant.rst`_
-release-200g           34e8502  release           +41.99    0         +10.69    0         0      6,506        `2026-12-20-200g-variant.rst`_
+release-fxo-1.1        34e8502  release           +25.32    0         +8.86     0         0      12,650       `releases.rst`_
+release-eco-1.1        34e8502  release           +23.31    0         +9.64     0         0      13,269       `releases.rst`_
+release-200g           34e8502  release           +41.99    0         +10.69    0         0      6,506        `releases.rst`_
 =====================  =======  ================  ========  ========  ========  ========  =====  ===========  ============================
 
 From the clock tree on, hold is the worst of SS and FF, and from the final
@@ -79,3 +79,4 @@ copy of the repository.
 .. _`2026-12-20-closure-margins.rst`: 2026-12-20-closure-margins.rst
 .. _`2026-12-20-kit-update-eco.rst`: 2026-12-20-kit-update-eco.rst
 .. _`2026-12-20-200g-variant.rst`: 2026-12-20-200g-variant.rst
+.. _`releases.rst`: releases.rst
