@@ -17,3 +17,7 @@ OPENROAD_PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 SIMULATE = poppy sim
 SIMULATE_NETLIST = poppy sim -nospecify
 EQUIVALENCE = eqcheck
+
+# Activity of a simulation as SAIF: the file, then the instance path of the design
+SIMULATE_THREADS ?= 8
+SIMULATE_ACTIVITY = --threads $(SIMULATE_THREADS) --activity $(1) --activity-scope $(2)
