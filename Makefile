@@ -10,6 +10,7 @@ include scripts/layout_compare.mk
 include eco/kit.mk
 include eco/eco.mk
 include flow/variant.mk
+include flow/power.mk
 
 SIGNOFF_CONFIG := signoff/fxo.toml
 ECO_SIGNOFF_CONFIG := signoff/fxo_eco.toml
@@ -36,6 +37,7 @@ help:
 	@echo "make fxo_200g-T    make flow target T for the 200G variant in build/fxo_200g"
 	@echo "make check-own-200g  the project's own checks on the 200G variant"
 	@echo "make runs-picture  copy the small pictures of the frozen and ECO layouts into runs/"
+	@echo "make power-all     power breakdown of the frozen, ECO and 200G layouts (power-frozen, power-eco, power-200g)"
 
 # Checks of every landing
 ci:

@@ -143,6 +143,117 @@ moved by 10 um, which leave each rail without a bump row over one
 register-file row, gave 19.2 mV on VDD and 18.2 mV on VSS against the 14 mV
 limit. Other feed points need the block's drop analysed again.
 
+Power by group and unit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-frozen``, ``make power-eco`` and ``make power-200g`` (or ``make
+power-all``) break a routed layout's power down by group, kind and unit. Each
+runs the ``workload`` test on the routed netlist, takes the toggle counts of
+every net over the whole run (11,174 ns, or 11,146 ns for the 200G variant)
+and moves them onto the cell pins. OpenROAD then reads the layout, its TT
+parasitics, the TT Liberty of the layout's kit (the installed kit for the
+frozen layout, the kit update for the ECO and the variant) and the
+functional constraints with propagated clocks. The run fails unless at least
+95% of the pins are annotated, and every run below annotated all of them.
+You find the report and a CSV of every row in
+``build/power_breakdown/NAME/power.rpt`` and ``power.csv``.
+
+The figures are for the workload at the signed-off period, in mW, from runs
+pb-frozen1, pb-eco1 and pb-200g1. Every figure rests on the register files'
+stated power in their Liberty views, which are typical only, and is an
+estimate.
+
+=============================  ===========  ===========  ============
+Group                          Frozen       ECO          200G
+                               pb-frozen1   pb-eco1      pb-200g1
+=============================  ===========  ===========  ============
+Clock trunk buffers            0.116        0.117        0.101
+Clock tree buffers             18.309       18.483       9.324
+Register-file clock buffers    0.949        0.949        0.497
+Clock gates                    0.195        0.196        0.110
+Clock network                  19.569       19.746       10.033
+Flip-flops and latches         42.157       42.820       22.186
+Combinational cells            28.059       34.474       17.147
+Register files                 166.748      166.748      87.338
+Total                          256.533      263.787      136.703
+=============================  ===========  ===========  ============
+
+=============================  ===========  ===========  ============
+Kind                           Frozen       ECO          200G
+                               pb-frozen1   pb-eco1      pb-200g1
+=============================  ===========  ===========  ============
+Internal                       215.705      218.123      114.404
+Switching                      38.031       42.857       20.802
+Leakage                        2.797        2.807        1.498
+=============================  ===========  ===========  ============
+
+A cell belongs to the unit that its instance name holds. The cells that the
+flow added, and those that synthesis placed at the top of ``u_tx``, ``u_rx``
+or the block, carry no unit in their names. Each of them takes the unit of
+the cells that it drives, by a majority of the driven pins, and a chain of
+such cells is followed to its end. A cell whose outputs reach no unit takes
+the unit of the cell that drives it. The clock buffers make a row of their own,
+while each clock gate stays in the unit that its name gives.
+
+=============================  ===========  ===========  ============
+Unit                           Frozen       ECO          200G
+                               pb-frozen1   pb-eco1      pb-200g1
+=============================  ===========  ===========  ============
+Encoders                       30.306       36.460       19.401
+Scrambler and mapper           4.408        4.640        2.480
+Distributor                    0.042        0.042        0.043
+Lane lock                      13.595       13.898       6.850
+Deskew                         139.125      139.317      69.638
+Crossbar                       3.368        3.465        1.251
+Control                        1.274        1.282        0.795
+Ingress FIFO                   41.780       41.801       24.895
+Transmit lane map              2.318        2.388        1.011
+Alignment control              0.823        0.823        0.352
+Receive lane clock gates       0.121        0.121        0.064
+Clock buffers                  19.374       19.550       9.922
+=============================  ===========  ===========  ============
+
+The deskew and FIFO rows hold the register files, 127.1 mW and 39.6 mW of
+the 400G block (63.6 mW and 23.8 mW in the variant). A tie cell and the
+buffer that it drives onto ``ahb_hresp`` belong to no unit and draw no power.
+
+Leakage alone follows at each corner. The register files keep their typical
+view at every corner, so their 2.707 mW (1.418 mW in the variant) is the
+same in each row.
+
+======  ===========  ===========  ============
+Corner  Frozen       ECO          200G
+        pb-frozen1   pb-eco1      pb-200g1
+======  ===========  ===========  ============
+SS      3.344        3.425        1.952
+TT      2.797        2.807        1.498
+FF      2.764        2.770        1.469
+======  ===========  ===========  ============
+
+Sign-off's ``power_mw`` stays the figure of record. It is the sum of its
+internal, switching and leakage figures plus the specification's register
+file power (36.8 mW, or 19.2 mW in the variant), as described above. The
+breakdown's total carries only the register files' Liberty power, so you
+compare it with that sum:
+
+=======================================  ===========  ===========  ============
+Figure (mW)                              Frozen       ECO          200G
+=======================================  ===========  ===========  ============
+Sign-off's ``power_mw``                  292.202      299.361      155.304
+Sign-off's internal, switching, leakage  255.402      262.561      136.104
+Breakdown total                          256.533      263.787      136.703
+Breakdown less sign-off's sum            +1.131       +1.226       +0.599
+=======================================  ===========  ===========  ============
+
+The internal and leakage figures agree within 0.1 mW. The breakdown's
+switching power is about 3% higher (1.2 and 1.3 mW, 0.6 mW in the variant),
+most of it in the combinational cells. The window is the same, since
+sign-off's workload time equals the run's length. The cause of the
+difference was not found. Sign-off takes its activity from its own
+simulation and may extract its own parasitics, while the breakdown reads the
+layout's TT SPEF. The breakdown's run has no cell delays, so it counts no
+glitches, and its switching power is a lower bound in that respect.
+
 Kit update
 ----------
 

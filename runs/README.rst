@@ -52,6 +52,9 @@ release-eco            d16d577  release           +23.31    0         +9.64     
 release-fxo-1.1        34e8502  release           +25.32    0         +8.86     0         0      12,650       `releases.rst`_
 release-eco-1.1        34e8502  release           +23.31    0         +9.64     0         0      13,269       `releases.rst`_
 release-200g           34e8502  release           +41.99    0         +10.69    0         0      6,506        `releases.rst`_
+pb-frozen1             2d83bf5  power breakdown   n/a       n/a       n/a       n/a       n/a    12,650       `2026-12-21-power-breakdown.rst`_
+pb-eco1                2d83bf5  power breakdown   n/a       n/a       n/a       n/a       n/a    13,269       `2026-12-21-power-breakdown.rst`_
+pb-200g1               2d83bf5  power breakdown   n/a       n/a       n/a       n/a       n/a    6,506        `2026-12-21-power-breakdown.rst`_
 =====================  =======  ================  ========  ========  ========  ========  =====  ===========  ============================
 
 From the clock tree on, hold is the worst of SS and FF, and from the final
@@ -64,7 +67,9 @@ raised capacitance. The 200G variant's runs (prefix 200g-) are at the raised
 capacitance throughout, and their area is without its 11 register files
 (2,949.4 um2). 200g-final-1 ran the scripts of 877de13 before its change to
 the pin strips, and 200g-flip ran with the north deskew row upside down in a
-copy of the repository.
+copy of the repository. The power breakdowns (prefix pb-) ran in a copy of
+the repository with the breakdown scripts on top of 2d83bf5, on the last
+built final layouts, and their area is that of the layout read.
 
 .. _`2026-12-20-synthesis.rst`: 2026-12-20-synthesis.rst
 .. _`2026-12-20-placement.rst`: 2026-12-20-placement.rst
@@ -80,3 +85,4 @@ copy of the repository.
 .. _`2026-12-20-kit-update-eco.rst`: 2026-12-20-kit-update-eco.rst
 .. _`2026-12-20-200g-variant.rst`: 2026-12-20-200g-variant.rst
 .. _`releases.rst`: releases.rst
+.. _`2026-12-21-power-breakdown.rst`: 2026-12-21-power-breakdown.rst

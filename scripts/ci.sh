@@ -42,6 +42,7 @@ lane_400g() {
     check "flow gate against damaged layouts" make flow-gate-faults
     check "scan shift through every chain" make scan-shift
     check "scan shift against a wrong chain list" make scan-shift-faults
+    check "power breakdown against its test cases" make power-breakdown-faults
     check "equivalence of the routed netlist" make equivalence-final
     check "kit-update scripts against their bad inputs" make check-kit-faults
     check "frozen-layout comparison against damaged layouts" make compare-frozen-faults START_DEF=build/flow/final/fxo.def

@@ -1,0 +1,80 @@
+#!/usr/bin/env bash
+# Power breakdown against its test cases
+#
+# Usage: OPENROAD=... tests/cases/power/run_cases.sh OUT_DIR
+
+set -u
+
+out_dir=${1:?usage: run_cases.sh OUT_DIR}
+cases=tests/cases/power
+mkdir -p "$out_dir"
+passed=0
+failed=0
+
+# Run one case and compare its verdict with the expected line start
+run_case() {
+    local name=$1
+    local expected=$2
+    shift 2
+    "$@" > "$out_dir/$name.log" 2>&1
+    local status=$?
+    local verdict
+    verdict=$(grep -E "^(PASS|FAIL) " "$out_dir/$name.log" | tail -1)
+    local agreed=0
+    if [[ "$verdict" == "$expected"* ]]; then
+        if [[ "$expected" == PASS* ]]; then
+            [ "$status" -eq 0 ] && agreed=1
+        else
+            [ "$status" -ne 0 ] && agreed=1
+        fi
+    fi
+    if [ "$agreed" -eq 1 ]; then
+        echo "case $name: as expected, $verdict"
+        passed=$((passed + 1))
+    else
+        echo "case $name: expected '$expected', exit $status, got '${verdict:-no verdict}'"
+        failed=$((failed + 1))
+    fi
+}
+
+# Drop one pin of the good activity, which leaves 16 of 17 pins annotated
+sed '/^(INSTANCE output1$/,/^)$/{/^(Y /d}' "$cases/power_small_full.saif" > "$out_dir/power_small_partial.saif"
+if cmp -s "$cases/power_small_full.saif" "$out_dir/power_small_partial.saif"; then
+    echo "case partial: the edit changed nothing in $cases/power_small_full.saif"
+    failed=$((failed + 1))
+fi
+
+small="POWER_DEF=$cases/power_small.def POWER_SDC=$cases/power_small.sdc POWER_CORNER=SS"
+small="$small POWER_LIB_DIR=${FLOW_HOME:?}/platforms/asap7/lib/NLDM"
+run_case good "PASS power_breakdown SS: leakage" \
+    env $small POWER_SAIF=$cases/power_small_full.saif POWER_OUT=$out_dir/good $OPENROAD flow/power_breakdown.tcl
+run_case partial "FAIL power_breakdown SS: 16 of 17 pins annotated (94.12%), below the 95.0% floor" \
+    env $small POWER_SAIF=$out_dir/power_small_partial.saif POWER_OUT=$out_dir/partial $OPENROAD flow/power_breakdown.tcl
+run_case wrong_scope "FAIL power_breakdown SS: 0 of 17 pins annotated" \
+    env $small POWER_SAIF=$cases/power_small_full.saif POWER_SCOPE=fxo_tb/other POWER_OUT=$out_dir/wrong_scope \
+    $OPENROAD flow/power_breakdown.tcl
+run_case missing_activity "FAIL power_breakdown SS: missing file" \
+    env $small POWER_SAIF=$out_dir/none.saif POWER_OUT=$out_dir/missing $OPENROAD flow/power_breakdown.tcl
+run_case typical_without_parasitics "FAIL power_breakdown TT: the typical corner needs" \
+    env $small POWER_CORNER=TT POWER_SAIF=$cases/power_small_full.saif POWER_OUT=$out_dir/no_spef \
+    $OPENROAD flow/power_breakdown.tcl
+
+# Units of the cells without one in their names: the input and hold buffers
+# drive the encoder's register, and the output buffer drives only a port, so
+# it takes the crossbar register that drives it.
+expected_units="encoders 3|crossbar 2|clock tree 1"
+units=$(awk -F'\t' '$2 == "unit" { printf "%s%s %s", (n++ ? "|" : ""), $3, $4 }' "$out_dir/good/power_SS.tsv" 2>/dev/null)
+if [ "$units" = "$expected_units" ]; then
+    echo "case good units: as expected, $units"
+    passed=$((passed + 1))
+else
+    echo "case good units: expected '$expected_units', got '${units:-no table}'"
+    failed=$((failed + 1))
+fi
+
+echo "power breakdown cases: $passed as expected, $failed not"
+if [ "$failed" -ne 0 ]; then
+    echo "FAIL power breakdown cases"
+    exit 1
+fi
+echo "PASS power breakdown cases"
