@@ -12,3 +12,18 @@ proc repair_extracted_wires {rc_rules setup_margin hold_margin} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rc_rules]
 }
+
+# Price setup slack higher against cell area in the repairs that follow, so
+# that a repair closes the last picoseconds of its margin where the default
+# price stops it short. Argument: the percent of area that 1% of the period
+# is worth.
+proc price_slack_over_area {percent} {
+    set_opt_config -area_per_period $percent
+}
+
+# Keep the netlist's logic in every step that follows: no pin swaps, no
+# rebuilt cones and no dropped inverters, so that an ECO changes sizes,
+# threshold voltages and buffers alone
+proc keep_logic {} {
+    set_opt_config -keep_logic 1
+}
