@@ -11,6 +11,7 @@ include eco/kit.mk
 include eco/eco.mk
 include flow/variant.mk
 include flow/power.mk
+include eco/power.mk
 
 SIGNOFF_CONFIG := signoff/fxo.toml
 ECO_SIGNOFF_CONFIG := signoff/fxo_eco.toml
@@ -30,14 +31,17 @@ help:
 	@echo "make sim           every bench run in the four-state simulator"
 	@echo "make equivalence   prove the synthesized netlist equal to the RTL"
 	@echo "make early         sign-off of constraints and taps on the placed design"
-	@echo "make signoff       rebuild the 400G block, its ECO and the 200G variant, sign off each, run the own checks"
+	@echo "make signoff       rebuild the 400G block, its ECO, its power recovery and the 200G variant, sign off each, run the own checks"
 	@echo "make eco           kit-update ECO on the frozen routed layout"
-	@echo "make views         hand-off views of the ECO layout in build/eco/handoff"
+	@echo "make recovery      power recovery on the routed kit-update ECO, in build/power"
+	@echo "make check-own-recovery  the project's own checks on the recovered layout"
+	@echo "make views         hand-off views of the recovered 400G layout in build/power/handoff"
 	@echo "make views-200g    hand-off views of the 200G variant in build/fxo_200g/handoff"
 	@echo "make fxo_200g-T    make flow target T for the 200G variant in build/fxo_200g"
 	@echo "make check-own-200g  the project's own checks on the 200G variant"
 	@echo "make runs-picture  copy the small pictures of the frozen and ECO layouts into runs/"
 	@echo "make power-all     power breakdown of the frozen, ECO and 200G layouts (power-frozen, power-eco, power-200g)"
+	@echo "make power-recovery  power breakdown of the recovered layout"
 
 # Checks of every landing
 ci:
@@ -91,21 +95,24 @@ equivalence-final: $(FLOW)/final/fxo.odb
 early: $(FLOW)/place/fxo.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place/fxo.def
 
-# Hand-off views
-views: eco-views
+# Hand-off views of the 400G block, from the recovered layout
+views: recovery-views
 
-# Rebuild the frozen design, its ECO and the 200G variant to GDS, then the
-# whole sign-off of each, one at a time, the project's own checks on every
-# layout, and the hand-off views of the ECO and of the variant.
-# SIGNOFF_FLAGS=--release holds every sign-off to the release bars.
+# Rebuild the frozen design, its ECO, the ECO's power recovery and the 200G
+# variant to GDS, then the whole sign-off of each, one at a time, the
+# project's own checks on every layout, and the hand-off views of the
+# recovered 400G layout and of the variant. SIGNOFF_FLAGS=--release holds
+# every sign-off to the release bars.
 SIGNOFF_FLAGS ?=
-signoff: $(FLOW)/final/fxo.odb $(ECO)/final/fxo.odb
+signoff: $(FLOW)/final/fxo.odb $(ECO)/final/fxo.odb $(RECOVERY)/final/fxo.odb
 	@status=0; \
 	$(MAKE) --no-print-directory fxo_200g-flow-final || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own-eco || status=1; \
+	signoff run $(RECOVERY_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-own-recovery || status=1; \
 	signoff run $(VARIANT_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own-200g || status=1; \
 	$(MAKE) --no-print-directory views views-200g || status=1; \

@@ -256,6 +256,47 @@ the project's count also finds no banned instance in its netlist and DEF.
 Note that these copies are the kit's own files less the banned cells. The
 register files keep their own Liberty, which holds no banned cell.
 
+Power recovery
+--------------
+
+The kit-update ECO replaces every banned cell by the next stronger drive, so
+the ECO layout draws more power than the frozen design. A second ECO stage
+takes that power back on the routed ECO database. You run it with::
+
+    make recovery
+
+It reads ``build/eco/route/fxo.odb`` with the derived Liberty, the ban list
+as ``dont_use`` and the raised capacitance, and prices every step with the
+workload's activity on the ECO netlist (``make power-eco`` writes it, see the
+integration notes, section "Power by group and unit"). The script is
+``eco/power.tcl``, with its procedures in ``eco/common.tcl``. Its steps are:
+
+1. The clock tree buffers that drive registers alone, the fewest registers
+   first, take the smallest size and the highest threshold voltage that keep
+   their registers' clock at least 5 ps ahead of the register files', the
+   slew at their pins within 65 ps at SS, and the setup and hold margins of
+   the paths that the registers launch and capture. The register files hang
+   on buffers of their own, which do not change, so the skew does not grow.
+2. The resizer's power recovery sizes cells down and changes threshold
+   voltages where the workload's power falls. It takes its work back when the
+   worst slack ends under its margin, so the stage tries margins of 16, 14,
+   12 and 10 ps in turn.
+3. Data cells other than registers move one threshold voltage up in passes,
+   each pass taking the cells whose worst setup slack is at least 150 or
+   100 ps. Where a path then falls under the margin, the moved cells on it and
+   on its nets move back, and a pass is taken back whole where none is found.
+   Registers stay, because their clock pins load the tree.
+4. The constraints are read again, since the port budgets follow the
+   registers' mean clock arrival. The cells of a new size are legalized with
+   all others locked and their nets routed again.
+5. Setup and hold are repaired on extracted wires to 17.5 ps and 9.5 ps, as
+   in the kit-update ECO, then the rows are filled and checked.
+
+``build/power/route/summary.txt`` gives the worst slack of each scene and the
+power at TT after every step. ``make check-own-recovery`` runs the project's
+own checks on the result, with the skew limit held at 50 ps, and
+``signoff/fxo_power.toml`` is its sign-off.
+
 Fault cases
 -----------
 

@@ -66,17 +66,7 @@ $(ECO)/views/fxo.lef: $(ECO)/views/inputs.sha256
 	$(call write_views,$(ECO)/final,$(ECO)/views,$(ECO_ENV))
 
 eco-views: $(ECO)/views/fxo.lef
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/signoff
-	cp $(ECO)/views/fxo.lef $(ECO)/views/fxo_SS.lib $(ECO)/views/fxo_TT.lib $(ECO)/views/fxo_FF.lib \
-	    $(ECO)/views/fxo.v $(ECO)/views/fxo.gds $(ECO)/views/fxo_*.spef $(ECO)/views/fxo_*.sdc $(HANDOFF)/
-	cp $(ECO)/route/fxo.odb $(ECO)/final/fxo.def $(HANDOFF)/
-	python3 scripts/pin_order.py $(ECO)/final/fxo.def $(HANDOFF)/fxo_pin_order.csv
-	@if [ -d $(ECO_SIGNOFF)/timing ] && [ -d $(ECO_SIGNOFF)/ir ]; then \
-	    cp -r $(ECO_SIGNOFF)/timing $(ECO_SIGNOFF)/ir $(ECO_SIGNOFF)/report.json $(HANDOFF)/signoff/; \
-	else \
-	    echo "FAIL views: no sign-off timing and drop reports in $(ECO_SIGNOFF); run make signoff first"; exit 1; \
-	fi
-	@ls $(HANDOFF)
+	$(call collect_handoff,$(ECO)/views,$(ECO)/final,$(HANDOFF),fxo,$(ECO_SIGNOFF))
 
 # The project's own checks on the ECO layout: four-state reset, SLVT share,
 # clock tree at the raised capacitance, scan shift, banned instances, frozen

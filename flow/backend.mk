@@ -103,6 +103,26 @@ define write_views
 	@ls $(2)
 endef
 
+# Hand-off folder: the views named after the top, the routed database and
+# DEF, the pin order, and sign-off's timing and drop reports beside them
+#
+# Arguments: the views folder, the final folder, the hand-off folder, the top
+# and sign-off's folder of the layout.
+define collect_handoff
+	@rm -rf $(3) && mkdir -p $(3)/signoff
+	cd $(1) && cp $(4).lef $(4)_SS.lib $(4)_TT.lib $(4)_FF.lib $(4).v $(4).gds \
+	    $(4)_SS.spef $(4)_TT.spef $(4)_FF.spef fxo_*.sdc $(CURDIR)/$(3)/
+	cp $(2)/fxo.odb $(3)/$(4).odb
+	cp $(2)/fxo.def $(3)/$(4).def
+	python3 scripts/pin_order.py $(2)/fxo.def $(3)/$(4)_pin_order.csv
+	@if [ -d $(5)/timing ] && [ -d $(5)/ir ]; then \
+	    cp -r $(5)/timing $(5)/ir $(5)/report.json $(3)/signoff/; \
+	else \
+	    echo "FAIL views: no sign-off timing and drop reports in $(5); run make signoff first"; exit 1; \
+	fi
+	@ls $(3)
+endef
+
 $(FLOW)/views/$(FLOW_TOP).lef: $(FLOW)/views/inputs.sha256
 	$(call write_views,$(FLOW)/final,$(FLOW)/views,)
 

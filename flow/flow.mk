@@ -126,7 +126,8 @@ flow-check: $(FLOW)/floorplan/fxo.odb $(FLOW)/stitch/fxo.odb
 	@echo "flow: floorplan and scan check"
 	CHECK_CHAINS=1 CHECK_CW_LANES=$(CW_LANES) CHECK_START=$(FLOW)/floorplan/fxo.def CHECK_DEF=$(FLOW)/stitch/fxo.def $(OPENROAD) scripts/check_floorplan.tcl
 
-# Faults that the check must catch
+# Faults that the check must catch, with RVT registers allowed as on a routed
+# layout, so that an SLVT register is what fails
 flow-check-faults: $(FLOW)/floorplan/fxo.odb $(FLOW)/stitch/fxo.odb
 	@echo "flow: floorplan check against damaged layouts"
 	@mkdir -p $(FLOW)/check
@@ -134,7 +135,8 @@ flow-check-faults: $(FLOW)/floorplan/fxo.odb $(FLOW)/stitch/fxo.odb
 	    > $(FLOW)/check/faults.log 2>&1 || { tail -20 $(FLOW)/check/faults.log; exit 1; }
 	@failed=0; for fault in $$(cat $(FLOW)/check/faults.txt); do \
 	    name=$${fault%%:*}; expected=$${fault#*:}; \
-	    if CHECK_CHAINS=1 CHECK_CW_LANES=$(CW_LANES) CHECK_START=$(FLOW)/floorplan/fxo.def CHECK_DEF=$(FLOW)/check/$$name.def \
+	    if CHECK_CHAINS=1 CHECK_FLOP_VTS="L R" CHECK_CW_LANES=$(CW_LANES) CHECK_START=$(FLOW)/floorplan/fxo.def \
+	        CHECK_DEF=$(FLOW)/check/$$name.def \
 	        $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/check/$$name.log 2>&1; then \
 	        echo "fault $$name: not caught"; failed=1; \
 	    elif grep -q "^FAIL $$expected" $(FLOW)/check/$$name.log; then \

@@ -51,15 +51,4 @@ VARIANT_SIGNOFF := build/signoff/fxo_200g
 
 .PHONY: views-200g
 views-200g: fxo_200g-flow-views
-	@rm -rf $(VARIANT_HANDOFF) && mkdir -p $(VARIANT_HANDOFF)/signoff
-	cd $(VARIANT_FLOW)/views && cp fxo_200g.lef fxo_200g_SS.lib fxo_200g_TT.lib fxo_200g_FF.lib fxo_200g.v \
-	    fxo_200g.gds fxo_200g_SS.spef fxo_200g_TT.spef fxo_200g_FF.spef fxo_*.sdc $(CURDIR)/$(VARIANT_HANDOFF)/
-	cp $(VARIANT_FLOW)/final/fxo.odb $(VARIANT_HANDOFF)/fxo_200g.odb
-	cp $(VARIANT_FLOW)/final/fxo.def $(VARIANT_HANDOFF)/fxo_200g.def
-	python3 scripts/pin_order.py $(VARIANT_FLOW)/final/fxo.def $(VARIANT_HANDOFF)/fxo_200g_pin_order.csv
-	@if [ -d $(VARIANT_SIGNOFF)/timing ] && [ -d $(VARIANT_SIGNOFF)/ir ]; then \
-	    cp -r $(VARIANT_SIGNOFF)/timing $(VARIANT_SIGNOFF)/ir $(VARIANT_SIGNOFF)/report.json $(VARIANT_HANDOFF)/signoff/; \
-	else \
-	    echo "FAIL views: no sign-off timing and drop reports in $(VARIANT_SIGNOFF); run make signoff first"; exit 1; \
-	fi
-	@ls $(VARIANT_HANDOFF)
+	$(call collect_handoff,$(VARIANT_FLOW)/views,$(VARIANT_FLOW)/final,$(VARIANT_HANDOFF),fxo_200g,$(VARIANT_SIGNOFF))

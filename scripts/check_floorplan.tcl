@@ -278,9 +278,12 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} continue
-            if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+        # Walk the routed wire, whose layer changes come as decoder steps
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            set layer [$decoder getLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
                 incr high_wires
             }
         }
@@ -296,7 +299,10 @@ foreach net [$block getNets] {
 result [expr {[llength $high_pins] == 0 && $high_wires == 0}] signal_layers \
     "pins above $top_signal_layer: [llength $high_pins], signal wires above it: $high_wires"
 
-# Scan flip-flops: every register but the reset synchronizers
+# Scan flip-flops: every register but the reset synchronizers, LVT as the
+# scan swap leaves them, or RVT too where CHECK_FLOP_VTS lets a later repair
+# or power recovery raise them
+set flop_vts [expr {[info exists env(CHECK_FLOP_VTS)] ? $env(CHECK_FLOP_VTS) : "L"}]
 set plain {}
 set scan_flops {}
 set exempt 0
@@ -304,8 +310,8 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
     set synchronizer [regexp {^u_reset_(core|fabric)\.} $name]
-    if {[regexp {^(SDF|DFF|DLL)} $master] && ![string match *_ASAP7_75t_L $master]} {
-        lappend plain "$name is not LVT ($master)"
+    if {[regexp {^(SDF|DFF|DLL).*_ASAP7_75t_(\w+)$} $master -> kind vt] && $vt ni $flop_vts} {
+        lappend plain "$name is not in [join $flop_vts {, }] ($master)"
     }
     if {[string match SDF* $master]} {
         lappend scan_flops $inst
@@ -425,7 +431,8 @@ if {$stitched == 0 && !([info exists env(CHECK_CHAINS)] && $env(CHECK_CHAINS))} 
         "lengths $lengths, $missing scan flip-flops in no chain [join [lrange $broken 0 4] {, }]"
 }
 
-# Encoder density in square bins where encoder cells hold most of the cell area
+# Encoder density in square bins where encoder cells hold most of the cell
+# area, fill left out
 set bin [expr {round($flow::density_bin * $dbu)}]
 proc spread {array_name box} {
     upvar 1 $array_name area bin bin
@@ -444,7 +451,7 @@ foreach row [$block getRows] {
     spread room [$row getBBox]
 }
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
     spread cells [$inst getBBox]
     if {[string match $flow::encoder_cells [$inst getName]]} {
         spread encoder [$inst getBBox]

@@ -42,13 +42,14 @@ check-slvt:
 
 # Core clock insertion delay and skew, one session a corner
 #
-# Arguments: the layout, then its parasitics or nothing.
+# Arguments: the layout, then its parasitics or nothing. CLOCK_TREE_SKEW_PS
+# tightens the skew limit.
 define check_clock_tree
 	@echo "check: core clock tree of $(1) at $(CLOCK_CORNERS)"
 	@mkdir -p $(CHECKS)/clock_tree
 	@failed=0; \
 	for corner in $(CLOCK_CORNERS); do \
-	    CHECK_DEF=$(1) CHECK_CORNER=$$corner $(if $(2),CHECK_SPEF=$(2)) \
+	    CHECK_DEF=$(1) CHECK_CORNER=$$corner $(if $(2),CHECK_SPEF=$(2)) $(if $(CLOCK_TREE_SKEW_PS),CHECK_SKEW_PS=$(CLOCK_TREE_SKEW_PS)) \
 	        $(OPENROAD) scripts/clock_tree.tcl > $(CHECKS)/clock_tree/$$corner.log 2>&1; \
 	    status=$$?; \
 	    grep "^clock_tree\|^PASS\|^FAIL" $(CHECKS)/clock_tree/$$corner.log; \

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # Checks of every landing
 #
-# The 400G block and its ECO run in one lane and the 200G variant in another,
-# side by side. Each check's output goes to its lane's log, which is printed
-# when the lane ends.
+# The 400G block, its ECO and power recovery, and the 200G variant run in
+# lanes side by side. Each check's output goes to its lane's log, which is
+# printed when the lane ends.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -26,7 +26,8 @@ check() {
     fi
 }
 
-# The 400G block, its kit-update ECO and the project's scripts
+# The 400G block and the project's scripts. Once the block is routed, its
+# kit-update ECO and the ECO's power recovery go on in a lane of their own.
 lane_400g() {
     check "sign-off of sources, bench, coverage and mutants" signoff run signoff/fxo.toml --only lock,design,bench,coverage,mutants -j 8
     check "bench in the four-state simulator" make sim
@@ -38,6 +39,8 @@ lane_400g() {
     check "early sign-off of the placed design" make early
     check "equivalence of the synthesized netlist" make equivalence
     check "flow through detailed routing" make flow-final
+    lane=eco lane_eco > build/ci/eco.log 2>&1 &
+    local eco=$!
     check "flow gate on the routed layout" make flow-gate
     check "flow gate against damaged layouts" make flow-gate-faults
     check "scan shift through every chain" make scan-shift
@@ -46,11 +49,24 @@ lane_400g() {
     check "equivalence of the routed netlist" make equivalence-final
     check "kit-update scripts against their bad inputs" make check-kit-faults
     check "frozen-layout comparison against damaged layouts" make compare-frozen-faults START_DEF=build/flow/final/fxo.def
+    wait $eco
+}
+
+# The kit-update ECO on the routed 400G block, and its power recovery
+lane_eco() {
     check "kit-update ECO through routing and finishing" make eco
     check "no banned instance in the ECO netlist" make eco-banned-count
     check "ECO layout keeps the macros and supply wiring" make eco-compare-frozen
     check "pin order for the DSP top matches the ECO layout" make check-pin-order DEF=build/eco/final/fxo.def
+    check "power breakdown of the ECO layout" make power-eco
+    check "power recovery through routing and finishing" make recovery
+    check "no banned instance in the recovered netlist and layout" make recovery-banned-count
+    check "recovered layout keeps the macros and supply wiring" make recovery-compare-frozen
+    check "sign-off's frozen items of the recovered layout" signoff run signoff/fxo_power.toml --only frozen \
+        --out build/signoff-ci/fxo-power
+    check "pin order for the DSP top matches the recovered layout" make check-pin-order DEF=build/power/final/fxo.def
     check "equivalence of the ECO netlist" make eco-equivalence
+    check "equivalence of the recovered netlist" make recovery-equivalence
 }
 
 # The 200G variant on the updated kit
@@ -79,7 +95,7 @@ second=$!
 wait $first $second
 
 # Print each lane's log, then the failures and the count
-for lane in 400g 200g; do
+for lane in 400g eco 200g; do
     echo "ci: log of the $lane lane"
     cat "build/ci/$lane.log"
 done

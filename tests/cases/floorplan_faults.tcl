@@ -73,6 +73,25 @@ set scan_input [[$inst findITerm SI] getNet]
 save broken_chain scan_chains
 [$inst findITerm SI] connect $scan_input
 
+# Make a scan flip-flop SLVT, which the kit update bans, while RVT is allowed
+set flop_master [$inst getMaster]
+$inst swapMaster [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL _ASAP7_75t_R _ASAP7_75t_SL} \
+    [$flop_master getName]]]
+save slvt_flop scan_flops
+$inst swapMaster $flop_master
+
+# Route a signal net over M8, above the signal layers
+set net [[$inst findITerm SI] getNet]
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $net]
+$encoder newPath [[[ord::get_db] getTech] findLayer M8] ROUTED
+lassign [[$inst getBBox] xMin] x
+$encoder addPoint $x [[$inst getBBox] yMin]
+$encoder addPoint [expr {$x + 10 * $dbu}] [[$inst getBBox] yMin]
+$encoder end
+save wire_above_signal_layers signal_layers
+odb::dbWire_destroy [$net getWire]
+
 # Stretch the die out of its aspect ratio
 set die [$block getDieArea]
 set wider [odb::Rect]
