@@ -39,7 +39,7 @@ help:
 	@echo "make views-200g    hand-off views of the 200G variant in build/fxo_200g/handoff"
 	@echo "make fxo_200g-T    make flow target T for the 200G variant in build/fxo_200g"
 	@echo "make check-own-200g  the project's own checks on the 200G variant"
-	@echo "make runs-picture  copy the small pictures of the frozen and ECO layouts into runs/"
+	@echo "make runs-picture  copy the small pictures of the layouts into runs/"
 	@echo "make power-all     power breakdown of the frozen, ECO and 200G layouts (power-frozen, power-eco, power-200g)"
 	@echo "make power-recovery  power breakdown of the recovered layout"
 
@@ -118,10 +118,12 @@ signoff: $(FLOW)/final/fxo.odb $(ECO)/final/fxo.odb $(RECOVERY)/final/fxo.odb
 	$(MAKE) --no-print-directory views views-200g || status=1; \
 	exit $$status
 
-# Small pictures of the frozen and the ECO layout; the README shows the ECO's
-runs-picture: $(FLOW)/final/fxo.png $(ECO)/final/fxo.png
+# Small pictures of the frozen, ECO and recovered layouts and of the variant;
+# the README shows the recovered layout's
+runs-picture: $(FLOW)/final/fxo.png $(ECO)/final/fxo.png $(RECOVERY)/final/fxo.png
 	cp $(FLOW)/final/fxo_small.png runs/fxo_routed.png
 	cp $(ECO)/final/fxo_small.png runs/fxo_eco.png
+	cp $(RECOVERY)/final/fxo_small.png runs/fxo_power.png
 	$(MAKE) --no-print-directory fxo_200g-flow-pictures fxo_200g-build/fxo_200g/final/fxo.png
 	cp build/fxo_200g/final/fxo_small.png runs/fxo_200g_routed.png
 	cp build/fxo_200g/place/fxo_small.png runs/fxo_200g_placed.png

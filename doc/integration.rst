@@ -15,8 +15,9 @@ resets and the scan ports at the west edge. ``clk_core`` enters at the
 south-west corner, where the DSP's clock spine ends beside its PLL. The pin
 order for the DSP top is ``doc/fxo_pin_order.csv``: each port bit with its
 edge, its order along the edge, its layer and its place, written by
-``scripts/pin_order.py`` from the ECO layout (``make pin-order``). CI fails
-when it no longer matches that layout.
+``scripts/pin_order.py`` from the kit-update ECO's layout (``make pin-order``).
+The power recovery keeps every pin, and CI fails when the file no longer
+matches the ECO layout or the recovered layout.
 Signals use M1 to M7 only. M8 and M9 carry the block's power mesh, and the
 DSP's own wires must not cross the block on them.
 
@@ -31,22 +32,27 @@ Port budgets count from the block's mean clock arrival at its own registers,
 not from the clock pin. The DSP must clock the registers that face the
 block's ports at that arrival, at every corner, so the DSP's clock tree must
 be balanced to the block's insertion delay. The Liberty views of ``make
-views`` carry the arrival of each corner. In the ECO layout (the kit-update
-ECO of commit e934108, at the raised capacitance), the ``clk_core`` arrivals
-from the corner pin are:
+views`` carry the arrival of each corner. In the recovered layout (the
+power recovery on the kit-update ECO, at the raised capacitance), the
+``clk_core`` arrivals from the corner pin are, with the ECO layout's for
+comparison:
 
-======  =======================  =================  ===================
-Corner  Earliest register or     Mean register      Latest register
-        register file (ps)       (ps)               or register file (ps)
-======  =======================  =================  ===================
-SS      275.3                    294.3              324.2
-TT      215.0                    229.3              250.4
-FF      178.7                    194.1              209.5
-======  =======================  =================  ===================
+======  =====================  ===============  =====================  ==========
+Corner  Earliest register or   Mean register    Latest register or     Mean in
+        register file (ps)     (ps)             register file (ps)     the ECO
+======  =====================  ===============  =====================  ==========
+SS      273.8                  300.8            321.5                  294.3
+TT      210.2                  232.6            248.6                  229.3
+FF      175.5                  195.5            208.2                  194.1
+======  =====================  ===============  =====================  ==========
 
 The earliest and latest figures come from the project's clock-tree check, the
 means from the flow's clock report, which averages the early and late arrival
-at each register.
+at each register. The recovery slowed the clock buffers over the registers,
+so their mean arrival is 6.5 ps later at SS than in the ECO layout, and a DSP
+top balanced to the ECO's views must be balanced again to the recovered
+layout's. The ``clk_fabric`` registers' mean arrival is 120.4 ps at SS, with
+17.9 ps between the earliest and the latest (119.1 and 4.0 ps in the ECO).
 
 A single latency used at every corner would hide hold failures at FF, so the
 DSP must time its side with the arrival of each corner.
@@ -146,46 +152,48 @@ limit. Other feed points need the block's drop analysed again.
 Power by group and unit
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make power-frozen``, ``make power-eco`` and ``make power-200g`` (or ``make
-power-all``) break a routed layout's power down by group, kind and unit. Each
+``make power-frozen``, ``make power-eco``, ``make power-recovery`` and ``make
+power-200g`` (``make power-all`` makes all but the recovered layout's) break a
+routed layout's power down by group, kind and unit. Each
 runs the ``workload`` test on the routed netlist, takes the toggle counts of
 every net over the whole run (11,174 ns, or 11,146 ns for the 200G variant)
 and moves them onto the cell pins. OpenROAD then reads the layout, its TT
 parasitics, the TT Liberty of the layout's kit (the installed kit for the
-frozen layout, the kit update for the ECO and the variant) and the
+frozen layout, the kit update for the ECO, the recovered layout and the
+variant) and the
 functional constraints with propagated clocks. The run fails unless at least
 95% of the pins are annotated, and every run below annotated all of them.
 You find the report and a CSV of every row in
 ``build/power_breakdown/NAME/power.rpt`` and ``power.csv``.
 
 The figures are for the workload at the signed-off period, in mW, from runs
-pb-frozen1, pb-eco1 and pb-200g1. Every figure rests on the register files'
+pb-frozen1, pb-eco1, pb-recovery1 and pb-200g1. Every figure rests on the register files'
 stated power in their Liberty views, which are typical only, and is an
 estimate.
 
-=============================  ===========  ===========  ============
-Group                          Frozen       ECO          200G
-                               pb-frozen1   pb-eco1      pb-200g1
-=============================  ===========  ===========  ============
-Clock trunk buffers            0.116        0.117        0.101
-Clock tree buffers             18.309       18.483       9.324
-Register-file clock buffers    0.949        0.949        0.497
-Clock gates                    0.195        0.196        0.110
-Clock network                  19.569       19.746       10.033
-Flip-flops and latches         42.157       42.820       22.186
-Combinational cells            28.059       34.474       17.147
-Register files                 166.748      166.748      87.338
-Total                          256.533      263.787      136.703
-=============================  ===========  ===========  ============
+=============================  ===========  ===========  ============  ============
+Group                          Frozen       ECO          Recovered     200G
+                               pb-frozen1   pb-eco1      pb-recovery1  pb-200g1
+=============================  ===========  ===========  ============  ============
+Clock trunk buffers            0.116        0.117        0.118         0.101
+Clock tree buffers             18.309       18.483       12.799        9.324
+Register-file clock buffers    0.949        0.949        0.949         0.497
+Clock gates                    0.195        0.196        0.192         0.110
+Clock network                  19.569       19.746       14.058        10.033
+Flip-flops and latches         42.157       42.820       42.284        22.186
+Combinational cells            28.059       34.474       33.361        17.147
+Register files                 166.748      166.748      166.748       87.338
+Total                          256.533      263.787      256.451       136.703
+=============================  ===========  ===========  ============  ============
 
-=============================  ===========  ===========  ============
-Kind                           Frozen       ECO          200G
-                               pb-frozen1   pb-eco1      pb-200g1
-=============================  ===========  ===========  ============
-Internal                       215.705      218.123      114.404
-Switching                      38.031       42.857       20.802
-Leakage                        2.797        2.807        1.498
-=============================  ===========  ===========  ============
+=============================  ===========  ===========  ============  ============
+Kind                           Frozen       ECO          Recovered     200G
+                               pb-frozen1   pb-eco1      pb-recovery1  pb-200g1
+=============================  ===========  ===========  ============  ============
+Internal                       215.705      218.123      213.153       114.404
+Switching                      38.031       42.857       40.548        20.802
+Leakage                        2.797        2.807        2.751         1.498
+=============================  ===========  ===========  ============  ============
 
 A cell belongs to the unit that its instance name holds. The cells that the
 flow added, and those that synthesis placed at the top of ``u_tx``, ``u_rx``
@@ -195,23 +203,23 @@ such cells is followed to its end. A cell whose outputs reach no unit takes
 the unit of the cell that drives it. The clock buffers make a row of their own,
 while each clock gate stays in the unit that its name gives.
 
-=============================  ===========  ===========  ============
-Unit                           Frozen       ECO          200G
-                               pb-frozen1   pb-eco1      pb-200g1
-=============================  ===========  ===========  ============
-Encoders                       30.306       36.460       19.401
-Scrambler and mapper           4.408        4.640        2.480
-Distributor                    0.042        0.042        0.043
-Lane lock                      13.595       13.898       6.850
-Deskew                         139.125      139.317      69.638
-Crossbar                       3.368        3.465        1.251
-Control                        1.274        1.282        0.795
-Ingress FIFO                   41.780       41.801       24.895
-Transmit lane map              2.318        2.388        1.011
-Alignment control              0.823        0.823        0.352
-Receive lane clock gates       0.121        0.121        0.064
-Clock buffers                  19.374       19.550       9.922
-=============================  ===========  ===========  ============
+=============================  ===========  ===========  ============  ============
+Unit                           Frozen       ECO          Recovered     200G
+                               pb-frozen1   pb-eco1      pb-recovery1  pb-200g1
+=============================  ===========  ===========  ============  ============
+Encoders                       30.306       36.460       35.045        19.401
+Scrambler and mapper           4.408        4.640        4.608         2.480
+Distributor                    0.042        0.042        0.041         0.043
+Lane lock                      13.595       13.898       13.862        6.850
+Deskew                         139.125      139.317      139.191       69.638
+Crossbar                       3.368        3.465        3.443         1.251
+Control                        1.274        1.282        1.286         0.795
+Ingress FIFO                   41.780       41.801       41.798        24.895
+Transmit lane map              2.318        2.388        2.367         1.011
+Alignment control              0.823        0.823        0.821         0.352
+Receive lane clock gates       0.121        0.121        0.121         0.064
+Clock buffers                  19.374       19.550       13.866        9.922
+=============================  ===========  ===========  ============  ============
 
 The deskew and FIFO rows hold the register files, 127.1 mW and 39.6 mW of
 the 400G block (63.6 mW and 23.8 mW in the variant). A tie cell and the
@@ -221,14 +229,14 @@ Leakage alone follows at each corner. The register files keep their typical
 view at every corner, so their 2.707 mW (1.418 mW in the variant) is the
 same in each row.
 
-======  ===========  ===========  ============
-Corner  Frozen       ECO          200G
-        pb-frozen1   pb-eco1      pb-200g1
-======  ===========  ===========  ============
-SS      3.344        3.425        1.952
-TT      2.797        2.807        1.498
-FF      2.764        2.770        1.469
-======  ===========  ===========  ============
+======  ===========  ===========  ============  ============
+Corner  Frozen       ECO          Recovered     200G
+        pb-frozen1   pb-eco1      pb-recovery1  pb-200g1
+======  ===========  ===========  ============  ============
+SS      3.344        3.425        3.069         1.952
+TT      2.797        2.807        2.751         1.498
+FF      2.764        2.770        2.735         1.469
+======  ===========  ===========  ============  ============
 
 Sign-off's ``power_mw`` stays the figure of record. It is the sum of its
 internal, switching and leakage figures plus the specification's register
@@ -236,17 +244,17 @@ file power (36.8 mW, or 19.2 mW in the variant), as described above. The
 breakdown's total carries only the register files' Liberty power, so you
 compare it with that sum:
 
-=======================================  ===========  ===========  ============
-Figure (mW)                              Frozen       ECO          200G
-=======================================  ===========  ===========  ============
-Sign-off's ``power_mw``                  292.202      299.361      155.304
-Sign-off's internal, switching, leakage  255.402      262.561      136.104
-Breakdown total                          256.533      263.787      136.703
-Breakdown less sign-off's sum            +1.131       +1.226       +0.599
-=======================================  ===========  ===========  ============
+=======================================  ===========  ===========  ============  ============
+Figure (mW)                              Frozen       ECO          Recovered     200G
+=======================================  ===========  ===========  ============  ============
+Sign-off's ``power_mw``                  292.202      299.361      292.008       155.304
+Sign-off's internal, switching, leakage  255.402      262.561      255.208       136.104
+Breakdown total                          256.533      263.787      256.451       136.703
+Breakdown less sign-off's sum            +1.131       +1.226       +1.243        +0.599
+=======================================  ===========  ===========  ============  ============
 
 The internal and leakage figures agree within 0.1 mW. The breakdown's
-switching power is about 3% higher (1.2 and 1.3 mW, 0.6 mW in the variant),
+switching power is about 3% higher (1.2, 1.3 and 1.3 mW, 0.6 mW in the variant),
 most of it in the combinational cells. The window is the same, since
 sign-off's workload time equals the run's length. The cause of the
 difference was not found. Sign-off takes its activity from its own
@@ -257,9 +265,10 @@ glitches, and its switching power is a lower bound in that respect.
 Kit update
 ----------
 
-The hand-off views come from the ECO layout, which was closed against the
-late kit update. It holds none of these cells, and its timing views and
-parasitics are at the raised capacitance:
+The hand-off views come from the recovered layout, the power recovery on the
+ECO layout, which was closed against the late kit update. It holds none of
+these cells, and its timing views and parasitics are at the raised
+capacitance:
 
 * XOR2xp5, XNOR2xp5, AOI22xp33 and OAI22xp33 in each of the LVT, RVT, SLVT
   and SRAM flavours (``_ASAP7_75t_L``, ``_R``, ``_SL`` and ``_SRAM``), the
@@ -344,7 +353,9 @@ written under each corner's name.
 Hand-off views
 --------------
 
-``make views`` writes the views of the ECO layout into ``build/eco/handoff``:
+``make views`` writes the views of the recovered layout into
+``build/power/handoff`` (``make eco-views`` writes those of the kit-update
+ECO's layout into ``build/eco/handoff``):
 the GDS, the abstract LEF, Liberty timing views at SS, TT and FF, the netlist,
 the parasitics, the SDC of each mode, the routed database and DEF, the pin
 order, and sign-off's timing and drop reports.

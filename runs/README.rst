@@ -55,6 +55,18 @@ release-200g           34e8502  release           +41.99    0         +10.69    
 pb-frozen1             2d83bf5  power breakdown   n/a       n/a       n/a       n/a       n/a    12,650       `2026-12-21-power-breakdown.rst`_
 pb-eco1                2d83bf5  power breakdown   n/a       n/a       n/a       n/a       n/a    13,269       `2026-12-21-power-breakdown.rst`_
 pb-200g1               2d83bf5  power breakdown   n/a       n/a       n/a       n/a       n/a    6,506        `2026-12-21-power-breakdown.rst`_
+pr1                    3a971d6  final             +16.4     0         +13.3     0         0      13,333.1     `2026-12-21-power-recovery.rst`_
+pr3                    3a971d6  final             -0.3      -0.3      +13.6     0         0      13,276.9     `2026-12-21-power-recovery.rst`_
+pr5                    3a971d6  final             +12.6     0         +14.2     0         0      13,170.2     `2026-12-21-power-recovery.rst`_
+pr6                    3a971d6  final             +15.8     0         +14.1     0         0      13,157.1     `2026-12-21-power-recovery.rst`_
+pr8                    3a971d6  final             +15.4     0         +9.7      0         0      13,247.0     `2026-12-21-power-recovery.rst`_
+pr9                    3a971d6  final             +14.5     0         +14.2     0         0      13,140.2     `2026-12-21-power-recovery.rst`_
+pr11                   3a971d6  final             +18.0     0         +12.3     0         0      13,242.1     `2026-12-21-power-recovery.rst`_
+pr12                   3a971d6  final             +19.3     0         +11.9     0         0      13,144.4     `2026-12-21-power-recovery.rst`_
+pr14                   3a971d6  final             +18.3     0         +12.0     0         0      13,142.2     `2026-12-21-power-recovery.rst`_
+power1                 08c708d  final             +18.3     0         +12.0     0         0      13,142.2     `2026-12-21-power-recovery.rst`_
+power-part1            08c708d  sign-off (part)   +23.75    0         +13.87    0         0      13,142       `2026-12-21-power-recovery.rst`_
+pb-recovery1           08c708d  power breakdown   n/a       n/a       n/a       n/a       n/a    13,142.2     `2026-12-21-power-breakdown.rst`_
 =====================  =======  ================  ========  ========  ========  ========  =====  ===========  ============================
 
 From the clock tree on, hold is the worst of SS and FF, and from the final
@@ -69,7 +81,13 @@ capacitance throughout, and their area is without its 11 register files
 the pin strips, and 200g-flip ran with the north deskew row upside down in a
 copy of the repository. The power breakdowns (prefix pb-) ran in a copy of
 the repository with the breakdown scripts on top of 2d83bf5, on the last
-built final layouts, and their area is that of the layout read.
+built final layouts, and their area is that of the layout read. The power recovery's
+trials (prefix pr) ran the stage's script as it then was, in a copy of the
+stage on the ECO's routed database, on top of 3a971d6. Their slacks are the
+stage's own on extracted wires at the raised capacitance, hold at FF.
+power1 is ``make recovery`` at 08c708d, and power-part1 the sign-off of its
+layout with the checks that give the recorded figures (size, placement,
+frozen, bench, routing, slack, exceptions, constrained, power, goals).
 
 .. _`2026-12-20-synthesis.rst`: 2026-12-20-synthesis.rst
 .. _`2026-12-20-placement.rst`: 2026-12-20-placement.rst
@@ -86,3 +104,4 @@ built final layouts, and their area is that of the layout read.
 .. _`2026-12-20-200g-variant.rst`: 2026-12-20-200g-variant.rst
 .. _`releases.rst`: releases.rst
 .. _`2026-12-21-power-breakdown.rst`: 2026-12-21-power-breakdown.rst
+.. _`2026-12-21-power-recovery.rst`: 2026-12-21-power-recovery.rst

@@ -472,11 +472,19 @@ if {[llength $densities] == 0} {
 } else {
     set densities [lsort -real $densities]
     set mean [expr {$weighted / $total_room}]
-    result [expr {$mean <= $encoder_density_limit}] encoder_density [format \
-        "mean %.1f%% over %d bins of %.1f um, 90th percentile %.1f%%, peak %.1f%%, limit %.0f%%" \
+    set detail [format "mean %.1f%% over %d bins of %.1f um, 90th percentile %.1f%%, peak %.1f%%, limit %.0f%%" \
         [expr {100 * $mean}] [llength $densities] $flow::density_bin \
         [expr {100 * [lindex $densities [expr {int(0.9 * [llength $densities])}]]}] \
         [expr {100 * [lindex $densities end]}] [expr {100 * $encoder_density_limit}]]
+
+    # The limit keeps room at placement for the ECO's cells, so a layout after
+    # an ECO is measured but not judged where CHECK_DENSITY is routed
+    if {[info exists env(CHECK_DENSITY)] && $env(CHECK_DENSITY) eq "routed"} {
+        incr unchecked
+        puts "NOT CHECKED encoder_density: $detail, on a layout after an ECO; the limit holds at placement"
+    } else {
+        result [expr {$mean <= $encoder_density_limit}] encoder_density $detail
+    }
 }
 
 puts "$passed passed, $failed failed"

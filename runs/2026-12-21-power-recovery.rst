@@ -1,0 +1,165 @@
+Power recovery on the kit-update ECO
+====================================
+
+The kit-update ECO replaced 27,660 banned cells by the next stronger drive
+and drew 299.36 mW at TT as sign-off counts it (eco-full2), against the
+frozen design's 292.20 mW (full5). The power recovery is a second ECO stage
+on the routed ECO database (``eco/power.tcl``, ``make recovery``) with
+``signoff/fxo_power.toml`` as its sign-off and the goal of 292.2 mW.
+
+Where the kit update's power went
+---------------------------------
+
+The power breakdown of the frozen and the ECO layouts (runs pb-frozen1 and
+pb-eco1, see the power breakdown record) put the whole increase in the cells
+that the swap made stronger and in the nets that drive them:
+
+===================  ==========  =======  ======
+Figure at TT (mW)    pb-frozen1  pb-eco1  Change
+===================  ==========  =======  ======
+Combinational cells  28.06       34.47    +6.42
+Registers            42.16       42.82    +0.66
+Clock network        19.57       19.75    +0.18
+Internal             215.71      218.12   +2.42
+Switching            38.03       42.86    +4.83
+Encoders (unit)      30.31       36.46    +6.15
+===================  ==========  =======  ======
+
+The banned drives cannot come back, so the recovery looked for the power
+elsewhere. The breakdown showed three places:
+
+* The clock network draws 19.7 mW, 18.5 mW of it in the tree buffers. Most
+  of them are BUFx12f in SLVT, chosen by the tree builder for speed, and the
+  registers arrive up to 49 ps before the register files, whose buffers set
+  the latest arrival. A smaller or slower buffer over a group of registers
+  therefore costs no skew.
+* The swapped XOR2 and XNOR2 cells sit in the encoders with slack to spare.
+  Their next size up, x2, has a smaller area and about two thirds of the
+  input capacitance of x1, so the resizer's power recovery, priced on the
+  workload's activity, chooses it where slack allows.
+* Leakage is 2.8 mW at TT, 2.7 mW of it in the register files, so threshold
+  voltages matter through internal power and pin capacitance rather than
+  leakage. RVT cells draw about a tenth less internal power than LVT ones
+  and SLVT about a quarter more.
+
+Trials
+------
+
+Each trial ran the stage's script, as it then was, in a folder of its own
+on the ECO's routed database, with the workload activity of the ECO netlist.
+Power and slack are the stage's own report on extracted wires at the raised
+capacitance (TT power without sign-off's 36.8 mW of register-file power,
+setup at SS, hold at FF). The ECO started at 264.17 mW, +17.5 ps and
++10.3 ps there.
+
+====  =================================================================================  ======  =====  =====  ========================================================================
+Run   Steps                                                                              Power   Setup  Hold   Outcome
+====  =================================================================================  ======  =====  =====  ========================================================================
+pr1   register clock buffers to LVT, data cells up by slack, repair                      262.02  +16.4  +13.3  2.15 mW recovered
+pr3   plus register clock buffers sized down under a latest arrival, resizer's recovery  258.49  -0.3   +13.6  buffers that feed clock gates moved whole encoder subtrees, setup missed
+pr5   buffers sized by the slack of their registers' paths                               257.35  +12.6  +14.2  the same buffers, repair stopped 2.4 ps short
+pr6   buffers that feed clock gates left alone                                           257.37  +15.8  +14.1  sign-off's power 292.53 mW
+pr8   every tree buffer over registers alone, RVT allowed                                257.65  +15.4  +9.7   resizer took its work back at 10 and 12 ps
+pr9   resizer's margins 16 to 12 ps, arrival margin 5 ps, slew 65 ps                     256.45  +14.5  +14.2  sign-off 291.60 mW, setup +17.49 ps
+pr11  constraints read again after the clock step, margin 17.5 ps                        257.31  +18.0  +12.3  resizer took its work back at every margin
+pr12  constraints read again before routing, margin 17.5 ps                              256.81  +19.3  +11.9  kept
+pr14  registers left out of the threshold passes                                         256.83  +18.3  +12.0  kept, the stage as committed
+====  =================================================================================  ======  =====  =====  ========================================================================
+
+The sign-off figures of pr6 and pr9 came from ``signoff run --only
+power`` (and ``slack,power,clocks`` for pr9) on the finished trial layouts.
+The stage's estimate of the change held within 0.05 mW of sign-off's in both,
+so the stage's own power report chose between trials.
+
+pr9 met the power goal but missed the setup goal: sign-off's worst path ran
+from ``scan_in[6]`` into the fabric register ``rx_map[38]``, 17.49 ps. The
+input budgets follow the registers' mean clock arrival, which the clock step
+moved later by about 9 ps, and the stage had read the constraints before that
+step. Read again on the finished layout, the stage's timing showed the same
+path at 14.7 ps, 2.8 ps below sign-off where paths between registers read
+5.8 ps below. The stage now reads the constraints again before routing and
+repairs to 17.5 ps. Reading them again straight after the clock step (pr11)
+made the resizer take back its work at every margin, so it comes later.
+
+The threshold passes at 70, 50 and 35 ps ended with a path 0.4 ps under its
+floor and no moved cell on it or on its nets, and each such pass was taken
+back whole (pr12 to pr14). Registers were left out after pr12, since their
+clock pins load the tree, but the passes still ended so, and the cause was
+not found. They are left out of the stage, which changes nothing in its
+result.
+
+The resizer's recovery ends about 1 ps under the margin that it is given and
+then takes its whole work back. In the committed order it kept its work at
+16 ps in pr12 and pr14 and at 12 ps in pr9, so the stage tries 16, 14, 12 and
+10 ps in turn.
+
+The stage
+---------
+
+``make recovery`` at commit 08c708d (run power1) gave the same layout as
+pr14, step by step (``build/power/route/summary.txt``):
+
+==============================  ================  ==============  =============  ============
+Step                            Power at TT (mW)  Recovered (mW)  Setup SS (ps)  Hold FF (ps)
+==============================  ================  ==============  =============  ============
+Kit-update ECO                  264.17                            +17.5          +10.3
+Clock tree buffers (877)        258.25            5.92            +17.0          +8.3
+Resizer, kept at 16 ps          256.79            1.46            +16.1          +8.3
+Threshold passes (1,437 cells)  256.75            0.04            +16.1          +8.3
+Routing and repair              256.82            -0.07           +18.3          +12.0
+==============================  ================  ==============  =============  ============
+
+The change against the ECO: 1,504 cells added (hold and repair buffers), none
+removed, 15,011 resized or swapped, 95 moved, and no router or antenna
+violation. Sign-off counts it as ``eco_cells_changed`` = 16,515.
+
+The breakdown of the recovered layout (pb-recovery1) puts the saving where
+the steps aimed: the clock tree buffers fell from 18.48 to 12.80 mW, the
+combinational cells from 34.47 to 33.36 mW and the registers from 42.82 to
+42.28 mW, with the total at 256.45 mW against the ECO's 263.79 mW.
+
+Sign-off
+--------
+
+power-part1 ran the checks of ``signoff/fxo_power.toml`` that give the
+recorded figures on power1's layout, with ``--record``:
+
+=====================  ==========  ===========  ==============
+Figure                 eco-full2   power-part1  Goal
+=====================  ==========  ===========  ==============
+``power_mw``           299.361     292.01       at most 292.2
+Worst setup (SS)       +23.31 ps   +23.75 ps    at least 20 ps
+Worst hold (FF)        +9.64 ps    +13.87 ps    at least 8 ps
+``eco_cells_changed``  27,660      16,515
+Wire length            632,053 um  634,880 um
+=====================  ==========  ===========  ==============
+
+size, placement, frozen (7 of 7), bench, routing, slack (36 of 36),
+exceptions, constrained, power and goals passed. The whole sign-off ran in
+the release run, see the releases record.
+
+Own checks (``make check-own-recovery`` on power1's layout) all passed:
+
+* four-state reset: no unknown in 7,281 clk_core and 2,522 clk_fabric samples
+* SLVT 4.20% of 97,493 instances (limit 32%), LVT 11.30%, RVT 84.50%
+* core clock at SS, TT and FF: insertion 321.5, 248.6 and 208.2 ps, skew
+  47.7, 38.4 and 32.7 ps, against 380 ps and the 50 ps kept for the recovery
+* floorplan and scan check on the routed layout: every item, with the
+  encoder density measured at a mean of 56.1% (densest bin 64.8%) and left
+  to the placement's check, which passed at 49.3% (54.9%); the kit-update
+  ECO's routed layout measures 57.2% there
+* scan shift through all 16 chains, banned count 0 in netlist and DEF, macros
+  and supply wiring unchanged against the ECO, and the pin order unchanged
+
+What went unchecked or stays weak
+---------------------------------
+
+* The goal is met by 0.19 mW. The stage's estimate held within 0.05 mW of
+  sign-off's in three layouts, but a later change to the flow could cross it.
+* The encoder loop's setup slack at SS in the flow's report fell to
+  +22.9 ps, from +38.5 ps in the ECO, as the resizer spent slack there.
+* The clock buffers over the ``clk_fabric`` registers were slowed too: their
+  spread grew from 4.0 to 17.9 ps at SS in the flow's report. Sign-off's
+  clocks check and the project's clock check (which reads ``clk_core``)
+  passed, and the port budgets follow the mean.
+* The cause of the threshold passes' unexplained 0.4 ps loss was not found.
