@@ -102,11 +102,11 @@ views: recovery-views
 # variant to GDS, then the whole sign-off of each, one at a time, the
 # project's own checks on every layout, and the hand-off views of the
 # recovered 400G layout and of the variant. SIGNOFF_FLAGS=--release holds
-# every sign-off to the release bars.
+# every sign-off to the release bars. With make -j2 the variant's layout is
+# built beside the 400G block's.
 SIGNOFF_FLAGS ?=
-signoff: $(FLOW)/final/fxo.odb $(ECO)/final/fxo.odb $(RECOVERY)/final/fxo.odb
+signoff: $(FLOW)/final/fxo.odb $(ECO)/final/fxo.odb $(RECOVERY)/final/fxo.odb fxo_200g-flow-final
 	@status=0; \
-	$(MAKE) --no-print-directory fxo_200g-flow-final || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \

@@ -117,9 +117,14 @@ Register files in that figure (21)                 203.8       full5
 Block with the register files at 1.6 and 1.8 mW    125.2       full5
 ECO layout as sign-off counts it                   299.4       eco-full2
 ECO layout with the register files at 1.6, 1.8 mW  132.3       eco-full2
+Recovered layout as sign-off counts it             292.0       power-part1
+Recovered layout with the register files at 1.6,   125.0       power-part1
+1.8 mW
 =================================================  ==========  ======
 
-The ECO's stronger cells add 7.2 mW. The figures with the register files at
+The ECO's stronger cells add 7.2 mW, and the power recovery, from which the
+hand-off views come, takes 7.4 mW back (see the kit-update guide, section
+"Power recovery"). The figures with the register files at
 the specification's values are the totals less the register files' 203.8 mW
 (203.9 mW in eco-full2) plus 36.8 mW, for example 292.2 - 203.8 + 36.8 mW (five 64 x 64 at 1.6 mW and
 sixteen 128 x 64 at 1.8 mW). Every figure rests on the register files'

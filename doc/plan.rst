@@ -404,7 +404,7 @@ partitioned design would need does not apply.
 Checks in CI
 ~~~~~~~~~~~~
 
-``make ci`` runs the checks of every landing in two lanes side by side and
+``make ci`` runs the checks of every landing in three lanes side by side and
 ends with a count of passed and failed checks. The 400G lane runs:
 
 * sign-off's checks of the sources, the bench, coverage and mutants
@@ -417,9 +417,19 @@ ends with a count of passed and failed checks. The 400G lane runs:
 * the early sign-off of the placed design and the scan shift through every
   chain
 * the equivalence of the synthesized and the routed netlists with the RTL
-* the kit-update scripts and the frozen-layout comparison on their bad inputs
+* the kit-update scripts, the frozen-layout comparison and the power
+  breakdown on their bad inputs
+
+Once the 400G block is routed, the ECO lane starts beside it and runs:
+
 * the ECO through routing and finishing, with its banned-instance count, its
   frozen macros and supply wiring, the pin order and the equivalence of its
+  netlist
+* the power breakdown of the ECO layout, whose workload activity the power
+  recovery reads
+* the power recovery through routing and finishing, with its banned-instance
+  count in the netlist and the DEF, its macros and supply wiring against the
+  ECO, sign-off's frozen items, the pin order and the equivalence of its
   netlist
 
 The 200G lane builds the kit update first. It then runs sign-off's checks of

@@ -8,6 +8,10 @@ RECOVERY_SIGNOFF := build/signoff/fxo-power
 RECOVERY_ACTIVITY = $(POWER_BREAKDOWN)/eco/workload.saif
 RECOVERY_SCOPE := fxo_tb/dut
 
+# The netlists and DEFs that the breakdowns read come with each final database
+$(ECO)/final/fxo.v $(ECO)/final/fxo.def: $(ECO)/final/fxo.odb ;
+$(RECOVERY)/final/fxo.v $(RECOVERY)/final/fxo.def: $(RECOVERY)/final/fxo.odb ;
+
 # Power breakdown of the recovered layout, make power-recovery
 $(eval $(call power_layout,recovery,$(RECOVERY)/final/fxo.v,$(RECOVERY)/final/fxo.def,$(RECOVERY)/final,fxo,,\
     $(KIT)/lib,$(POWER_SIGNOFF)/fxo-power/report.json))
