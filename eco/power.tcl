@@ -96,12 +96,15 @@ foreach threshold $vt_thresholds {
 count "data cells moved to a higher threshold voltage" $swapped
 report_step threshold
 
-# Read the constraints again, because the port budgets follow the registers'
-# mean clock arrival, which the clock step moved later. The resizer and the
-# passes above run before this, since the resizer took its work back at every
+# Repair slew, load and fanout with scan_en free, as the flow does, and read
+# the constraints again. Case analysis holds the scan enable tree constant, so
+# the resizer's power recovery sized it down past the slew limit (run
+# power-check1). The port budgets follow the registers' mean clock arrival,
+# which the clock step moved later; the resizer and the passes above run
+# before they are read again, since the resizer took its work back at every
 # margin once the budgets had moved (trial pr11).
-reread_modes {func shift}
-report_step budgets
+repair_limits {func shift}
+report_step limits
 
 # Legalize the cells of a new size with every other cell locked, and route
 # their nets again. A change of threshold voltage keeps the cell's pins.
