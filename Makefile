@@ -102,8 +102,8 @@ views: recovery-views
 # variant to GDS, then the whole sign-off of each, one at a time, the
 # project's own checks on every layout, and the hand-off views of the
 # recovered 400G layout and of the variant. SIGNOFF_FLAGS=--release holds
-# every sign-off to the release bars. With make -j2 the variant's layout is
-# built beside the 400G block's.
+# every sign-off to the release bars. Run it without -j: the two layouts'
+# builds both make the kit update, which one make call must build alone.
 SIGNOFF_FLAGS ?=
 signoff: $(FLOW)/final/fxo.odb $(ECO)/final/fxo.odb $(RECOVERY)/final/fxo.odb fxo_200g-flow-final
 	@status=0; \
