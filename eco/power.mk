@@ -83,7 +83,7 @@ recovery-compare-frozen: $(RECOVERY)/final/fxo.odb
 # The project's own checks on the recovered layout: four-state reset, SLVT
 # share, clock tree at the raised capacitance with the ECO's skew kept,
 # floorplan and scan, scan shift, banned instances, frozen macros and supply
-# wiring, and the pin order
+# wiring, the pin order and the netlist's equivalence with the RTL
 check-own-recovery: $(RECOVERY)/final/fxo.odb
 	@status=0; \
 	$(MAKE) --no-print-directory check-xstate check-slvt check-clock-tree CHECKS=build/checks-recovery \
@@ -94,6 +94,7 @@ check-own-recovery: $(RECOVERY)/final/fxo.odb
 	    $(RECOVERY)/scan_shift || status=1; \
 	$(MAKE) --no-print-directory recovery-banned-count recovery-compare-frozen || status=1; \
 	$(MAKE) --no-print-directory check-pin-order DEF=$(RECOVERY)/final/fxo.def || status=1; \
+	$(MAKE) --no-print-directory recovery-equivalence || status=1; \
 	exit $$status
 
 # Hand-off views of the recovered layout, with its pin order and sign-off's
