@@ -432,3 +432,23 @@ proc macro_clock_latest {} {
     }
     return $latest
 }
+
+# Buffers and inverters of the scan enable tree, from the port to the
+# registers' SE pins
+proc scan_enable_tree {} {
+    set cells {}
+    set nets [list [get_nets -of_objects [get_ports scan_en]]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]] && $cell ni $cells} {
+                lappend cells $cell
+                foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+                    lappend nets [get_nets -quiet -of_objects $output]
+                }
+            }
+        }
+    }
+    return $cells
+}

@@ -55,6 +55,13 @@ extract_parasitics -for_timing -ext_model_file $rc_rules
 read_saif -scope $env(POWER_SCOPE) $env(POWER_ACTIVITY)
 report_step start
 
+# Keep the scan enable tree out of every step until the repair. Case analysis
+# holds it constant, so the resizer saw no timing on it and sized one of its
+# buffers down past the slew limit (runs power-check1 and power-check2).
+set scan_enable_cells [scan_enable_tree]
+set_dont_touch $scan_enable_cells
+count "scan enable buffers and inverters kept" [llength $scan_enable_cells]
+
 # Take the fill out and open the routes for changes
 remove_fillers
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
@@ -96,13 +103,13 @@ foreach threshold $vt_thresholds {
 count "data cells moved to a higher threshold voltage" $swapped
 report_step threshold
 
-# Repair slew, load and fanout with scan_en free, as the flow does, and read
-# the constraints again. Case analysis holds the scan enable tree constant, so
-# the resizer's power recovery sized it down past the slew limit (run
-# power-check1). The port budgets follow the registers' mean clock arrival,
-# which the clock step moved later; the resizer and the passes above run
-# before they are read again, since the resizer took its work back at every
-# margin once the budgets had moved (trial pr11).
+# Free the scan enable tree, repair slew, load and fanout with scan_en free,
+# as the flow does, and read the constraints again. The port budgets follow
+# the registers' mean clock arrival, which the clock step moved later; the
+# resizer and the passes above run before they are read again, since the
+# resizer took its work back at every margin once the budgets had moved
+# (trial pr11).
+unset_dont_touch $scan_enable_cells
 repair_limits {func shift}
 report_step limits
 
