@@ -433,11 +433,12 @@ proc macro_clock_latest {} {
     return $latest
 }
 
-# Buffers and inverters of the scan enable tree, from the port to the
+# Nets, buffers and inverters of the scan enable tree, from the port to the
 # registers' SE pins
 proc scan_enable_tree {} {
     set cells {}
     set nets [list [get_nets -of_objects [get_ports scan_en]]]
+    set tree $nets
     while {[llength $nets]} {
         set nets [lassign $nets net]
         foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
@@ -445,10 +446,12 @@ proc scan_enable_tree {} {
             if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]] && $cell ni $cells} {
                 lappend cells $cell
                 foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-                    lappend nets [get_nets -quiet -of_objects $output]
+                    set output_net [get_nets -quiet -of_objects $output]
+                    lappend nets $output_net
+                    lappend tree $output_net
                 }
             }
         }
     }
-    return $cells
+    return [concat $cells $tree]
 }

@@ -55,12 +55,14 @@ extract_parasitics -for_timing -ext_model_file $rc_rules
 read_saif -scope $env(POWER_SCOPE) $env(POWER_ACTIVITY)
 report_step start
 
-# Keep the scan enable tree out of every step until the repair. Case analysis
-# holds it constant, so the resizer saw no timing on it and sized one of its
-# buffers down past the slew limit (runs power-check1 and power-check2).
-set scan_enable_cells [scan_enable_tree]
-set_dont_touch $scan_enable_cells
-count "scan enable buffers and inverters kept" [llength $scan_enable_cells]
+# Keep the scan enable tree as the ECO left it. Case analysis holds it
+# constant, so the steps see no timing or slew on it: the resizer sized one of
+# its buffers down past the slew limit (runs power-check1 and power-check2),
+# and the final repair split one of its nets with a hold buffer that broke the
+# limit again (power-check3).
+set scan_enable [scan_enable_tree]
+set_dont_touch $scan_enable
+count "scan enable nets, buffers and inverters kept" [llength $scan_enable]
 
 # Take the fill out and open the routes for changes
 remove_fillers
@@ -103,15 +105,12 @@ foreach threshold $vt_thresholds {
 count "data cells moved to a higher threshold voltage" $swapped
 report_step threshold
 
-# Free the scan enable tree, repair slew, load and fanout with scan_en free,
-# as the flow does, and read the constraints again. The port budgets follow
-# the registers' mean clock arrival, which the clock step moved later; the
-# resizer and the passes above run before they are read again, since the
-# resizer took its work back at every margin once the budgets had moved
-# (trial pr11).
-unset_dont_touch $scan_enable_cells
-repair_limits {func shift}
-report_step limits
+# Read the constraints again, because the port budgets follow the registers'
+# mean clock arrival, which the clock step moved later. The resizer and the
+# passes above run before this, since the resizer took its work back at every
+# margin once the budgets had moved (trial pr11).
+reread_modes {func shift}
+report_step budgets
 
 # Legalize the cells of a new size with every other cell locked, and route
 # their nets again. A change of threshold voltage keeps the cell's pins.
