@@ -220,8 +220,8 @@ V13    The budget gave 605 ps to the register files'       low       The plan gi
 Listed weaknesses
 -----------------
 
-These weaknesses stay listed at release 1.2. None of them is an open item of
-sign-off, and ``signoff/pending`` is empty.
+These weaknesses stay listed. Only the recovered layout's setup margin is an
+open item of sign-off, in ``signoff/pending``.
 
 * The variant's static drop keeps only 0.03% of the VSS limit (1.97%, run
   200g-full2), at a register-file clock buffer at the north end of a deskew
@@ -237,16 +237,21 @@ sign-off, and ``signoff/pending`` is empty.
   that only the RTL runs of ``make sim`` hold, because the interface
   specification does not say when the mapper reads a word (Testbench,
   section "What it leaves out").
-* The recovered layout meets its power goal of 292.2 mW by 0.19 mW
-  (292.01 mW, run power-part1). Its core clock skew at SS is 47.7 ps, 2.3 ps
-  under the 50 ps kept for the recovery, and the flow's report gives the
-  encoder loop 22.9 ps of setup slack at SS, against 38.5 ps in the ECO.
+* The recovered layout's worst setup at SS, +19.7 ps, misses the 20 ps kept
+  from the ECO by 0.3 ps (run power-part4), and that goal stands in
+  ``signoff/pending``. It meets its power goal of 292.2 mW by 0.24 mW. Its core clock skew at SS is 49.1 ps, 0.9 ps under the
+  50 ps kept for the recovery (run power-own3), and the flow's report gives
+  the encoder loop 20.1 ps of setup slack at SS, against 38.5 ps in the ECO.
 * The power recovery slowed the clock buffers over the ``clk_fabric``
-  registers as well, whose spread grew from 4.0 to 17.9 ps at SS in the
+  registers as well, whose spread grew from 4.0 to 18.3 ps at SS in the
   flow's report. The project's clock-tree check reads ``clk_core`` only.
 * After the kit-update ECO and the power recovery the encoder region is 56.1%
   dense (densest bin 64.8%). The 55% limit is held at placement (54.9%), for
   which it was set.
+* The power recovery keeps the scan enable tree as the ECO left it, since no
+  step sees its slew under case analysis. Sign-off's electrical check found
+  that twice (runs power-check1 to power-check3), and only sign-off checks
+  those pins' slew.
 * The recovery's threshold passes at 70, 50 and 35 ps lost 0.4 ps on a path
   that no moved cell touched, for a cause not found, so they are left out.
 * The ECO's sign-off reads the kit's own Liberty, so only the project's

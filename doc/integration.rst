@@ -41,18 +41,18 @@ comparison:
 Corner  Earliest register or   Mean register    Latest register or     Mean in
         register file (ps)     (ps)             register file (ps)     the ECO
 ======  =====================  ===============  =====================  ==========
-SS      273.8                  300.8            321.5                  294.3
-TT      210.2                  232.6            248.6                  229.3
-FF      175.5                  195.5            208.2                  194.1
+SS      274.3                  302.0            323.4                  294.3
+TT      210.8                  233.9            250.4                  229.3
+FF      176.1                  196.8            210.5                  194.1
 ======  =====================  ===============  =====================  ==========
 
 The earliest and latest figures come from the project's clock-tree check, the
 means from the flow's clock report, which averages the early and late arrival
 at each register. The recovery slowed the clock buffers over the registers,
-so their mean arrival is 6.5 ps later at SS than in the ECO layout, and a DSP
+so their mean arrival is 7.7 ps later at SS than in the ECO layout, and a DSP
 top balanced to the ECO's views must be balanced again to the recovered
 layout's. The ``clk_fabric`` registers' mean arrival is 120.4 ps at SS, with
-17.9 ps between the earliest and the latest (119.1 and 4.0 ps in the ECO).
+18.3 ps between the earliest and the latest (119.1 and 4.0 ps in the ECO).
 
 A single latency used at every corner would hide hold failures at FF, so the
 DSP must time its side with the arrival of each corner.
@@ -117,8 +117,8 @@ Register files in that figure (21)                 203.8       full5
 Block with the register files at 1.6 and 1.8 mW    125.2       full5
 ECO layout as sign-off counts it                   299.4       eco-full2
 ECO layout with the register files at 1.6, 1.8 mW  132.3       eco-full2
-Recovered layout as sign-off counts it             292.0       power-part1
-Recovered layout with the register files at 1.6,   125.0       power-part1
+Recovered layout as sign-off counts it             292.0       power-part4
+Recovered layout with the register files at 1.6,   124.9       power-part4
 1.8 mW
 =================================================  ==========  ======
 
@@ -172,31 +172,31 @@ You find the report and a CSV of every row in
 ``build/power_breakdown/NAME/power.rpt`` and ``power.csv``.
 
 The figures are for the workload at the signed-off period, in mW, from runs
-pb-frozen1, pb-eco1, pb-recovery1 and pb-200g1. Every figure rests on the register files'
-stated power in their Liberty views, which are typical only, and is an
-estimate.
+pb-frozen1, pb-eco1, pb-recovery3 and pb-200g1. Every figure rests on the
+register files' stated power in their Liberty views, which are typical only,
+and is an estimate.
 
 =============================  ===========  ===========  ============  ============
 Group                          Frozen       ECO          Recovered     200G
-                               pb-frozen1   pb-eco1      pb-recovery1  pb-200g1
+                               pb-frozen1   pb-eco1      pb-recovery3  pb-200g1
 =============================  ===========  ===========  ============  ============
-Clock trunk buffers            0.116        0.117        0.118         0.101
+Clock trunk buffers            0.116        0.117        0.119         0.101
 Clock tree buffers             18.309       18.483       12.799        9.324
 Register-file clock buffers    0.949        0.949        0.949         0.497
 Clock gates                    0.195        0.196        0.192         0.110
 Clock network                  19.569       19.746       14.058        10.033
-Flip-flops and latches         42.157       42.820       42.284        22.186
-Combinational cells            28.059       34.474       33.361        17.147
+Flip-flops and latches         42.157       42.820       42.278        22.186
+Combinational cells            28.059       34.474       33.322        17.147
 Register files                 166.748      166.748      166.748       87.338
-Total                          256.533      263.787      256.451       136.703
+Total                          256.533      263.787      256.406       136.703
 =============================  ===========  ===========  ============  ============
 
 =============================  ===========  ===========  ============  ============
 Kind                           Frozen       ECO          Recovered     200G
-                               pb-frozen1   pb-eco1      pb-recovery1  pb-200g1
+                               pb-frozen1   pb-eco1      pb-recovery3  pb-200g1
 =============================  ===========  ===========  ============  ============
-Internal                       215.705      218.123      213.153       114.404
-Switching                      38.031       42.857       40.548        20.802
+Internal                       215.705      218.123      213.148       114.404
+Switching                      38.031       42.857       40.508        20.802
 Leakage                        2.797        2.807        2.751         1.498
 =============================  ===========  ===========  ============  ============
 
@@ -210,18 +210,18 @@ while each clock gate stays in the unit that its name gives.
 
 =============================  ===========  ===========  ============  ============
 Unit                           Frozen       ECO          Recovered     200G
-                               pb-frozen1   pb-eco1      pb-recovery1  pb-200g1
+                               pb-frozen1   pb-eco1      pb-recovery3  pb-200g1
 =============================  ===========  ===========  ============  ============
-Encoders                       30.306       36.460       35.045        19.401
-Scrambler and mapper           4.408        4.640        4.608         2.480
+Encoders                       30.306       36.460       34.994        19.401
+Scrambler and mapper           4.408        4.640        4.612         2.480
 Distributor                    0.042        0.042        0.041         0.043
-Lane lock                      13.595       13.898       13.862        6.850
-Deskew                         139.125      139.317      139.191       69.638
+Lane lock                      13.595       13.898       13.861        6.850
+Deskew                         139.125      139.317      139.194       69.638
 Crossbar                       3.368        3.465        3.443         1.251
 Control                        1.274        1.282        1.286         0.795
-Ingress FIFO                   41.780       41.801       41.798        24.895
+Ingress FIFO                   41.780       41.801       41.799        24.895
 Transmit lane map              2.318        2.388        2.367         1.011
-Alignment control              0.823        0.823        0.821         0.352
+Alignment control              0.823        0.823        0.822         0.352
 Receive lane clock gates       0.121        0.121        0.121         0.064
 Clock buffers                  19.374       19.550       13.866        9.922
 =============================  ===========  ===========  ============  ============
@@ -236,9 +236,9 @@ same in each row.
 
 ======  ===========  ===========  ============  ============
 Corner  Frozen       ECO          Recovered     200G
-        pb-frozen1   pb-eco1      pb-recovery1  pb-200g1
+        pb-frozen1   pb-eco1      pb-recovery3  pb-200g1
 ======  ===========  ===========  ============  ============
-SS      3.344        3.425        3.069         1.952
+SS      3.344        3.425        3.068         1.952
 TT      2.797        2.807        2.751         1.498
 FF      2.764        2.770        2.735         1.469
 ======  ===========  ===========  ============  ============
@@ -252,10 +252,10 @@ compare it with that sum:
 =======================================  ===========  ===========  ============  ============
 Figure (mW)                              Frozen       ECO          Recovered     200G
 =======================================  ===========  ===========  ============  ============
-Sign-off's ``power_mw``                  292.202      299.361      292.008       155.304
-Sign-off's internal, switching, leakage  255.402      262.561      255.208       136.104
-Breakdown total                          256.533      263.787      256.451       136.703
-Breakdown less sign-off's sum            +1.131       +1.226       +1.243        +0.599
+Sign-off's ``power_mw``                  292.202      299.361      291.958       155.304
+Sign-off's internal, switching, leakage  255.402      262.561      255.158       136.104
+Breakdown total                          256.533      263.787      256.406       136.703
+Breakdown less sign-off's sum            +1.131       +1.226       +1.248        +0.599
 =======================================  ===========  ===========  ============  ============
 
 The internal and leakage figures agree within 0.1 mW. The breakdown's
@@ -360,8 +360,10 @@ Hand-off views
 
 ``make views`` writes the views of the recovered layout into
 ``build/power/handoff`` (``make eco-views`` writes those of the kit-update
-ECO's layout into ``build/eco/handoff``):
-the GDS, the abstract LEF, Liberty timing views at SS, TT and FF, the netlist,
+ECO's layout into ``build/eco/handoff``). It copies the timing and drop
+reports of the layout's whole sign-off, which for the recovered layout has
+not run yet, so until then it stops and names the missing reports. The
+hand-off holds the GDS, the abstract LEF, Liberty timing views at SS, TT and FF, the netlist,
 the parasitics, the SDC of each mode, the routed database and DEF, the pin
 order, and sign-off's timing and drop reports.
 

@@ -269,7 +269,10 @@ It reads ``build/eco/route/fxo.odb`` with the derived Liberty, the ban list
 as ``dont_use`` and the raised capacitance, and prices every step with the
 workload's activity on the ECO netlist (``make power-eco`` writes it, see the
 integration notes, section "Power by group and unit"). The script is
-``eco/power.tcl``, with its procedures in ``eco/common.tcl``. Its steps are:
+``eco/power.tcl``, with its procedures in ``eco/common.tcl``. It keeps the
+scan enable tree's nets, buffers and inverters as the ECO left them, because
+case analysis holds the tree constant and no step sees its slew. Its steps
+are:
 
 1. The clock tree buffers that drive registers alone, the fewest registers
    first, take the smallest size and the highest threshold voltage that keep

@@ -96,70 +96,99 @@ then takes its whole work back. In the committed order it kept its work at
 The stage
 ---------
 
-``make recovery`` at commit 08c708d (run power1) gave the same layout as
-pr14, step by step (``build/power/route/summary.txt``):
+The stage as first committed (08c708d, run power1) gave the same layout as
+pr14. Sign-off's electrical check then failed on it (run power-check1):
+
+    FAIL  electrical   9 of 13 items passed
+        fail slew/func/SS: 19 pins over; worst u_tx.g_encoder[2].u_encoder.feedback_in[134]$_DFF_P_/SE 0.5338 ns (at most 0.32)
+
+Case analysis holds the scan enable tree constant in both modes, so no step
+of the stage sees timing or slew on it. The resizer had sized the buffer
+``rebuffer10634``, which drives ten SE pins, down from BUFx2 to HB1xp67. The
+flow's repair of limits with scan_en free (4bcc4b9) resized two other
+instances and left that one (power-check2). With the tree's cells kept
+(b70c3ec), the final repair put an HB1xp67 on one of the tree's nets in front
+of two SE pins, at 0.5128 ns (power-check3). The stage now keeps the tree's
+nets, buffers and inverters (2,281 objects) as the ECO left them, through
+every step (ce9ea31), and the ECO's tree passed the check.
+
+``make recovery`` at commit ce9ea31 (run power3), step by step
+(``build/power/route/summary.txt``), is the stage as it stands:
 
 ==============================  ================  ==============  =============  ============
 Step                            Power at TT (mW)  Recovered (mW)  Setup SS (ps)  Hold FF (ps)
 ==============================  ================  ==============  =============  ============
 Kit-update ECO                  264.17                            +17.5          +10.3
 Clock tree buffers (877)        258.25            5.92            +17.0          +8.3
-Resizer, kept at 16 ps          256.79            1.46            +16.1          +8.3
-Threshold passes (1,437 cells)  256.75            0.04            +16.1          +8.3
-Routing and repair              256.82            -0.07           +18.3          +12.0
+Resizer, kept at 12 ps          256.79            1.46            +12.5          +8.3
+Threshold passes (1,086 cells)  256.75            0.04            +12.5          +8.3
+Budgets read again              256.75                            +12.5          +8.8
+Routing and repair              256.77            -0.02           +17.4          +12.0
 ==============================  ================  ==============  =============  ============
 
-The change against the ECO: 1,504 cells added (hold and repair buffers), none
-removed, 15,011 resized or swapped, 95 moved, and no router or antenna
-violation. Sign-off counts it as ``eco_cells_changed`` = 16,515.
-
-The breakdown of the recovered layout (pb-recovery1) puts the saving where
-the steps aimed: the clock tree buffers fell from 18.48 to 12.80 mW, the
-combinational cells from 34.47 to 33.36 mW and the registers from 42.82 to
-42.28 mW, with the total at 256.45 mW against the ECO's 263.79 mW.
+The change against the ECO: 1,558 cells added, none removed, 14,802 resized
+or swapped, 87 moved, and no router or antenna violation.
 
 Sign-off
 --------
 
-power-part1 ran the checks of ``signoff/fxo_power.toml`` that give the
-recorded figures on power1's layout, with ``--record``:
+power-part4 ran size, placement, frozen, electrical, slack, bench, routing
+and power of ``signoff/fxo_power.toml`` on power3's layout. All passed,
+electrical with 13 of 13 items. The run was stopped before its goals, since
+its slack already fell short of one:
 
-=====================  ==========  ===========  ==============
-Figure                 eco-full2   power-part1  Goal
-=====================  ==========  ===========  ==============
-``power_mw``           299.361     292.01       at most 292.2
-Worst setup (SS)       +23.31 ps   +23.75 ps    at least 20 ps
-Worst hold (FF)        +9.64 ps    +13.87 ps    at least 8 ps
-``eco_cells_changed``  27,660      16,515
-Wire length            632,053 um  634,880 um
-=====================  ==========  ===========  ==============
+================  =========  ===========  ==============
+Figure            eco-full2  power-part4  Goal
+================  =========  ===========  ==============
+``power_mw``      299.361    291.96       at most 292.2
+Worst setup (SS)  +23.31 ps  +19.7 ps     at least 20 ps
+Worst hold (FF)   +9.64 ps   +14.1 ps     at least 8 ps
+================  =========  ===========  ==============
 
-size, placement, frozen (7 of 7), bench, routing, slack (36 of 36),
-exceptions, constrained, power and goals passed. The whole sign-off ran in
-the release run, see the releases record.
+Sign-off's worst setup path runs from ``scan_in[6]`` into the fabric register
+``rx_map[38]``, which the stage's repair had left at +17.4 ps. Its input
+budget follows the registers' mean clock arrival, which the clock step moved
+7.7 ps later at SS. A repair margin of 18.5 ps in place of 17.5 ps (trial
+power4) did not help: the repair then ended at +16.8 ps with 28 cells added
+rather than 1,558, since its rounds are kept or taken back whole, and
+sign-off read +19.5 ps of setup and +7.8 ps of hold (power-part5). The
+change was not kept, and the setup goal is listed in ``signoff/pending``.
 
-Own checks (``make check-own-recovery`` on power1's layout) all passed:
+The whole sign-off of the recovered layout has not run. The figures recorded
+in ``runs/signoff.csv`` come from power-part1, on the layout of 08c708d.
+
+Own checks (``make check-own-recovery`` on power3's layout, run power-own3)
+all passed:
 
 * four-state reset: no unknown in 7,281 clk_core and 2,522 clk_fabric samples
-* SLVT 4.20% of 97,493 instances (limit 32%), LVT 11.30%, RVT 84.50%
-* core clock at SS, TT and FF: insertion 321.5, 248.6 and 208.2 ps, skew
-  47.7, 38.4 and 32.7 ps, against 380 ps and the 50 ps kept for the recovery
+* SLVT 4.22% of 97,547 instances (limit 32%), LVT 11.12%, RVT 84.66%
+* core clock at SS, TT and FF: insertion 323.4, 250.4 and 210.5 ps, skew
+  49.1, 39.6 and 34.4 ps, against 380 ps and the 50 ps kept for the recovery
 * floorplan and scan check on the routed layout: every item, with the
   encoder density measured at a mean of 56.1% (densest bin 64.8%) and left
   to the placement's check, which passed at 49.3% (54.9%); the kit-update
   ECO's routed layout measures 57.2% there
 * scan shift through all 16 chains, banned count 0 in netlist and DEF, macros
-  and supply wiring unchanged against the ECO, and the pin order unchanged
+  and supply wiring unchanged against the ECO, the pin order unchanged, and
+  the netlist proved equal to the RTL
 
 What went unchecked or stays weak
 ---------------------------------
 
-* The goal is met by 0.19 mW. The stage's estimate held within 0.05 mW of
-  sign-off's in three layouts, but a later change to the flow could cross it.
+* The power goal is met by 0.24 mW. The stage's estimate of the change held
+  within 0.05 mW of sign-off's in the trials measured, but a later change to
+  the flow could cross it.
+* Sign-off's worst setup at SS, +19.7 ps, misses the 20 ps kept from the ECO
+  by 0.3 ps, and the goal stands in ``signoff/pending``.
+* The whole sign-off of the recovered layout and the release run from a fresh
+  clone have not ended, so release 1.2 is not named.
+* The core clock skew at SS keeps 0.9 ps of the 50 ps kept for the recovery.
 * The encoder loop's setup slack at SS in the flow's report fell to
-  +22.9 ps, from +38.5 ps in the ECO, as the resizer spent slack there.
+  +20.1 ps, from +38.5 ps in the ECO, as the resizer spent slack there.
 * The clock buffers over the ``clk_fabric`` registers were slowed too: their
-  spread grew from 4.0 to 17.9 ps at SS in the flow's report. Sign-off's
+  spread grew from 4.0 to 18.3 ps at SS in the flow's report. Sign-off's
   clocks check and the project's clock check (which reads ``clk_core``)
   passed, and the port budgets follow the mean.
 * The cause of the threshold passes' unexplained 0.4 ps loss was not found.
+* Which cells of the final repair the scan enable tree caused (1,504 added
+  cells in power1, 29 in power2 and 1,558 in power3) was not traced.

@@ -67,6 +67,16 @@ pr14                   3a971d6  final             +18.3     0         +12.0     
 power1                 08c708d  final             +18.3     0         +12.0     0         0      13,142.2     `2026-12-21-power-recovery.rst`_
 power-part1            08c708d  sign-off (part)   +23.75    0         +13.87    0         0      13,142       `2026-12-21-power-recovery.rst`_
 pb-recovery1           08c708d  power breakdown   n/a       n/a       n/a       n/a       n/a    13,142.2     `2026-12-21-power-breakdown.rst`_
+power-check1           08c708d  sign-off (part)   n/a       n/a       n/a       n/a       n/a    13,142       `2026-12-21-power-recovery.rst`_
+power2                 b70c3ec  final             +18.1     0         +10.2     0         0      13,057.0     `2026-12-21-power-recovery.rst`_
+power-check2           4bcc4b9  sign-off (part)   +22.93    0         n/a       n/a       n/a    13,142       `2026-12-21-power-recovery.rst`_
+power-check3           b70c3ec  sign-off (part)   n/a       n/a       n/a       n/a       n/a    13,057       `2026-12-21-power-recovery.rst`_
+power3                 ce9ea31  final             +17.4     0         +12.0     0         0      13,145.2     `2026-12-21-power-recovery.rst`_
+power-part4            ce9ea31  sign-off (part)   +19.7     0         +14.1     n/a       n/a    13,145       `2026-12-21-power-recovery.rst`_
+power-own3             ce9ea31  own checks        n/a       n/a       n/a       n/a       n/a    13,145.2     `2026-12-21-power-recovery.rst`_
+pb-recovery3           ce9ea31  power breakdown   n/a       n/a       n/a       n/a       n/a    13,145.2     `2026-12-21-power-breakdown.rst`_
+power4                 ce9ea31  final             +16.8     0         +10.1     0         0      13,055.9     `2026-12-21-power-recovery.rst`_
+power-part5            ce9ea31  sign-off (part)   +19.5     0         +7.8      n/a       n/a    13,056       `2026-12-21-power-recovery.rst`_
 =====================  =======  ================  ========  ========  ========  ========  =====  ===========  ============================
 
 From the clock tree on, hold is the worst of SS and FF, and from the final
@@ -88,6 +98,10 @@ stage's own on extracted wires at the raised capacitance, hold at FF.
 power1 is ``make recovery`` at 08c708d, and power-part1 the sign-off of its
 layout with the checks that give the recorded figures (size, placement,
 frozen, bench, routing, slack, exceptions, constrained, power, goals).
+power-check1 to power-check3 and power-part4 and power-part5 ran some of the
+checks of ``signoff/fxo_power.toml`` on the layout of the commit named.
+power4 and power-part5 ran the stage of ce9ea31 with the repair's setup
+margin at 18.5 ps, a change that was not kept.
 
 .. _`2026-12-20-synthesis.rst`: 2026-12-20-synthesis.rst
 .. _`2026-12-20-placement.rst`: 2026-12-20-placement.rst

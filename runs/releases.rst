@@ -86,3 +86,42 @@ of release 1.0.
 
 No item was open in ``signoff/pending`` at this release. The weaknesses that
 stay listed are given in the design review (section "Listed weaknesses").
+
+Release 1.2
+-----------
+
+Release 1.2 is to add the power recovery on the kit-update ECO, from which
+the 400G hand-off comes, and is not yet named. It is the commit at which
+``make signoff SIGNOFF_FLAGS=--release``, run once from a fresh clone, passes
+``signoff run --release`` on all four configurations.
+
+The runs from fresh clones so far:
+
+==========  ===================================================================
+Commit      Outcome
+==========  ===================================================================
+b4d0033     Stopped after 617 s: make had no rule for the ECO's netlist, which
+            the recovery's workload activity reads (fixed in 1df7a95).
+4bcc4b9     Stopped after 80 s under ``make -j2``: both layouts' builds made
+            the kit update at once, and one read a half-written Liberty file
+            (e96d3c4 runs without -j).
+e96d3c4     Stopped by hand during the builds: sign-off's electrical check
+            had failed on the same recovery in the workspace (power-check2).
+b70c3ec     Stopped by hand during the builds, for the same reason
+            (power-check3).
+ce9ea31     Stopped when this work landed, during the ECO's sign-off. Sign-off's
+            slack on the same recovery in the workspace was +19.7 ps, under
+            the goal of 20 ps (power-part4), which stands in
+            ``signoff/pending``.
+==========  ===================================================================
+
+In the run of ce9ea31 the 400G frozen layout, rebuilt from the clone, passed
+its whole ``signoff run --release`` (run release-fxo-1.2a)::
+
+    SIGNOFF PASS fxo: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Each clone's routed DEFs of the frozen layout, the kit-update ECO and the
+200G variant were byte for byte those of release 1.1 (checked in the CI clone
+of 08c708d and the release clone of ce9ea31), and the release clone's
+recovered layout was byte for byte the one signed off in part in the
+workspace (power3, power-part4).
