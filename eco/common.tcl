@@ -82,16 +82,7 @@ proc report_change {} {
 
 # Fill the rows, check placement, rules and antennas, and take the pin strips away
 proc finish_rows {out strips} {
-    global filler_masters
-    filler_placement $filler_masters
-    check_placement -verbose
-    global_connect
-    drt::check_drc -output_file $out/drc_final.rpt
-    set report [open $out/drc_final.rpt]
-    set violations [regexp -all -line {^violation type} [read $report]]
-    close $report
-    set antennas [check_antennas -report_file $out/antenna.rpt]
-    remove_pin_strips $strips
+    lassign [fill_and_check_rows $out $strips] violations antennas
     count "router violations" $violations
     count "antenna violations" $antennas
 }
@@ -287,9 +278,8 @@ proc legalize_only {insts} {
     }
 }
 
-# Route the signal nets of the given cells again, inside an incremental
-# global route that the caller opened
-proc reroute_cells {insts} {
+# Take the wires off the signal nets of the given cells, and count the nets
+proc unroute_cells {insts} {
     set touched [dict create]
     foreach inst $insts {
         foreach iterm [$inst getITerms] {
@@ -304,9 +294,16 @@ proc reroute_cells {insts} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    return [dict size $touched]
+}
+
+# Route the signal nets of the given cells again, inside an incremental
+# global route that the caller opened
+proc reroute_cells {insts} {
+    set nets [unroute_cells $insts]
     global_route -end_incremental
     detailed_route -verbose 1
-    count "nets routed again" [dict size $touched]
+    count "nets routed again" $nets
 }
 
 # Clock pins of the registers and register files that a clock net reaches

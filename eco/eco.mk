@@ -10,8 +10,9 @@ eco-route: $(ECO)/route/fxo.odb
 eco-final: $(ECO)/final/fxo.odb
 
 # Stage inputs, hashed as in the flow
-$(ECO)/route/inputs.sha256: FLOW_INPUTS = $(FLOW)/final/fxo.odb eco/eco.tcl tools/layout_hooks.tcl $(BACKEND_SETUP) \
-    $(KIT)/ban_list.txt $(KIT)/swap_map.txt $(KIT)/rcx_patterns.rules $(KIT)/setRC.tcl $(KIT)/lib/liberty_SS.txt
+$(ECO)/route/inputs.sha256: FLOW_INPUTS = $(FLOW)/final/fxo.odb eco/eco.tcl eco/common.tcl tools/layout_hooks.tcl \
+    $(BACKEND_SETUP) $(KIT)/ban_list.txt $(KIT)/swap_map.txt $(KIT)/rcx_patterns.rules $(KIT)/setRC.tcl \
+    $(KIT)/lib/liberty_SS.txt
 $(ECO)/final/inputs.sha256: FLOW_INPUTS = $(ECO)/route/fxo.odb flow/finish.tcl flow/finish_gds.py $(BACKEND_SETUP)
 
 $(ECO)/route/inputs.sha256: $(FLOW)/final/fxo.odb kit-update

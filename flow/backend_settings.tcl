@@ -535,3 +535,19 @@ proc remove_pin_strips {strips} {
         odb::dbObstruction_destroy $strip
     }
 }
+
+# Fill the rows, check the placement, the router's rules and the antennas, and
+# take the pin strips away. Returns the counts of rule and antenna violations.
+proc fill_and_check_rows {out strips} {
+    global filler_masters
+    filler_placement $filler_masters
+    check_placement -verbose
+    global_connect
+    drt::check_drc -output_file $out/drc_final.rpt
+    set report [open $out/drc_final.rpt]
+    set violations [regexp -all -line {^violation type} [read $report]]
+    close $report
+    set antennas [check_antennas -report_file $out/antenna.rpt]
+    remove_pin_strips $strips
+    return [list $violations $antennas]
+}

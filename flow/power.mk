@@ -46,7 +46,7 @@ $(eval $(call power_layout,200g,$(VARIANT_FLOW)/final/fxo.v,$(VARIANT_FLOW)/fina
 power-all: $(addprefix power-,$(POWER_LAYOUTS))
 
 # Workload activity on the routed netlist
-$(POWER_BREAKDOWN)/%/workload.saif: scripts/power_activity.sh scripts/saif_pins.py $(POWER_BENCH)
+$(POWER_BREAKDOWN)/%/workload.saif: scripts/power_activity.sh scripts/netlist_models.sh scripts/saif_pins.py $(POWER_BENCH)
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \
 	SIMULATE="$(SIMULATE_NETLIST) $(call SIMULATE_ACTIVITY,$(@D)/workload_nets.saif,fxo_tb.dut)" \
@@ -56,8 +56,8 @@ $(POWER_BREAKDOWN)/%/workload.saif: scripts/power_activity.sh scripts/saif_pins.
 
 # Breakdown at each corner, one session a corner, then the report
 $(POWER_BREAKDOWN)/%/power.rpt: FLOW_THREADS = $(POWER_THREADS)
-$(POWER_BREAKDOWN)/%/power.rpt: $(POWER_BREAKDOWN)/%/workload.saif flow/power_breakdown.tcl scripts/power_report.py \
-    constraints/fxo_func.sdc constraints/fxo_common.sdc
+$(POWER_BREAKDOWN)/%/power.rpt: $(POWER_BREAKDOWN)/%/workload.saif flow/power_breakdown.tcl scripts/kit_views.tcl \
+    scripts/power_report.py constraints/fxo_func.sdc constraints/fxo_common.sdc
 	@echo "power: breakdown of $(POWER_DEF) at SS, TT and FF"
 	@start=$$(date +%s); \
 	sessions=""; \

@@ -1,5 +1,7 @@
 # Power breakdown of a routed layout
 
+source scripts/kit_views.tcl
+
 set min_annotated_pct 95.0
 set units {
     encoders "scrambler and mapper" distributor "lane lock" deskew crossbar control
@@ -201,30 +203,13 @@ proc breakdown {} {
     file mkdir $out_dir
 
     # Read the kit and the layout
-    set platform_dir $env(FLOW_HOME)/platforms/asap7
-    set lef_dir $platform_dir/lef
-    read_lef $lef_dir/asap7_tech_1x_201209.lef
-    foreach vt {R L SL} {
-        read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    }
-    foreach macro_lef [glob $lef_dir/fakeregfile_*.lef] {
-        read_lef $macro_lef
-    }
+    read_kit_lef
     puts "power_breakdown $corner: reading $def_file"
     read_def $def_file
 
     # Read this corner's Liberty
     suppress_message STA 1212
-    set lib_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-    foreach vt {LVT RVT SLVT} {
-        foreach {group date} $lib_dates {
-            set lib_files [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib*]
-            if {[llength $lib_files] != 1} {
-                fail "expected one $group $vt $corner library in $lib_dir, found [llength $lib_files]"
-            }
-            read_liberty [lindex $lib_files 0]
-        }
-    }
+    read_corner_liberty $lib_dir $corner
 
     # The register files have one typical view, which stands in at every corner.
     set macro_libs [glob -nocomplain $lib_dir/fakeregfile_*.lib]

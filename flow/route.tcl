@@ -50,18 +50,8 @@ source $env(FLOW_HOOKS)
 repair_extracted_wires $rc_rules $routed_setup_margin $routed_hold_margin
 report_corner_slack routed_repair {func_SS func_FF shift_SS shift_FF} $summary
 
-# Fill every gap in the rows
-filler_placement $filler_masters
-check_placement -verbose
-global_connect
-
-# Check the rules and the antennas
-drt::check_drc -output_file $out/drc_final.rpt
-set report [open $out/drc_final.rpt]
-set violations [regexp -all -line {^violation type} [read $report]]
-close $report
-set antennas [check_antennas -report_file $out/antenna.rpt]
-remove_pin_strips $strips
+# Fill every gap in the rows, then check the rules and the antennas
+lassign [fill_and_check_rows $out $strips] violations antennas
 puts $summary "route: $violations router violations, $antennas antenna violations"
 
 # Save before extraction, which drops the router's patches from the session

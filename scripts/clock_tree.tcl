@@ -8,6 +8,8 @@ set insertion_limit_ps 380.0
 set skew_limit_ps 60.0
 set clock_name clk_core
 
+source scripts/kit_views.tcl
+
 proc fail {message} {
     global corner
     puts "FAIL clock_tree $corner: $message"
@@ -46,30 +48,14 @@ proc check {} {
 
     # Read the kit, the layout and this corner's views
     set platform_dir $env(FLOW_HOME)/platforms/asap7
-    set lef_dir $platform_dir/lef
-    read_lef $lef_dir/asap7_tech_1x_201209.lef
-    foreach vt {R L SL} {
-        read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    }
-    foreach macro_lef [glob $lef_dir/fakeregfile_*.lef] {
-        read_lef $macro_lef
-    }
+    read_kit_lef
     puts "clock_tree $corner: reading $def_file"
     read_def $def_file
 
     # Silence the kit's warnings about timing groups from output pins, which the timer skips.
     suppress_message STA 1212
     set lib_dir $platform_dir/lib/NLDM
-    set lib_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-    foreach vt {LVT RVT SLVT} {
-        foreach {group date} $lib_dates {
-            set lib_files [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib*]
-            if {[llength $lib_files] != 1} {
-                fail "expected one $group $vt $corner library, found [llength $lib_files]"
-            }
-            read_liberty [lindex $lib_files 0]
-        }
-    }
+    read_corner_liberty $lib_dir $corner
 
     # The register files have one typical view, which stands in at every corner.
     foreach macro_lib [glob $lib_dir/fakeregfile_*.lib] {

@@ -20,21 +20,12 @@ fail() {
 for file in "$netlist" "$bench_design"; do
     [ -f "$file" ] || fail "missing file $file"
 done
-mkdir -p "$out/models" || fail "cannot create $out"
+mkdir -p "$out" || fail "cannot create $out"
 rm -f "$ACTIVITY_NETS" "$out/workload.saif"
 
-# Take the kit's RVT cell models for every threshold voltage, with 10 ps on
-# flip-flop and latch outputs as in the scan shift simulation.
+# Take the cell and register-file models, as the scan shift simulation does
 echo "power activity: cell models"
-platform=$FLOW_HOME/platforms/asap7
-for model in "$platform"/verilog/stdcell/asap7sc7p5t_*.v; do
-    name=$(basename "$model" .v)
-    for vt in L R SL; do
-        sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" \
-            -e 's/^\(\s*\)buf (\(Q\|QN\), /\1buf #(0.01) (\2, /' \
-            "$model" > "$out/models/${name}_$vt.v"
-    done
-done
+bash scripts/netlist_models.sh "$out/models" || fail "cannot write the cell models to $out/models"
 
 # List the bench, the models and the netlist
 bench=$(python3 -c '
@@ -50,11 +41,7 @@ read -r bench_top bench_top_file bench_files <<< "$bench"
     for file in $bench_files; do
         echo "$file"
     done
-    for model in "$out"/models/*.v; do
-        echo "-v $model"
-    done
-    echo "macros/fakeregfile_64x64.v"
-    echo "macros/fakeregfile_128x64.v"
+    cat "$out/models/models.f"
     echo "$netlist"
     echo "$bench_top_file"
 } > "$out/files.f"

@@ -4,21 +4,10 @@ set -euo pipefail
 netlist=$1
 chains=$2
 out=$3
-platform=${FLOW_HOME:?}/platforms/asap7
-mkdir -p "$out/models"
 
-# Take the kit's RVT cell models for every threshold voltage. Flip-flop and
-# latch outputs get 10 ps, so that a zero-delay clock tree of uneven depth
-# cannot let a bit run through two flops in one edge.
+# Take the cell and register-file models
 echo "scan shift: cell models"
-for model in "$platform"/verilog/stdcell/asap7sc7p5t_*.v; do
-    name=$(basename "$model" .v)
-    for vt in L R SL; do
-        sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" \
-            -e 's/^\(\s*\)buf (\(Q\|QN\), /\1buf #(0.01) (\2, /' \
-            "$model" > "$out/models/${name}_$vt.v"
-    done
-done
+bash scripts/netlist_models.sh "$out/models"
 
 # Count the flops of each chain in the list
 echo "scan shift: chain lengths from $chains"
@@ -42,11 +31,7 @@ cat "$out/chains.svh"
     for name in ${SCAN_DEFINES:-}; do
         echo "+define+$name"
     done
-    for model in "$out"/models/*.v; do
-        echo "-v $model"
-    done
-    echo "macros/fakeregfile_64x64.v"
-    echo "macros/fakeregfile_128x64.v"
+    cat "$out/models/models.f"
     echo "$netlist"
     echo "tests/cases/scan/scan_shift_tb.sv"
 } > "$out/files.f"

@@ -4,6 +4,8 @@
 
 set slvt_limit_pct 32.0
 
+source scripts/kit_views.tcl
+
 proc fail {message} {
     puts "FAIL slvt: $message"
     exit 1
@@ -20,14 +22,7 @@ proc check {} {
     if {![file isfile $def_file]} {
         fail "missing layout $def_file"
     }
-    set lef_dir $env(FLOW_HOME)/platforms/asap7/lef
-    read_lef $lef_dir/asap7_tech_1x_201209.lef
-    foreach vt {R L SL} {
-        read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    }
-    foreach macro_lef [glob $lef_dir/fakeregfile_*.lef] {
-        read_lef $macro_lef
-    }
+    read_kit_lef
     puts "slvt: reading $def_file"
     read_def $def_file
     set block [ord::get_db_block]

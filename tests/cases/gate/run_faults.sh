@@ -4,6 +4,7 @@ set -uo pipefail
 final=$1
 out=$2
 mkdir -p "$out/layout" "$out/sdc"
+source "$(dirname "$0")/../runner.sh"
 
 # Damage the layout and reuse its parasitics
 echo "faults: damaging the final layout"
@@ -29,16 +30,12 @@ GATE_RUNS="func:SS" GATE_SDC_DIR=$out/sdc GATE_PENDING=/dev/null bash scripts/fl
     > "$out/gate.log" 2>&1
 status=$?
 
-passed=0
-failed=0
 expect() {
     local name=$1 pattern=$2
     if grep -q "^gate: open $pattern" "$out/gate.log"; then
-        echo "fault $name: caught"
-        passed=$((passed + 1))
+        case_passed "fault $name: caught"
     else
-        echo "fault $name: NOT caught"
-        failed=$((failed + 1))
+        case_failed "fault $name: NOT caught"
     fi
 }
 expect "overlapping macro" "fxo:macros:u_tx.u_fifo.g_macro"
@@ -51,11 +48,8 @@ expect "output without delay" "fxo:constrained:func/unconstrained_endpoints: .*d
 expect "setup miss" "fxo:slack:setup/func/SS"
 expect "hold miss" "fxo:slack:hold/func/SS"
 if [ $status -ne 0 ] && tail -1 "$out/gate.log" | grep -q "^flow gate: FAIL"; then
-    echo "fault verdict: the gate failed"
-    passed=$((passed + 1))
+    case_passed "fault verdict: the gate failed"
 else
-    echo "fault verdict: the gate did not fail"
-    failed=$((failed + 1))
+    case_failed "fault verdict: the gate did not fail"
 fi
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+finish_cases

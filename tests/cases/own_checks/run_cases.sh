@@ -8,34 +8,7 @@ set -u
 out_dir=${1:?usage: run_cases.sh OUT_DIR}
 cases=tests/cases/own_checks
 mkdir -p "$out_dir"
-passed=0
-failed=0
-
-# Run one case and compare its verdict with the expected line start
-run_case() {
-    local name=$1
-    local expected=$2
-    shift 2
-    "$@" > "$out_dir/$name.log" 2>&1
-    local status=$?
-    local verdict
-    verdict=$(grep -E "^(PASS|FAIL) " "$out_dir/$name.log" | tail -1)
-    local agreed=0
-    if [[ "$verdict" == "$expected"* ]]; then
-        if [[ "$expected" == PASS* ]]; then
-            [ "$status" -eq 0 ] && agreed=1
-        else
-            [ "$status" -ne 0 ] && agreed=1
-        fi
-    fi
-    if [ "$agreed" -eq 1 ]; then
-        echo "case $name: as expected, $verdict"
-        passed=$((passed + 1))
-    else
-        echo "case $name: expected '$expected', exit $status, got '${verdict:-no verdict}'"
-        failed=$((failed + 1))
-    fi
-}
+source "$(dirname "$0")/../runner.sh"
 
 # Four-state simulation of damaged netlists
 for fault in core_reset_cut:"FAIL xstate:" config_gate_shut:"FAIL xstate:" unknown_cell:"FAIL xstate: no verdict"; do
@@ -47,8 +20,7 @@ for fault in core_reset_cut:"FAIL xstate:" config_gate_shut:"FAIL xstate:" unkno
         run_case "xstate_$fault" "$expected" \
             env SIMULATE="$SIMULATE" scripts/xstate_check.sh "$out_dir/xstate_$fault/fxo.v" "$out_dir/xstate_$fault"
     else
-        echo "case xstate_$fault: the edit changed nothing in $XSTATE_NETLIST"
-        failed=$((failed + 1))
+        case_failed "case xstate_$fault: the edit changed nothing in $XSTATE_NETLIST"
     fi
 done
 run_case xstate_missing_netlist "FAIL xstate: missing file" \
@@ -80,5 +52,4 @@ run_case clock_tree_partial_spef "FAIL clock_tree SS: 1 of 2 clock nets have no 
     env $clock_case CHECK_DEF=$cases/clock_tree_small.def CHECK_SPEF=$cases/clock_tree_partial.spef \
     $OPENROAD scripts/clock_tree.tcl
 
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish_cases

@@ -8,40 +8,12 @@ set -u
 out_dir=${1:?usage: run_cases.sh OUT_DIR}
 cases=tests/cases/power
 mkdir -p "$out_dir"
-passed=0
-failed=0
-
-# Run one case and compare its verdict with the expected line start
-run_case() {
-    local name=$1
-    local expected=$2
-    shift 2
-    "$@" > "$out_dir/$name.log" 2>&1
-    local status=$?
-    local verdict
-    verdict=$(grep -E "^(PASS|FAIL) " "$out_dir/$name.log" | tail -1)
-    local agreed=0
-    if [[ "$verdict" == "$expected"* ]]; then
-        if [[ "$expected" == PASS* ]]; then
-            [ "$status" -eq 0 ] && agreed=1
-        else
-            [ "$status" -ne 0 ] && agreed=1
-        fi
-    fi
-    if [ "$agreed" -eq 1 ]; then
-        echo "case $name: as expected, $verdict"
-        passed=$((passed + 1))
-    else
-        echo "case $name: expected '$expected', exit $status, got '${verdict:-no verdict}'"
-        failed=$((failed + 1))
-    fi
-}
+source "$(dirname "$0")/../runner.sh"
 
 # Drop one pin of the good activity, which leaves 16 of 17 pins annotated
 sed '/^(INSTANCE output1$/,/^)$/{/^(Y /d}' "$cases/power_small_full.saif" > "$out_dir/power_small_partial.saif"
 if cmp -s "$cases/power_small_full.saif" "$out_dir/power_small_partial.saif"; then
-    echo "case partial: the edit changed nothing in $cases/power_small_full.saif"
-    failed=$((failed + 1))
+    case_failed "case partial: the edit changed nothing in $cases/power_small_full.saif"
 fi
 
 small="POWER_DEF=$cases/power_small.def POWER_SDC=$cases/power_small.sdc POWER_CORNER=SS"
@@ -65,11 +37,9 @@ run_case typical_without_parasitics "FAIL power_breakdown TT: the typical corner
 expected_units="encoders 3|crossbar 2|clock tree 1"
 units=$(awk -F'\t' '$2 == "unit" { printf "%s%s %s", (n++ ? "|" : ""), $3, $4 }' "$out_dir/good/power_SS.tsv" 2>/dev/null)
 if [ "$units" = "$expected_units" ]; then
-    echo "case good units: as expected, $units"
-    passed=$((passed + 1))
+    case_passed "case good units: as expected, $units"
 else
-    echo "case good units: expected '$expected_units', got '${units:-no table}'"
-    failed=$((failed + 1))
+    case_failed "case good units: expected '$expected_units', got '${units:-no table}'"
 fi
 
 echo "power breakdown cases: $passed as expected, $failed not"

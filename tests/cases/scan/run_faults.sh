@@ -5,6 +5,7 @@ netlist=$1
 chains=$2
 out=$3
 mkdir -p "$out"
+source "$(dirname "$0")/../runner.sh"
 
 # Drop the last flop of chain 3 from the list, so that the list is one flop short
 awk '
@@ -21,19 +22,13 @@ if [ -z "$short" ] || [ -z "$neighbour" ]; then
     exit 1
 fi
 
-passed=0
-failed=0
 if SIMULATE="${SIMULATE:?}" bash scripts/scan_shift.sh "$netlist" "$out/short_chain.txt" "$out/short_chain" \
     > "$out/short_chain.log" 2>&1; then
-    echo "fault short chain: NOT caught"
-    failed=$((failed + 1))
+    case_failed "fault short chain: NOT caught"
 elif grep -q "^scan shift: chain 3, $short flops, 128 bits checked, [1-9]" "$out/short_chain.log" \
     && ! grep -q "^scan shift: chain 2, $neighbour flops, 128 bits checked, [1-9]" "$out/short_chain.log"; then
-    echo "fault short chain: caught on chain 3 alone"
-    passed=$((passed + 1))
+    case_passed "fault short chain: caught on chain 3 alone"
 else
-    echo "fault short chain: failed, but not on chain 3 alone"
-    failed=$((failed + 1))
+    case_failed "fault short chain: failed, but not on chain 3 alone"
 fi
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+finish_cases
