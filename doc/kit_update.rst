@@ -293,7 +293,12 @@ are:
    registers' mean clock arrival. The cells of a new size are legalized with
    all others locked and their nets routed again.
 5. Setup and hold are repaired on extracted wires to 17.5 ps and 9.5 ps, as
-   in the kit-update ECO, then the rows are filled and checked.
+   in the kit-update ECO.
+6. The buffers of the scan inputs whose paths into the fabric registers are
+   keep less than 20 ps move to SLVT. The flow keeps these buffers from every
+   repair, and the later budgets of step 4 cost their paths most. The
+   footprint and pins stay, so nothing is routed again. The rows are then
+   filled and checked.
 
 ``build/power/route/summary.txt`` gives the worst slack of each scene and the
 power at TT after every step. ``make check-own-recovery`` runs the project's

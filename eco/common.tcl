@@ -452,3 +452,35 @@ proc scan_enable_tree {} {
     }
     return [concat $cells $tree]
 }
+
+# Give each port buffer of the pattern whose paths fall under the setup margin
+# the first of the candidate masters that brings them back to it, with its
+# hold slack kept at the margin or where it was. The flow keeps these buffers
+# from every repair, and they stay so. Returns the count of buffers changed.
+proc speed_port_buffers {pattern masters setup_margin hold_margin} {
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match $pattern $name] || [cell_slack $inst] >= $setup_margin} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        set output [get_pins $name/Y]
+        set hold_floor [expr {min($hold_margin, [get_property $output slack_min])}]
+        unset_dont_touch $name
+        foreach candidate $masters {
+            set target [vt_master $candidate [regsub {^.*_ASAP7_75t_} $candidate ""]]
+            if {$target eq "" || $target eq $master} {
+                continue
+            }
+            replace_cell $name [lindex [get_lib_cells */$target] 0]
+            if {[cell_slack $inst] >= $setup_margin && [get_property $output slack_min] >= $hold_floor} {
+                incr changed
+                break
+            }
+            replace_cell $name [lindex [get_lib_cells */$master] 0]
+        }
+        set_dont_touch $name
+    }
+    return $changed
+}

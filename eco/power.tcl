@@ -126,6 +126,17 @@ price_slack_over_area 10
 repair_extracted_wires $rc_rules $power_setup_margin $power_hold_margin
 report_step repaired
 
+# Lower the threshold voltage of the scan inputs' buffers whose paths into the
+# fabric registers keep less than 20 ps. The later budgets cost these paths
+# most (+19.7 ps at sign-off in run power-part4), and the flow keeps their
+# buffers from every repair. At the repair's own margin of 17.5 ps one buffer
+# moved and the next path read +20.1 ps at sign-off (power7, power-part6).
+# The footprint and pins stay, so no routing changes.
+set port_buffer_setup_margin 20
+count "scan input buffers moved to a lower threshold voltage" \
+    [speed_port_buffers scan_in_buffer_* {BUFx2_ASAP7_75t_SL} $port_buffer_setup_margin $power_hold_margin]
+report_step ports
+
 # Fill the rows and check the rules and antennas
 finish_rows $out $strips
 
