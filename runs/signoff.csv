@@ -38,20 +38,20 @@ fxo-power,bench_cycles,15986
 fxo-power,bench_rx_latency_cycles,13
 fxo-power,bench_rx_symbols_per_cycle,31.912
 fxo-power,bench_tx_symbols_per_cycle,31.912
-fxo-power,cell_area_um2,13142.2
+fxo-power,cell_area_um2,13145.2
 fxo-power,core_area_um2,27377.4
 fxo-power,die_area_um2,28112
-fxo-power,eco_cells_changed,16515
+fxo-power,eco_cells_changed,16363
 fxo-power,excepted_endpoints,900
 fxo-power,exceptions,8
-fxo-power,hold_slack_ns,0.013866
+fxo-power,hold_slack_ns,0.014128
 fxo-power,max_delays_ns,0.69
 fxo-power,period_ns,0.69
-fxo-power,power_mw,292.008
-fxo-power,setup_slack_ns,0.023749
+fxo-power,power_mw,291.958
+fxo-power,setup_slack_ns,0.025483
 fxo-power,synth_cells,81608
 fxo-power,timed_endpoints,66260
-fxo-power,wire_length_um,634879
+fxo-power,wire_length_um,635027
 fxo_200g,bench_cycles,15946
 fxo_200g,bench_rx_latency_cycles,13
 fxo_200g,bench_rx_symbols_per_cycle,15.956
