@@ -220,8 +220,8 @@ V13    The budget gave 605 ps to the register files'       low       The plan gi
 Listed weaknesses
 -----------------
 
-These weaknesses stay listed. Only the recovered layout's setup margin is an
-open item of sign-off, in ``signoff/pending``.
+These weaknesses stay listed. None is an open item of sign-off, and
+``signoff/pending`` is empty.
 
 * The variant's static drop keeps only 0.03% of the VSS limit (1.97%, run
   200g-full2), at a register-file clock buffer at the north end of a deskew
@@ -237,11 +237,15 @@ open item of sign-off, in ``signoff/pending``.
   that only the RTL runs of ``make sim`` hold, because the interface
   specification does not say when the mapper reads a word (Testbench,
   section "What it leaves out").
-* The recovered layout's worst setup at SS, +19.7 ps, misses the 20 ps kept
-  from the ECO by 0.3 ps (run power-part4), and that goal stands in
-  ``signoff/pending``. It meets its power goal of 292.2 mW by 0.24 mW. Its core clock skew at SS is 49.1 ps, 0.9 ps under the
-  50 ps kept for the recovery (run power-own3), and the flow's report gives
-  the encoder loop 20.1 ps of setup slack at SS, against 38.5 ps in the ECO.
+* The recovered layout meets its power goal of 292.2 mW by 0.24 mW (run
+  power-full1). Its core clock skew at SS is 49.1 ps, 0.9 ps under the 50 ps
+  kept for the recovery (run power-own8), and the flow's report gives the
+  encoder loop 20.1 ps of setup slack at SS, against 38.5 ps in the ECO.
+* The recovered layout's paths from the scan inputs into the fabric registers
+  keep their setup margin through three SLVT port buffers, which the recovery
+  chooses after its repair (+25.5 ps worst setup at SS, run power-full1).
+  Their budgets follow the registers' mean clock arrival, so a later change
+  to the clock tree moves them too.
 * The power recovery slowed the clock buffers over the ``clk_fabric``
   registers as well, whose spread grew from 4.0 to 18.3 ps at SS in the
   flow's report. The project's clock-tree check reads ``clk_core`` only.

@@ -117,8 +117,8 @@ Register files in that figure (21)                 203.8       full5
 Block with the register files at 1.6 and 1.8 mW    125.2       full5
 ECO layout as sign-off counts it                   299.4       eco-full2
 ECO layout with the register files at 1.6, 1.8 mW  132.3       eco-full2
-Recovered layout as sign-off counts it             292.0       power-part4
-Recovered layout with the register files at 1.6,   124.9       power-part4
+Recovered layout as sign-off counts it             292.0       power-full1
+Recovered layout with the register files at 1.6,   124.9       power-full1
 1.8 mW
 =================================================  ==========  ======
 
@@ -174,7 +174,10 @@ You find the report and a CSV of every row in
 The figures are for the workload at the signed-off period, in mW, from runs
 pb-frozen1, pb-eco1, pb-recovery3 and pb-200g1. Every figure rests on the
 register files' stated power in their Liberty views, which are typical only,
-and is an estimate.
+and is an estimate. pb-recovery3 read the recovered layout of run power3.
+The hand-off's layout (run power8) differs from it in the threshold voltage
+of three port buffers, and its breakdown (pb-recovery8) gave the same
+figures to the last digit shown.
 
 =============================  ===========  ===========  ============  ============
 Group                          Frozen       ECO          Recovered     200G
@@ -361,11 +364,19 @@ Hand-off views
 ``make views`` writes the views of the recovered layout into
 ``build/power/handoff`` (``make eco-views`` writes those of the kit-update
 ECO's layout into ``build/eco/handoff``). It copies the timing and drop
-reports of the layout's whole sign-off, which for the recovered layout has
-not run yet, so until then it stops and names the missing reports. The
+reports of the layout's whole sign-off (power-full1 for the recovered
+layout), and stops and names the missing reports when that has not run. The
 hand-off holds the GDS, the abstract LEF, Liberty timing views at SS, TT and FF, the netlist,
 the parasitics, the SDC of each mode, the routed database and DEF, the pin
 order, and sign-off's timing and drop reports.
+
+Each Liberty view is written in a layout session that loads its own corner
+alone. With several corners loaded, the fast view would take the slow
+corner's clock-to-output and hide hold misses at the DSP top. The views are
+also written from constraints without the board's driving cell, which would
+count in every arc. In the ECO's views, ``dec_valid[0]`` leaves the clock
+pin after 430.3, 312.2 and 247.3 ps at SS, TT and FF at the smallest load of
+the table.
 
 The three parasitic files ``fxo_SS.spef``, ``fxo_TT.spef`` and
 ``fxo_FF.spef`` are byte for byte the same. The kit has one set of extraction

@@ -129,13 +129,12 @@ Routing and repair              256.77            -0.02           +17.4         
 The change against the ECO: 1,558 cells added, none removed, 14,802 resized
 or swapped, 87 moved, and no router or antenna violation.
 
-Sign-off
---------
+Sign-off of power3
+------------------
 
 power-part4 ran size, placement, frozen, electrical, slack, bench, routing
 and power of ``signoff/fxo_power.toml`` on power3's layout. All passed,
-electrical with 13 of 13 items. The run was stopped before its goals, since
-its slack already fell short of one:
+electrical with 13 of 13 items, but the slack fell short of the setup goal:
 
 ================  =========  ===========  ==============
 Figure            eco-full2  power-part4  Goal
@@ -151,14 +150,86 @@ budget follows the registers' mean clock arrival, which the clock step moved
 7.7 ps later at SS. A repair margin of 18.5 ps in place of 17.5 ps (trial
 power4) did not help: the repair then ended at +16.8 ps with 28 cells added
 rather than 1,558, since its rounds are kept or taken back whole, and
-sign-off read +19.5 ps of setup and +7.8 ps of hold (power-part5). The
-change was not kept, and the setup goal is listed in ``signoff/pending``.
+sign-off read +19.5 ps of setup and +7.8 ps of hold (power-part5). That
+change was not kept.
 
-The whole sign-off of the recovered layout has not run. The figures recorded
-in ``runs/signoff.csv`` come from power-part1, on the layout of 08c708d.
+Scan input buffers
+------------------
 
-Own checks (``make check-own-recovery`` on power3's layout, run power-own3)
-all passed:
+The path is short. After the port's budget of 276 ps it passes one buffer
+and reaches the scan input of a register in the fabric clock, whose
+``set_max_delay 690 -ignore_clock_latency`` gains nothing from the later
+clock (power-part5, on power4's layout, where power-part4 read +19.7 ps)::
+
+    0.6023 ^ input external delay
+    0.6068 ^ scan_in[6] (in)
+    0.6385 ^ scan_in_buffer_6/Y (BUFx2_ASAP7_75t_L)
+    0.6400 ^ u_control.u_register_bank.rx_map[38]$_SDFFE_PP0P_/SI (SDFHx1_ASAP7_75t_R)
+    0.6596   data required time
+    0.0195   slack (MET)
+
+The flow sets ``dont_touch`` on the scan inputs' buffers at stitching, so
+that repairs do not trade them for pairs of inverters. No repair margin could
+therefore speed these paths up. In a scratch session on power4's layout,
+the same buffer in SLVT gave the path 6.3 ps more, BUFx3 in LVT 6.4 ps and
+BUFx3 in SLVT 11.7 ps. The stage now moves the scan inputs' buffers whose
+paths keep less than a given slack to SLVT after the repair. A change of
+threshold voltage keeps the footprint and the pins, so nothing is routed
+again.
+
+======  =======================================  ================  =======  =====  =====  ====================================
+Run     Step                                     Buffers moved     Power    Setup  Hold   Sign-off
+======  =======================================  ================  =======  =====  =====  ====================================
+power5  before routing, at 17.5 ps               0                 256.77   +17.4  +12.0  not run, the stage's figures are power3's
+power6  before routing, at 22.5 ps, 4 masters    0                 256.77   +17.4  +12.0  not run, the stage's figures are power3's
+power7  after the repair, at 17.5 ps, SLVT only  1 (scan_in[6])    256.77   +18.4  +12.0  +20.07 ps, 291.96 mW (power-part6)
+power8  after the repair, at 20 ps, SLVT only    3 (scan_in[5:7])  256.77   +18.8  +12.0  +25.48 ps, 291.96 mW (power-full1)
+======  =======================================  ================  =======  =====  =====  ====================================
+
+Before routing, no such path read under 22.5 ps in the stage (power6). On the routed database of power6 they read +15.7 to +17.0 ps, so
+the routing and repair of the resized cells cost them the rest. power7 moved
+only ``scan_in[6]``'s buffer and left ``scan_in[5]`` as sign-off's worst
+path at +20.07 ps. power8, committed as b386d65, keeps 20 ps for these paths
+in the stage and moved three buffers. Its worst setup path at SS is now a
+snapshot crossing from ``clk_fabric`` into ``clk_core`` (``applied[94]``),
++25.5 ps.
+
+The refactoring of 892b433 (shared procedures in ``eco/common.tcl``) came
+with power8. The frozen layout's and the ECO's routed DEFs rebuilt in the
+workspace byte for byte those of release 1.1.
+
+Whole sign-off
+--------------
+
+power-full1 ran the whole of ``signoff/fxo_power.toml`` on power8's layout,
+with ``--record``. Every check passed but goals, which failed only on the
+pending row of the setup goal, since nothing failed under it any more::
+
+    SIGNOFF FAIL fxo-power (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
+        fail pending/setup_slack_ns: nothing fails under the pending row fxo-power:goals:setup_slack_ns: remove the row
+
+The row was removed (f685ed4). The figures that the run wrote to
+``runs/signoff.csv``:
+
+======================  =========  ===========  ==============
+Figure                  eco-full2  power-full1  Goal
+======================  =========  ===========  ==============
+``power_mw``            299.361    291.958      at most 292.2
+Worst setup (SS)        +23.31 ps  +25.48 ps    at least 20 ps
+Worst hold (FF)         +9.64 ps   +14.13 ps    at least 8 ps
+Static drop VDD/VSS     1.65/1.62  1.61/1.58 %  at most 2%
+``eco_cells_changed``   27,660     16,363
+Cell area               13,269     13,145 um2
+======================  =========  ===========  ==============
+
+DRC (59 windows of 294, as sign-off draws them), LVS, equivalence, the rtl
+check, gate-level simulation, clocks, crossings, exceptions and mutants
+(29 of 30 and 17 of 20) passed as well. The release run of the same layout
+from a fresh clone is in the releases record, section "Release 1.2".
+
+Own checks (``make check-own-recovery`` on power8's layout, run power-own8)
+all passed, with the same figures as power3's (power-own3) and power7's
+(power-own7):
 
 * four-state reset: no unknown in 7,281 clk_core and 2,522 clk_fabric samples
 * SLVT 4.22% of 97,547 instances (limit 32%), LVT 11.12%, RVT 84.66%
@@ -178,10 +249,9 @@ What went unchecked or stays weak
 * The power goal is met by 0.24 mW. The stage's estimate of the change held
   within 0.05 mW of sign-off's in the trials measured, but a later change to
   the flow could cross it.
-* Sign-off's worst setup at SS, +19.7 ps, misses the 20 ps kept from the ECO
-  by 0.3 ps, and the goal stands in ``signoff/pending``.
-* The whole sign-off of the recovered layout and the release run from a fresh
-  clone have not ended, so release 1.2 is not named.
+* The scan inputs' paths into the fabric keep their margin only through
+  three SLVT port buffers chosen after the repair. A later change to the
+  stage that moves the clock again moves their budgets with it.
 * The core clock skew at SS keeps 0.9 ps of the 50 ps kept for the recovery.
 * The encoder loop's setup slack at SS in the flow's report fell to
   +20.1 ps, from +38.5 ps in the ECO, as the resizer spent slack there.
@@ -192,3 +262,5 @@ What went unchecked or stays weak
 * The cause of the threshold passes' unexplained 0.4 ps loss was not found.
 * Which cells of the final repair the scan enable tree caused (1,504 added
   cells in power1, 29 in power2 and 1,558 in power3) was not traced.
+* Why the paths from the scan inputs lose 5 to 7 ps in the routing and repair
+  of the resized cells (power6) was not traced.

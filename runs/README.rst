@@ -77,6 +77,14 @@ power-own3             ce9ea31  own checks        n/a       n/a       n/a       
 pb-recovery3           ce9ea31  power breakdown   n/a       n/a       n/a       n/a       n/a    13,145.2     `2026-12-21-power-breakdown.rst`_
 power4                 ce9ea31  final             +16.8     0         +10.1     0         0      13,055.9     `2026-12-21-power-recovery.rst`_
 power-part5            ce9ea31  sign-off (part)   +19.5     0         +7.8      n/a       n/a    13,056       `2026-12-21-power-recovery.rst`_
+power5                 b8455f2  final             +17.4     0         +12.0     0         0      13,145.2     `2026-12-21-power-recovery.rst`_
+power6                 b8455f2  final             +17.4     0         +12.0     0         0      13,145.2     `2026-12-21-power-recovery.rst`_
+power7                 b8455f2  final             +18.4     0         +12.0     0         0      13,145.2     `2026-12-21-power-recovery.rst`_
+power-part6            b8455f2  sign-off (part)   +20.07    0         +14.13    n/a       n/a    13,145       `2026-12-21-power-recovery.rst`_
+power-own7             b8455f2  own checks        n/a       n/a       n/a       n/a       n/a    13,145.2     `2026-12-21-power-recovery.rst`_
+power8                 b386d65  final             +18.8     0         +12.0     0         0      13,145.2     `2026-12-21-power-recovery.rst`_
+power-full1            b386d65  sign-off          +25.48    0         +14.13    0         0      13,145       `2026-12-21-power-recovery.rst`_
+power-own8             b386d65  own checks        n/a       n/a       n/a       n/a       n/a    13,145.2     `2026-12-21-power-recovery.rst`_
 =====================  =======  ================  ========  ========  ========  ========  =====  ===========  ============================
 
 From the clock tree on, hold is the worst of SS and FF, and from the final
@@ -101,7 +109,11 @@ frozen, bench, routing, slack, exceptions, constrained, power, goals).
 power-check1 to power-check3 and power-part4 and power-part5 ran some of the
 checks of ``signoff/fxo_power.toml`` on the layout of the commit named.
 power4 and power-part5 ran the stage of ce9ea31 with the repair's setup
-margin at 18.5 ps, a change that was not kept.
+margin at 18.5 ps, a change that was not kept. power5 to power7 ran trials of
+the scan-input buffer step on top of b8455f2, and power-part6 and power-own7
+checked power7's layout. power-full1 is the whole sign-off of power8's
+layout, whose goals check failed only on a pending row that nothing failed
+under any more, before that row was removed.
 
 .. _`2026-12-20-synthesis.rst`: 2026-12-20-synthesis.rst
 .. _`2026-12-20-placement.rst`: 2026-12-20-placement.rst

@@ -31,36 +31,36 @@ weaknesses".
 
 ## Targets and results
 
-Each column but the recovered layout's is the whole sign-off of one layout,
+Each column is the whole sign-off of one layout,
 with the own checks on it:
 
 - 400G frozen: run full5 on the layout of e934108.
 - 400G ECO: run eco-full2 of the ECO layout with the raised extraction rules.
-- 400G recovered: the power recovery on the ECO at commit ce9ea31 (run
-  power3). Its whole sign-off has not run; power-part4 ran size, placement,
-  frozen, electrical, slack, bench, routing and power, and the own checks are
-  power-own3.
+- 400G recovered: run power-full1 of the power recovery on the ECO at commit
+  b386d65 (run power8), own checks power-own8. Every check passed but goals,
+  which failed only on a pending row for the setup goal that nothing failed
+  under any more. The row was then removed (f685ed4).
 - 200G variant: run 200g-full2 (commit 2543859), own checks 200g-own1.
 
-| Target | Specification | 400G frozen (e934108) | 400G ECO | 400G recovered (ce9ea31) | 200G variant | Runs |
+| Target | Specification | 400G frozen (e934108) | 400G ECO | 400G recovered (b386d65) | 200G variant | Runs |
 |---|---|---|---|---|---|---|
-| Setup at SS, both modes | not negative at 690 ps | +25.32 ps | +23.31 ps | +19.7 ps (20 ps kept from the ECO: listed in `signoff/pending`) | +41.99 ps | full5, eco-full2, 200g-full2, power-part4 |
-| Hold at SS and FF, both modes | not negative | +8.86 ps | +9.64 ps | +14.1 ps | +10.69 ps | full5, eco-full2, 200g-full2, power-part4 |
-| Encoder loop slack | 60 ps at freeze (400G) | +101.4 ps at SS | +38.5 ps at SS | +20.1 ps at SS | +110.6 ps at SS | flow3, eco2, 200g-final-3 (flow reports), power3 |
+| Setup at SS, both modes | not negative at 690 ps | +25.32 ps | +23.31 ps | +25.48 ps (at least 20 kept from the ECO) | +41.99 ps | full5, eco-full2, power-full1, 200g-full2 |
+| Hold at SS and FF, both modes | not negative | +8.86 ps | +9.64 ps | +14.13 ps (at least 8 kept) | +10.69 ps | full5, eco-full2, power-full1, 200g-full2 |
+| Encoder loop slack | 60 ps at freeze (400G) | +101.4 ps at SS | +38.5 ps at SS | +20.1 ps at SS | +110.6 ps at SS | flow3, eco2, power8, 200g-final-3 (flow reports) |
 | Core insertion delay | at most 380 ps | 321.9 SS, 248.6 TT, 208.1 FF ps | 324.2, 250.4, 209.5 ps | 323.4, 250.4, 210.5 ps | 286.8, 218.1, 185.9 ps | own clock-tree check |
 | Core clock skew | at most 60 ps | 49.3 SS, 35.9 TT, 31.2 FF ps | 48.9, 35.4, 30.8 ps | 49.1, 39.6, 34.4 ps (at most 50 kept) | 31.8, 22.5, 23.5 ps | own clock-tree check |
 | Transmit and receive throughput | at least 31.8 (400G), 15.9 (200G) symbols a cycle | 31.912 and 31.912 | same RTL | same RTL | 15.956 and 15.956 | full5, 200g-full2 (bench `workload`) |
 | Receive latency | at most 16 cycles | 13 | same RTL | same RTL | 13 | full5, 200g-full2 (bench `workload`) |
-| Static IR drop | at most 2% per rail | 1.64% VDD, 1.61% VSS | 1.65% VDD, 1.62% VSS | not run yet | 1.57% VDD, 1.97% VSS | full5, eco-full2, 200g-full2 |
+| Static IR drop | at most 2% per rail | 1.64% VDD, 1.61% VSS | 1.65% VDD, 1.62% VSS | 1.61% VDD, 1.58% VSS | 1.57% VDD, 1.97% VSS | full5, eco-full2, power-full1, 200g-full2 |
 | SLVT share | at most 32% of instances | 9.31% | 9.31% | 4.22% | 20.35% | own SLVT check |
 | Banned instances | none after the kit update | 27,660 (before the ECO) | 0 | 0 (netlist and DEF) | 0 (netlist and DEF) | own count |
-| Macros, pins, power grid | unchanged by the ECO | n/a | unchanged | unchanged against the ECO | n/a | eco-full2 frozen check, own compare, power-part4 |
+| Macros, pins, power grid | unchanged by the ECO | n/a | unchanged | unchanged against the ECO | n/a | eco-full2 and power-full1 frozen checks, own compare |
 | Cells | about 80,000 (ceiling 160,000); 200G ceiling 80,000 | 81,608 synthesized, 95,989 routed | 95,989 | 97,547 routed | 43,421 synthesized, 50,849 routed | full5, 200g-full2 |
 | Outline | 1.5:1 at 58% starting utilization | 205.4 x 136.9 um, 1.500:1, 58.41%, 28,112 um2 (at most 28,400) | same | same | 147.852 x 98.550 um, 1.5003:1, 58.02%, 14,571 um2 | floorplan check, sign-off |
 | Encoder region density | at most 55% per bin at placement (400G, for the ECO) | mean 49.3%, densest bin 54.9% | not measured (the check reads placed layouts) | mean 56.1%, densest bin 64.8% after the ECO and recovery, not judged (the limit holds at placement) | mean 48.9%, densest bin 59.5% | floorplan check |
-| Routing | signals on M1 to M7, no violation | 0 violations, DRC and LVS pass | 0 violations, DRC and LVS pass | 0 violations; DRC and LVS not run yet | 0 violations, DRC and LVS pass | full5, eco-full2, 200g-full2, power-part4 |
-| Power at TT (workload) | none | 292.2 mW as sign-off counts it, 125.2 mW with the register files at the specification's values | 299.4 mW, 132.3 mW | 292.0 mW, 124.9 mW (goal at most 292.2 mW) | 155.3 mW as sign-off counts it, 67.8 mW with the register files at the specification's values | full5, eco-full2, 200g-full2, power-part4 |
-| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines 98.2%, branches 97.9%; 29 of 30 and 17 of 20 | same | same | lines 98.2%, branches 97.9%; 28 of 30 and 16 of 20 | full5, 200g-full2 |
+| Routing | signals on M1 to M7, no violation | 0 violations, DRC and LVS pass | 0 violations, DRC and LVS pass | 0 violations, DRC and LVS pass | 0 violations, DRC and LVS pass | full5, eco-full2, power-full1, 200g-full2 |
+| Power at TT (workload) | none | 292.2 mW as sign-off counts it, 125.2 mW with the register files at the specification's values | 299.4 mW, 132.3 mW | 292.0 mW, 124.9 mW (goal at most 292.2 mW) | 155.3 mW as sign-off counts it, 67.8 mW with the register files at the specification's values | full5, eco-full2, power-full1, 200g-full2 |
+| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines 98.2%, branches 97.9%; 29 of 30 and 17 of 20 | same | same (power-full1) | lines 98.2%, branches 97.9%; 28 of 30 and 16 of 20 | full5, power-full1, 200g-full2 |
 | Scan | 16 balanced chains | 1 of 961 and 15 of 960 flip-flops, shift passes | shift passes | shift passes | 9 of 489 and 7 of 488, shift passes | own scan shift |
 
 Sign-off's `rtl` check leaves 2,522 compare points of the 400G block to
