@@ -10,6 +10,13 @@ eco-full2 and 200g-full2. The frozen layout read the installed Liberty, the
 ECO and the variant the kit update's derived Liberty. Sign-off's
 ``power_mw`` stays the figure of record.
 
+pb-recovery3 and pb-recovery8 ran ``make power-recovery`` in the workspace
+on the recovered layouts of runs power3 (ce9ea31) and power8 (b386d65),
+beside sign-off's power-part4 and power-full1. The two layouts differ in
+the threshold voltage of three port buffers, and both runs gave the same
+figures to the last digit that the integration notes show (section "Power
+by group and unit").
+
 Activity
 --------
 

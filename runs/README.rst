@@ -85,6 +85,7 @@ power-own7             b8455f2  own checks        n/a       n/a       n/a       
 power8                 b386d65  final             +18.8     0         +12.0     0         0      13,145.2     `2026-12-21-power-recovery.rst`_
 power-full1            b386d65  sign-off          +25.48    0         +14.13    0         0      13,145       `2026-12-21-power-recovery.rst`_
 power-own8             b386d65  own checks        n/a       n/a       n/a       n/a       n/a    13,145.2     `2026-12-21-power-recovery.rst`_
+pb-recovery8           b386d65  power breakdown   n/a       n/a       n/a       n/a       n/a    13,145.2     `2026-12-21-power-breakdown.rst`_
 =====================  =======  ================  ========  ========  ========  ========  =====  ===========  ============================
 
 From the clock tree on, hold is the worst of SS and FF, and from the final
