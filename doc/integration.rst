@@ -374,9 +374,10 @@ Each Liberty view is written in a layout session that loads its own corner
 alone. With several corners loaded, the fast view would take the slow
 corner's clock-to-output and hide hold misses at the DSP top. The views are
 also written from constraints without the board's driving cell, which would
-count in every arc. In the ECO's views, ``dec_valid[0]`` leaves the clock
-pin after 430.3, 312.2 and 247.3 ps at SS, TT and FF at the smallest load of
-the table.
+count in every arc. In the recovered layout's views (release run of commit
+2159f73, release-power-1.2), ``dec_valid[0]`` leaves the clock pin after
+425.4, 309.2 and 245.3 ps at SS, TT and FF at the smallest load of the table;
+in the ECO's views, after 430.3, 312.2 and 247.3 ps.
 
 The three parasitic files ``fxo_SS.spef``, ``fxo_TT.spef`` and
 ``fxo_FF.spef`` are byte for byte the same. The kit has one set of extraction

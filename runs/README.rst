@@ -86,6 +86,10 @@ power8                 b386d65  final             +18.8     0         +12.0     
 power-full1            b386d65  sign-off          +25.48    0         +14.13    0         0      13,145       `2026-12-21-power-recovery.rst`_
 power-own8             b386d65  own checks        n/a       n/a       n/a       n/a       n/a    13,145.2     `2026-12-21-power-recovery.rst`_
 pb-recovery8           b386d65  power breakdown   n/a       n/a       n/a       n/a       n/a    13,145.2     `2026-12-21-power-breakdown.rst`_
+release-fxo-1.2        2159f73  release           +25.32    0         +8.86     0         0      12,650       `releases.rst`_
+release-eco-1.2        2159f73  release           +23.31    0         +9.64     0         0      13,269       `releases.rst`_
+release-power-1.2      2159f73  release           +25.48    0         +14.13    0         0      13,145       `releases.rst`_
+release-200g-1.2       2159f73  release           +41.99    0         +10.69    0         0      6,506        `releases.rst`_
 =====================  =======  ================  ========  ========  ========  ========  =====  ===========  ============================
 
 From the clock tree on, hold is the worst of SS and FF, and from the final

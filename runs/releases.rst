@@ -90,12 +90,53 @@ stay listed are given in the design review (section "Listed weaknesses").
 Release 1.2
 -----------
 
-Release 1.2 is to add the power recovery on the kit-update ECO, from which
-the 400G hand-off comes, and is not yet named. It is the commit at which
-``make signoff SIGNOFF_FLAGS=--release``, run once from a fresh clone, passes
-``signoff run --release`` on all four configurations.
+Release 1.2 is commit 2159f73. It adds the power recovery on the kit-update
+ECO (configuration ``fxo-power``), from which the 400G hand-off now comes, and
+leaves the three layouts of release 1.1 unchanged. The RTL and the bench are
+those of release 1.1.
 
-The runs from fresh clones so far:
+From a fresh clone of commit 2159f73 with an empty build folder and an empty
+HOME, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt the 400G frozen
+layout, its ECO, the ECO's power recovery and the 200G variant, ran
+``signoff run --release`` on each in turn (runs release-fxo-1.2,
+release-eco-1.2, release-power-1.2 and release-200g-1.2), ran the project's
+own checks on every layout, built both hand-offs and exited with status 0
+after 12,273 s (3 hours 25 minutes; the layouts took about 50 minutes of it,
+the four sign-offs the rest)::
+
+    SIGNOFF PASS fxo: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fxo-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fxo-power: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fxo_200g: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Each run's record check passed: its recorded figures matched
+``runs/signoff.csv`` (19, 20, 20 and 19 items). The recovered layout's
+figures were those of its workspace sign-off power-full1: setup +25.48 ps at
+SS, hold +14.13 ps, 291.96 mW as sign-off counts it (goal at most 292.2),
+16,363 cells added, removed or resized against the kit-update ECO's layout,
+13,145 um2 of cells. Its
+goals check passed all 7 items. The clone lay outside the project's
+workspace, so sign-off's lock comparison had nothing to compare there and was
+not applicable. In the workspace it passed (power-full1).
+
+The own checks in the same run passed on every layout: on the recovered
+layout the four-state reset simulation (0 unknown), the SLVT share (4.22%),
+the clock tree at SS, TT and FF (insertion 323.4, 250.4 and 210.5 ps, skew
+49.1, 39.6 and 34.4 ps against the 50 ps kept), the floorplan and scan check
+(19 passed, the encoder density not judged after an ECO), the scan shift
+through all 16 chains, the banned count in the netlist and the DEF (0), the
+frozen macros and supply wiring, the pin order, and the equivalence of its
+netlist with the RTL (proved).
+
+The clone's routed DEFs were byte for byte those signed off: the frozen
+layout, the kit-update ECO and the 200G variant those of release 1.1
+(md5 485ad841..., 171f7f8e... and 015c16f4...), and the recovered layout the
+one of power-full1 (72fae6fc...). The 400G hand-off in ``build/power/handoff``
+came from the recovered layout. Its three Liberty views, each written in a
+session of its own corner, differ: ``dec_valid[0]`` leaves the clock pin after
+425.4, 309.2 and 245.3 ps at SS, TT and FF at the smallest load of the table.
+
+The runs from fresh clones before it:
 
 ==========  ===================================================================
 Commit      Outcome
@@ -109,19 +150,18 @@ e96d3c4     Stopped by hand during the builds: sign-off's electrical check
             had failed on the same recovery in the workspace (power-check2).
 b70c3ec     Stopped by hand during the builds, for the same reason
             (power-check3).
-ce9ea31     Stopped when this work landed, during the ECO's sign-off. Sign-off's
-            slack on the same recovery in the workspace was +19.7 ps, under
-            the goal of 20 ps (power-part4), which stands in
-            ``signoff/pending``.
+ce9ea31     Stopped when that session's work landed, during the ECO's
+            sign-off. Sign-off's slack on the same recovery in the workspace
+            was +19.7 ps, under the goal of 20 ps (power-part4). The frozen
+            layout passed its whole ``signoff run --release`` (run
+            release-fxo-1.2a, 28 passed).
+f685ed4     Stopped when the machine was restarted, during the ECO's
+            sign-off, after the frozen layout had passed its whole
+            ``signoff run --release`` (28 passed). Its log was lost with the
+            machine.
 ==========  ===================================================================
 
-In the run of ce9ea31 the 400G frozen layout, rebuilt from the clone, passed
-its whole ``signoff run --release`` (run release-fxo-1.2a)::
+Commit 2159f73 differs from f685ed4 in documents only.
 
-    SIGNOFF PASS fxo: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-
-Each clone's routed DEFs of the frozen layout, the kit-update ECO and the
-200G variant were byte for byte those of release 1.1 (checked in the CI clone
-of 08c708d and the release clone of ce9ea31), and the release clone's
-recovered layout was byte for byte the one signed off in part in the
-workspace (power3, power-part4).
+No item was open in ``signoff/pending`` at this release. The weaknesses that
+stay listed are given in the design review (section "Listed weaknesses").

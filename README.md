@@ -16,18 +16,16 @@ as a block of its own on the updated kit from synthesis on.
 
 ![Recovered 400G layout](runs/fxo_power.png)
 
-**Status: release 1.1 (commit 34e8502) is the signed-off release; release
-1.2 is not yet named.** Release 1.1 holds the 400G frozen design (commit
-e934108), its kit-update ECO and the 200G variant, and release 1.0 (commit
-d16d577) the first two. The kit-update ECO's power recovery, from which the
-400G hand-off now comes, meets its power goal (292.0 mW against 292.2) and
-passed the checks of its sign-off that were run, and every own check (runs power-part4 and power-own3),
-but its worst setup, +19.7 ps, misses the 20 ps kept from the ECO by 0.3 ps
-and stands in `signoff/pending`. Its whole sign-off and the one-command
-release run from a fresh clone have not ended: see
-[Releases](runs/releases.rst), section "Release 1.2". The weaknesses that
-stay listed are in [Design review](doc/design_review.rst), section "Listed
-weaknesses".
+**Status: release 1.2 (commit 2159f73) is the signed-off release.** It holds
+the 400G frozen design (commit e934108), its kit-update ECO, the ECO's power
+recovery, from which the 400G hand-off comes, and the 200G variant. From a
+fresh clone of 2159f73, `make signoff SIGNOFF_FLAGS=--release` rebuilt the
+four layouts byte for byte, passed `signoff run --release` on all four
+configurations and every own check, and built both hand-offs: see
+[Releases](runs/releases.rst), section "Release 1.2". The recovered layout
+meets its power goal (291.96 mW against 292.2). Nothing is open in
+`signoff/pending`. The weaknesses that stay listed are in [Design
+review](doc/design_review.rst), section "Listed weaknesses".
 
 ## Targets and results
 
@@ -37,9 +35,8 @@ with the own checks on it:
 - 400G frozen: run full5 on the layout of e934108.
 - 400G ECO: run eco-full2 of the ECO layout with the raised extraction rules.
 - 400G recovered: run power-full1 of the power recovery on the ECO at commit
-  b386d65 (run power8), own checks power-own8. Every check passed but goals,
-  which failed only on a pending row for the setup goal that nothing failed
-  under any more. The row was then removed (f685ed4).
+  b386d65 (run power8), own checks power-own8, and the release run
+  release-power-1.2 of 2159f73 (SIGNOFF PASS, same figures).
 - 200G variant: run 200g-full2 (commit 2543859), own checks 200g-own1.
 
 | Target | Specification | 400G frozen (e934108) | 400G ECO | 400G recovered (b386d65) | 200G variant | Runs |
