@@ -404,11 +404,11 @@ partitioned design would need does not apply.
 Checks in CI
 ~~~~~~~~~~~~
 
-``make ci`` runs the checks of every landing in three lanes side by side and
-ends with a count of passed and failed checks. The 400G lane runs:
+``make ci`` runs the checks of every landing in lanes side by side and ends
+with a count of passed and failed checks. The sources lane runs sign-off's
+checks of the 400G block's sources, the bench, coverage and mutants, and the
+bench in the four-state simulator. The 400G lane runs:
 
-* sign-off's checks of the sources, the bench, coverage and mutants
-* the bench in the four-state simulator
 * the flow from synthesis to detailed routing
 * the floorplan and scan check and the flow gate, each also on damaged
   layouts
@@ -425,12 +425,15 @@ Once the 400G block is routed, the ECO lane starts beside it and runs:
 * the ECO through routing and finishing, with its banned-instance count, its
   frozen macros and supply wiring, the pin order and the equivalence of its
   netlist
-* the power breakdown of the ECO layout, whose workload activity the power
-  recovery reads
-* the power recovery through routing and finishing, with its banned-instance
-  count in the netlist and the DEF, its macros and supply wiring against the
-  ECO, sign-off's frozen items, the pin order and the equivalence of its
-  netlist
+* the power recovery through routing and finishing, which makes the ECO
+  layout's workload activity first, with its banned-instance count in the
+  netlist and the DEF, its macros and supply wiring against the ECO,
+  sign-off's frozen items, the pin order and the equivalence of its netlist
+* the power breakdown of the ECO layout
+
+The checks that read only the placed 400G layout (the floorplan check on
+damaged layouts and the early sign-off) run after the routing, beside the
+ECO lane, so that the ECO starts as early as it can.
 
 The 200G lane builds the kit update first. It then runs sign-off's checks of
 the sources and the bench and the bench in the four-state simulator at

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Checks of every landing
 #
-# The 400G block, its ECO and power recovery, and the 200G variant run in
-# lanes side by side. Each check's output goes to its lane's log, which is
+# The 400G block's sources, the 400G block, its ECO and power recovery, and
+# the 200G variant run in lanes side by side. Each check's output goes to its lane's log, which is
 # printed when the lane ends.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -26,21 +26,27 @@ check() {
     fi
 }
 
-# The 400G block and the project's scripts. Once the block is routed, its
-# kit-update ECO and the ECO's power recovery go on in a lane of their own.
-lane_400g() {
-    check "sign-off of sources, bench, coverage and mutants" signoff run signoff/fxo.toml --only lock,design,bench,coverage,mutants -j 8
+# The 400G block's sources and bench, which need no layout
+lane_sources() {
+    check "sign-off of sources, bench, coverage and mutants" signoff run signoff/fxo.toml --only lock,design,bench,coverage,mutants -j 8 \
+        --out build/signoff-ci/fxo
     check "bench in the four-state simulator" make sim
+}
+
+# The 400G block and the project's scripts. Once the block is routed, its
+# kit-update ECO and the ECO's power recovery go on in a lane of their own,
+# and the checks that only read the placed layout follow here.
+lane_400g() {
     check "flow to placement and scan chains" make flow-stitch
     check "floorplan and scan targets" make flow-check
     check "feed points of the bumps match the power grid" make check-feed-points
     check "feed-point script against its test cases" make check-feed-points-faults
-    check "floorplan check against damaged layouts" make flow-check-faults
-    check "early sign-off of the placed design" make early
     check "equivalence of the synthesized netlist" make equivalence
     check "flow through detailed routing" make flow-final
     lane=eco lane_eco > build/ci/eco.log 2>&1 &
     local eco=$!
+    check "floorplan check against damaged layouts" make flow-check-faults
+    check "early sign-off of the placed design" make early
     check "flow gate on the routed layout" make flow-gate
     check "flow gate against damaged layouts" make flow-gate-faults
     check "scan shift through every chain" make scan-shift
@@ -52,14 +58,16 @@ lane_400g() {
     wait $eco
 }
 
-# The kit-update ECO on the routed 400G block, and its power recovery
+# The kit-update ECO on the routed 400G block, and its power recovery. The
+# recovery makes the ECO layout's workload activity itself, so the ECO's
+# breakdown report follows it.
 lane_eco() {
     check "kit-update ECO through routing and finishing" make eco
+    check "power recovery through routing and finishing" make recovery
     check "no banned instance in the ECO netlist" make eco-banned-count
     check "ECO layout keeps the macros and supply wiring" make eco-compare-frozen
     check "pin order for the DSP top matches the ECO layout" make check-pin-order DEF=build/eco/final/fxo.def
     check "power breakdown of the ECO layout" make power-eco
-    check "power recovery through routing and finishing" make recovery
     check "no banned instance in the recovered netlist and layout" make recovery-banned-count
     check "recovered layout keeps the macros and supply wiring" make recovery-compare-frozen
     check "sign-off's frozen items of the recovered layout" signoff run signoff/fxo_power.toml --only frozen \
@@ -88,20 +96,22 @@ lane_200g() {
 
 started=$SECONDS
 rm -f build/ci/*.results
+lane=sources lane_sources > build/ci/sources.log 2>&1 &
+sources=$!
 lane=400g lane_400g > build/ci/400g.log 2>&1 &
 first=$!
 lane=200g lane_200g > build/ci/200g.log 2>&1 &
 second=$!
-wait $first $second
+wait $sources $first $second
 
 # Print each lane's log, then the failures and the count
-for lane in 400g eco 200g; do
+for lane in sources 400g eco 200g; do
     echo "ci: log of the $lane lane"
     cat "build/ci/$lane.log"
 done
 cat build/ci/*.results | grep "^FAIL" | sed 's/^FAIL /ci: failed: /'
 passed=$(cat build/ci/*.results | grep -c "^PASS")
 failed=$(cat build/ci/*.results | grep -c "^FAIL")
-echo "ci: both lanes took $((SECONDS - started)) s"
+echo "ci: the lanes took $((SECONDS - started)) s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
