@@ -256,6 +256,9 @@ These weaknesses stay listed. None is an open item of sign-off, and
   step sees its slew under case analysis. Sign-off's electrical check found
   that twice (runs power-check1 to power-check3), and only sign-off checks
   those pins' slew.
+* CI takes 42 minutes from a fresh clone (016526e, 2,513 s), over the 30
+  aimed at. Its longest chain is the 400G flow to routing, the ECO and the
+  power recovery, which must run one after the other.
 * The recovery's threshold passes at 70, 50 and 35 ps lost 0.4 ps on a path
   that no moved cell touched, for a cause not found, so they are left out.
 * The ECO's sign-off reads the kit's own Liberty, so only the project's

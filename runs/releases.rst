@@ -163,5 +163,10 @@ f685ed4     Stopped when the machine was restarted, during the ECO's
 
 Commit 2159f73 differs from f685ed4 in documents only.
 
+A fresh clone of 2159f73 then passed CI with an empty HOME (41 passed, 0
+failed) in 3,391 s on this machine. With the sources in a lane of their own
+and the placed-layout checks after routing (016526e), a fresh clone passed
+all 41 in 2,513 s. Both clones' four routed DEFs were the signed-off ones.
+
 No item was open in ``signoff/pending`` at this release. The weaknesses that
 stay listed are given in the design review (section "Listed weaknesses").

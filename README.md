@@ -82,11 +82,11 @@ built under `build/`.
 | `make fxo_200g-TARGET` | any flow target for the variant in `build/fxo_200g` |
 | `make help` | the other targets |
 
-From a fresh clone of commit b386d65 with an empty HOME, `make ci` passed
-all 41 checks in 2,612 s (44 minutes), while a whole sign-off and then the
-release run shared the machine. Its frozen, ECO and 200G routed DEFs were
-byte for byte release 1.1's, and its recovered DEF the one signed off in
-power-full1. CI runs no whole sign-off, so it does not check the
+From a fresh clone of commit 016526e with an empty HOME, on an otherwise idle
+machine of 15 cores, `make ci` passed all 41 checks in 2,513 s (42 minutes,
+over the 30 aimed at: the 400G flow, its ECO and the recovery run one after
+the other). Its four routed DEFs were byte for byte those signed off in
+release 1.2. CI runs no whole sign-off, so it does not check the
 static IR drop. The [implementation plan](doc/plan.rst), section "Checks in
 CI", lists its checks.
 
