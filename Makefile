@@ -12,6 +12,7 @@ include eco/eco.mk
 include flow/variant.mk
 include flow/power.mk
 include eco/power.mk
+include eco/revb.mk
 
 SIGNOFF_CONFIG := signoff/fxo.toml
 ECO_SIGNOFF_CONFIG := signoff/fxo_eco.toml

@@ -9,6 +9,13 @@ block from it. Sizes are given for ``CW_LANES = 4``. The rules in the tables
 of `Sizes`_ give the values at 2, and `Ports of the 200G variant`_ gives the
 port widths that change.
 
+The 400G block has two revisions. Revision A is the design of releases 1.0
+to 1.2. Revision B adds one register field, ``MARKER_CFG.LOSS``, the number
+of bad markers in a row that loses marker lock, and is otherwise the same at
+every port and register. The 200G variant is revision A. Firmware tells the
+revisions apart by the reset value of ``MARKER_CFG``: 0x00000033 on revision
+B and 0x00000003 on revision A. ``ID`` is the same on both.
+
 Sizes
 -----
 
@@ -267,9 +274,23 @@ Once locked, the marker is expected every 2,182 cycles at the same place. A
 marker at the expected place is good if at most ``MARKER_CFG.ALLOW`` of the 12
 nibbles of the pattern differ (default 3) and either the lane byte equals the
 locked lane number or the complement byte equals its complement. Other
-markers are bad and increase the bad marker count. Three bad markers in a row
-lose lock, increase nothing else and set the sticky bit ``LOCK_LOST``. The
-search then starts again.
+markers are bad and increase the bad marker count. A good marker ends a run
+of bad markers. A run of ``MARKER_CFG.LOSS`` bad markers in a row (default 3,
+and a ``LOSS`` of 0 acts as 1) loses lock. The marker that ends the stream's
+lock increases the bad marker count, sets the sticky bit ``LOCK_LOST`` and
+increases nothing else. The search then starts again, and the run starts
+from zero at the next lock. Revision A has no ``LOSS`` field and loses lock
+after exactly three bad markers in a row.
+
+``LOSS`` reaches the core with the configuration snapshot and is applied
+together with ``ALLOW``. A change of ``LOSS`` keeps the run already counted,
+so a run that has already reached the new ``LOSS`` loses lock at the next
+bad marker, and a raised ``LOSS`` lets the same run go on. A marker judged on
+the clk_core edge at which a snapshot is applied is judged with the
+``ALLOW`` and ``LOSS`` in force before that edge. A value of 1 gives the
+fastest protection switch. Up to 15 rides through error bursts on a marginal
+host link, at the cost of up to 15 marker intervals (about 22.6 us) before a
+lost lane is reported.
 
 The allowance keeps lock at the code's working error rate: at a bit error
 rate of 2e-4, a marker has more than three bad nibbles with a probability of
@@ -351,7 +372,8 @@ Offset       Name             Access  Reset         Fields
 0x000        ID               RO      0x46584F04    Bits 31:8 ``0x46584F``, bits 7:0 ``CW_LANES``
 0x004        CTRL             RW      0x00000000    Bit 0 RX_MAP_OVERRIDE
 0x008        RX_LANE_EN       RW      0x0000FFFF    Bit ``s``: stream ``s`` enabled
-0x00C        MARKER_CFG       RW      0x00000003    Bits 3:0 ALLOW, the mismatched nibbles a good marker may have
+0x00C        MARKER_CFG       RW      0x00000033    Bits 3:0 ALLOW, the mismatched nibbles a good marker may have.
+                                                    Bits 7:4 LOSS, the bad markers in a row that lose lock
 0x010        TX_MAP_LO        RW      0x76543210    Bits 4j+3:4j, the logical lane at position ``j`` (0 to 7)
 0x014        TX_MAP_HI        RW      0xFEDCBA98    The same for positions 8 to 15
 0x018        RX_MAP_LO        RW      0x76543210    Bits 4l+3:4l, the stream that feeds slot ``l`` (0 to 7)
@@ -366,6 +388,10 @@ Offset       Name             Access  Reset         Fields
 0x03C        BAD_MARKER_CNT   RO      0x00000000    Bad markers on all streams, saturating at 0xFFFF
 0x040+4s     SKEW[s]          RO      0x00000000    Bits 8:0, skew of stream ``s`` in cycles, valid while ALIGNED
 ===========  ===============  ======  ============  ======================================================
+
+``LOSS`` reads back as written, 0 included. On revision A and on the 200G
+variant, ``MARKER_CFG`` resets to 0x00000003 and bits 7:4 read as zero and
+ignore writes.
 
 At ``CW_LANES = 2``, ``ID`` resets to 0x46584F02 and ``RX_LANE_EN`` to
 0x000000FF. Streams, slots and positions 8 to 15 do not exist, so
@@ -421,6 +447,20 @@ A transmit lane-map change against traffic          Takes effect at the next mar
 A receive lane-map change against traffic           Takes effect at the first valid cycle after the next
                                                     marker gap. No realignment follows.
 RX_LANE_EN clearing a bit while aligned             That stream loses lock at once, and alignment is lost.
+RX_LANE_EN clearing a bit during a run of bad       The stream is held in reset and its run is dropped. It
+markers                                             starts from zero at the next lock.
+A snapshot applied on the edge at which a marker    The marker is judged with the ALLOW and LOSS in force
+is judged (revision B)                              before the edge. The new values apply from the next
+                                                    marker.
+LOSS lowered to or below the run of a locked        The run is kept, so the next bad marker loses lock. A
+stream (revision B)                                 good marker first ends the run as usual.
+A core reset during a run of bad markers            Every stream starts its search again and its run from
+                                                    zero. Until the snapshot that follows the reset arrives,
+                                                    the core uses the reset value of LOSS, 3, long before a
+                                                    stream can lock again.
+A fabric reset during a run of bad markers          MARKER_CFG returns to 0x00000033 and the configuration
+(revision B)                                        is sent again. Once it is applied, a locked stream goes
+                                                    on with its run against a LOSS of 3.
 A read and a write of the same deskew or FIFO       The read returns the old word. The design never reads a
 register-file word at one edge                      word in the cycle that writes it.
 otu_valid with otu_ready at 0                       The word is ignored.
