@@ -19,20 +19,21 @@ $(REVB)/src.sha256: FORCE
 $(REVB_DESIGN): $(REVB)/src.sha256
 	@echo "revb: patching a copy of the RTL, model and bench"
 	@rm -rf $(REVB_SRC) && mkdir -p $(REVB_SRC)
-	@cp -r rtl model tb $(REVB_SRC)/
+	@cp -r rtl model tb design.json $(REVB_SRC)/
 	@for patch in $(REVB_PATCHES); do \
 	    echo "revb: applying $$patch"; \
 	    patch -d $(REVB_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done
 	@python3 -c 'import json, sys; \
-	    d = json.load(open("design.json")); src = sys.argv[1]; \
+	    src = sys.argv[1]; d = json.load(open(src + "/design.json")); \
 	    move = lambda p: p if p.startswith("doc/") else src + "/" + p; \
 	    d["files"] = [move(p) for p in d["files"]]; \
 	    d["bench"]["files"] = [move(p) for p in d["bench"]["files"]]; \
 	    d["bench"]["inc"] = [move(p) for p in d["bench"]["inc"]]; \
 	    d["model"] = move(d["model"]); \
-	    json.dump(d, open(sys.argv[1] + "/design.json.new", "w"), indent=2)' $(REVB_SRC)
+	    json.dump(d, open(src + "/design.json.new", "w"), indent=2)' $(REVB_SRC)
 	@mv $(REVB_SRC)/design.json.new $@
+	@touch $@
 
 # Every bench run of the patched bench in the four-state simulator
 revb-sim: $(REVB_DESIGN)
