@@ -40,12 +40,13 @@ check-slvt:
 	@CHECK_DEF=$(SLVT_DEF) $(OPENROAD) scripts/slvt_share.tcl > $(CHECKS)/slvt.log 2>&1; \
 	    status=$$?; grep "^slvt:\|^PASS\|^FAIL" $(CHECKS)/slvt.log; exit $$status
 
-# Core clock insertion delay and skew, one session a corner
+# Core clock insertion delay and skew against the limits, with the fabric
+# clock's reported beside them, one session a corner
 #
 # Arguments: the layout, then its parasitics or nothing. CLOCK_TREE_SKEW_PS
 # tightens the skew limit.
 define check_clock_tree
-	@echo "check: core clock tree of $(1) at $(CLOCK_CORNERS)"
+	@echo "check: clock trees of $(1) at $(CLOCK_CORNERS)"
 	@mkdir -p $(CHECKS)/clock_tree
 	@failed=0; \
 	for corner in $(CLOCK_CORNERS); do \

@@ -1,12 +1,15 @@
-# Core clock insertion delay and skew at one corner
+# Clock insertion delay and skew at one corner
 #
 # Usage: CHECK_DEF=LAYOUT.def CHECK_CORNER=SS|TT|FF [CHECK_SPEF=FILE.spef] [CHECK_SDC=FILE.sdc]
 #        [CHECK_INSERTION_PS=N] [CHECK_SKEW_PS=N] openroad -exit scripts/clock_tree.tcl
 
-# The specification's limits. A run may tighten them, never loosen them.
+# The specification's limits on clk_core. A run may tighten them, never loosen them.
 set insertion_limit_ps 380.0
 set skew_limit_ps 60.0
 set clock_name clk_core
+
+# The specification sets no limit on clk_fabric, so its tree is measured and reported only.
+set fabric_clock_name clk_fabric
 
 source scripts/kit_views.tcl
 
@@ -16,8 +19,55 @@ proc fail {message} {
     exit 1
 }
 
+# Collect the clock pins of registers and register files on one clock
+#
+# The timer counts only the read clock of a register file as a register
+# clock, so the clock pins of the register files are added by instance.
+proc collect_sinks {clock} {
+    set clock_name [get_name $clock]
+    set sinks [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        dict set sinks [get_full_name $pin] $pin
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+            if {[get_property $pin is_clock] && $clock_name in [get_name [get_property $pin clocks]]} {
+                dict set sinks [get_full_name $pin] $pin
+            }
+        }
+    }
+    return $sinks
+}
+
+# Read every sink's arrival, sorted by earliest and by latest
+#
+# A sink that the clock no longer reaches, such as one behind a stopped
+# clock sense, still reads an arrival of 0, so the clock must be on the pin.
+proc measure_arrivals {clock_name sinks} {
+    set arrivals {}
+    dict for {name pin} $sinks {
+        set names {}
+        foreach clock [get_property $pin clocks] {
+            lappend names [get_name $clock]
+        }
+        if {$clock_name ni $names} {
+            fail "$clock_name does not reach $name"
+        }
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} {
+            fail "no clock arrival at $name on $clock_name"
+        }
+        lappend arrivals [list $name $early $late]
+    }
+    return [list [lsort -real -index 1 $arrivals] [lsort -real -index 2 $arrivals]]
+}
+
 proc check {} {
-    global env insertion_limit_ps skew_limit_ps clock_name corner
+    global env insertion_limit_ps skew_limit_ps clock_name fabric_clock_name corner
 
     # Take the arguments
     foreach name {CHECK_DEF CHECK_CORNER} {
@@ -63,7 +113,7 @@ proc check {} {
     }
     read_sdc $sdc_file
 
-    # Time the clock as built, without derates
+    # Time both clocks as built, without derates
     #
     # Insertion delay and skew are properties of the tree, so the on-chip
     # variation derates of the constraints are taken off.
@@ -73,6 +123,11 @@ proc check {} {
         fail "no clock $clock_name in $sdc_file"
     }
     set_propagated_clock $clock
+    set fabric_clock [get_clocks -quiet $fabric_clock_name]
+    if {[llength $fabric_clock] != 1} {
+        fail "no clock $fabric_clock_name in $sdc_file"
+    }
+    set_propagated_clock $fabric_clock
 
     # Annotate parasitics
     #
@@ -101,24 +156,12 @@ proc check {} {
         set parasitics "placement estimate, clock wires as M5"
     }
 
-    # Collect the clock pins of registers and register files
-    #
-    # The timer counts only the read clock of a register file as a register
-    # clock, so the clock pins of the register files are added by instance.
-    set sinks [dict create]
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        dict set sinks [get_full_name $pin] $pin
-    }
+    # Collect the sinks of both clocks
+    set sinks [collect_sinks $clock]
     set macros 0
     foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        incr macros
-        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-            if {[get_property $pin is_clock] && $clock_name in [get_name [get_property $pin clocks]]} {
-                dict set sinks [get_full_name $pin] $pin
-            }
+        if {[[$inst getMaster] isBlock]} {
+            incr macros
         }
     }
     set macro_sinks 0
@@ -134,7 +177,12 @@ proc check {} {
     if {$macros > 0 && $macro_sinks == 0} {
         fail "no register-file clock pins among the [dict size $sinks] sinks of $clock_name"
     }
-    puts "clock_tree $corner: [dict size $sinks] sinks, $macro_sinks of them on $macros register files"
+    puts "clock_tree $corner: $clock_name [dict size $sinks] sinks, $macro_sinks of them on $macros register files"
+    set fabric_sinks [collect_sinks $fabric_clock]
+    if {[dict size $fabric_sinks] == 0} {
+        fail "no register clock pins on $fabric_clock_name"
+    }
+    puts "clock_tree $corner: $fabric_clock_name [dict size $fabric_sinks] sinks"
     puts "clock_tree $corner: parasitics by $parasitics"
 
     # Refuse an unbuilt tree
@@ -163,7 +211,7 @@ proc check {} {
                 dict set clock_nets [string map {\\ ""} [$net getName]] 1
             }
         }
-        dict for {name pin} $sinks {
+        dict for {name pin} [dict merge $sinks $fabric_sinks] {
             dict set clock_nets [string map {\\ ""} [get_full_name [get_nets -of_objects $pin]]] 1
         }
         set names [dict create]
@@ -196,27 +244,31 @@ proc check {} {
     }
 
     # Measure every sink's insertion delay
-    set arrivals {}
-    dict for {name pin} $sinks {
-        set late [get_property $pin arrival_max_rise]
-        set early [get_property $pin arrival_min_rise]
-        if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} {
-            fail "no clock arrival at $name"
-        }
-        lappend arrivals [list $name $early $late]
-    }
-    set by_late [lsort -real -index 2 $arrivals]
-    set by_early [lsort -real -index 1 $arrivals]
+    lassign [measure_arrivals $clock_name $sinks] by_early by_late
     set latest [lindex $by_late end]
     set earliest [lindex $by_early 0]
     set insertion [lindex $latest 2]
     set skew [expr {$insertion - [lindex $earliest 1]}]
 
     # Report the extremes
-    puts [format "clock_tree %s: earliest %.1f ps at %s" $corner [lindex $earliest 1] [lindex $earliest 0]]
+    puts [format "clock_tree %s: %s earliest %.1f ps at %s" $corner $clock_name [lindex $earliest 1] [lindex $earliest 0]]
     foreach entry [lrange [lreverse $by_late] 0 4] {
-        puts [format "clock_tree %s: late %.1f ps at %s" $corner [lindex $entry 2] [lindex $entry 0]]
+        puts [format "clock_tree %s: %s late %.1f ps at %s" $corner $clock_name [lindex $entry 2] [lindex $entry 0]]
     }
+
+    # Report the fabric tree beside it, with no bar
+    lassign [measure_arrivals $fabric_clock_name $fabric_sinks] by_early by_late
+    set fabric_latest [lindex $by_late end]
+    set fabric_earliest [lindex $by_early 0]
+    set fabric_spread [expr {[lindex $fabric_latest 2] - [lindex $fabric_earliest 1]}]
+    puts [format "clock_tree %s: %s earliest %.1f ps at %s" $corner $fabric_clock_name \
+        [lindex $fabric_earliest 1] [lindex $fabric_earliest 0]]
+    puts [format "clock_tree %s: %s latest %.1f ps at %s" $corner $fabric_clock_name \
+        [lindex $fabric_latest 2] [lindex $fabric_latest 0]]
+    puts [format "clock_tree %s: %s insertion %.1f ps, earliest %.1f ps, spread %.1f ps, %d sinks, no limit in the specification, reported only" \
+        $corner $fabric_clock_name [lindex $fabric_latest 2] [lindex $fabric_earliest 1] $fabric_spread [dict size $fabric_sinks]]
+
+    # Judge clk_core against its limits
     set figure [format "insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f), %d sinks" \
         $insertion $insertion_limit_ps $skew $skew_limit_ps [dict size $sinks]]
     if {$insertion > $insertion_limit_ps || $skew > $skew_limit_ps} {

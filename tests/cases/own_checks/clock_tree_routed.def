@@ -1,4 +1,4 @@
-# Small clock tree with a routed leaf net
+# Small clock trees with a routed core leaf net
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -13,21 +13,28 @@ ROW ROW_4 asap7sc7p5t 1080 2160 FS DO 100 BY 1 STEP 54 0 ;
 ROW ROW_5 asap7sc7p5t 1080 2430 N DO 100 BY 1 STEP 54 0 ;
 ROW ROW_6 asap7sc7p5t 1080 2700 FS DO 100 BY 1 STEP 54 0 ;
 ROW ROW_7 asap7sc7p5t 1080 2970 N DO 100 BY 1 STEP 54 0 ;
-COMPONENTS 6 ;
+COMPONENTS 9 ;
     - clock_buffer BUFx4_ASAP7_75t_L + PLACED ( 1080 1080 ) FS ;
     - register_0 DFFHQNx1_ASAP7_75t_L + PLACED ( 2160 1080 ) FS ;
     - register_1 DFFHQNx1_ASAP7_75t_L + PLACED ( 3780 1350 ) N ;
     - register_2 DFFHQNx1_ASAP7_75t_L + PLACED ( 5400 1080 ) FS ;
     - register_3 DFFHQNx1_ASAP7_75t_L + PLACED ( 7020 1350 ) N ;
     - regfile fakeregfile_64x64 + FIXED ( 10800 1080 ) FS ;
+    - fabric_buffer BUFx4_ASAP7_75t_L + PLACED ( 1080 2160 ) FS ;
+    - fabric_register_0 DFFHQNx1_ASAP7_75t_L + PLACED ( 2160 2160 ) FS ;
+    - fabric_register_1 DFFHQNx1_ASAP7_75t_L + PLACED ( 3780 2430 ) N ;
 END COMPONENTS
-PINS 1 ;
+PINS 2 ;
     - clk_core + NET clk_core + DIRECTION INPUT + USE CLOCK
       + PORT + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 0 1200 ) N ;
+    - clk_fabric + NET clk_fabric + DIRECTION INPUT + USE CLOCK
+      + PORT + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 0 2300 ) N ;
 END PINS
-NETS 2 ;
+NETS 4 ;
     - clk_core ( PIN clk_core ) ( clock_buffer A ) + USE CLOCK ;
     - clk_leaf ( clock_buffer Y ) ( register_0 CLK ) ( register_1 CLK ) ( register_2 CLK ) ( register_3 CLK ) ( regfile rclk ) ( regfile wclk ) + USE CLOCK
       + ROUTED M2 ( 1300 1215 ) ( 10800 * ) ;
+    - clk_fabric ( PIN clk_fabric ) ( fabric_buffer A ) + USE CLOCK ;
+    - fabric_leaf ( fabric_buffer Y ) ( fabric_register_0 CLK ) ( fabric_register_1 CLK ) + USE CLOCK ;
 END NETS
 END DESIGN

@@ -1,4 +1,4 @@
-# Clock port on the registers, no tree
+# Core clock port on the registers, no core tree
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -13,18 +13,25 @@ ROW ROW_4 asap7sc7p5t 1080 2160 FS DO 100 BY 1 STEP 54 0 ;
 ROW ROW_5 asap7sc7p5t 1080 2430 N DO 100 BY 1 STEP 54 0 ;
 ROW ROW_6 asap7sc7p5t 1080 2700 FS DO 100 BY 1 STEP 54 0 ;
 ROW ROW_7 asap7sc7p5t 1080 2970 N DO 100 BY 1 STEP 54 0 ;
-COMPONENTS 5 ;
+COMPONENTS 8 ;
     - register_0 DFFHQNx1_ASAP7_75t_L + PLACED ( 2160 1080 ) FS ;
     - register_1 DFFHQNx1_ASAP7_75t_L + PLACED ( 3780 1350 ) N ;
     - register_2 DFFHQNx1_ASAP7_75t_L + PLACED ( 5400 1080 ) FS ;
     - register_3 DFFHQNx1_ASAP7_75t_L + PLACED ( 7020 1350 ) N ;
     - regfile fakeregfile_64x64 + FIXED ( 10800 1080 ) FS ;
+    - fabric_buffer BUFx4_ASAP7_75t_L + PLACED ( 1080 2160 ) FS ;
+    - fabric_register_0 DFFHQNx1_ASAP7_75t_L + PLACED ( 2160 2160 ) FS ;
+    - fabric_register_1 DFFHQNx1_ASAP7_75t_L + PLACED ( 3780 2430 ) N ;
 END COMPONENTS
-PINS 1 ;
+PINS 2 ;
     - clk_core + NET clk_core + DIRECTION INPUT + USE CLOCK
       + PORT + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 0 1200 ) N ;
+    - clk_fabric + NET clk_fabric + DIRECTION INPUT + USE CLOCK
+      + PORT + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 0 2300 ) N ;
 END PINS
-NETS 1 ;
+NETS 3 ;
     - clk_core ( PIN clk_core ) ( register_0 CLK ) ( register_1 CLK ) ( register_2 CLK ) ( register_3 CLK ) ( regfile rclk ) ( regfile wclk ) + USE CLOCK ;
+    - clk_fabric ( PIN clk_fabric ) ( fabric_buffer A ) + USE CLOCK ;
+    - fabric_leaf ( fabric_buffer Y ) ( fabric_register_0 CLK ) ( fabric_register_1 CLK ) + USE CLOCK ;
 END NETS
 END DESIGN

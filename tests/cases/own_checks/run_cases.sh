@@ -40,6 +40,12 @@ run_case slvt_at_limit "PASS slvt: 32.00%" \
 clock_case="CHECK_SDC=$cases/clock_tree_small.sdc CHECK_CORNER=SS"
 run_case clock_tree_small "PASS clock_tree SS:" \
     env $clock_case CHECK_DEF=$cases/clock_tree_small.def $OPENROAD scripts/clock_tree.tcl
+if grep -q "^clock_tree SS: clk_fabric insertion .* spread .* no limit in the specification, reported only" \
+    "$out_dir/clock_tree_small.log"; then
+    case_passed "case clock_tree_small_fabric: as expected, clk_fabric reported without a limit"
+else
+    case_failed "case clock_tree_small_fabric: no clk_fabric report in $out_dir/clock_tree_small.log"
+fi
 run_case clock_tree_tight_limit "FAIL clock_tree SS: insertion" \
     env $clock_case CHECK_INSERTION_PS=50 CHECK_DEF=$cases/clock_tree_small.def $OPENROAD scripts/clock_tree.tcl
 run_case clock_tree_loose_limit "FAIL clock_tree SS: CHECK_SKEW_PS = 90" \
@@ -48,8 +54,18 @@ run_case clock_tree_unbuilt "FAIL clock_tree SS: no clock tree" \
     env $clock_case CHECK_DEF=$cases/clock_tree_unbuilt.def $OPENROAD scripts/clock_tree.tcl
 run_case clock_tree_routed "FAIL clock_tree SS: the clock nets are routed" \
     env $clock_case CHECK_DEF=$cases/clock_tree_routed.def $OPENROAD scripts/clock_tree.tcl
-run_case clock_tree_partial_spef "FAIL clock_tree SS: 1 of 2 clock nets have no parasitics" \
+run_case clock_tree_partial_spef "FAIL clock_tree SS: 1 of 4 clock nets have no parasitics" \
     env $clock_case CHECK_DEF=$cases/clock_tree_small.def CHECK_SPEF=$cases/clock_tree_partial.spef \
     $OPENROAD scripts/clock_tree.tcl
+run_case clock_tree_no_fabric_clock "FAIL clock_tree SS: no clock clk_fabric in" \
+    env CHECK_SDC=$cases/clock_tree_core_only.sdc CHECK_CORNER=SS CHECK_DEF=$cases/clock_tree_small.def \
+    $OPENROAD scripts/clock_tree.tcl
+run_case clock_tree_fabric_cut "FAIL clock_tree SS: no register clock pins on clk_fabric" \
+    env $clock_case CHECK_DEF=$cases/clock_tree_fabric_cut.def $OPENROAD scripts/clock_tree.tcl
+for fault in constant stopped; do
+    run_case clock_tree_fabric_$fault "FAIL clock_tree SS: clk_fabric does not reach fabric_register_0/CLK" \
+        env CHECK_SDC=$cases/clock_tree_fabric_$fault.sdc CHECK_CORNER=SS CHECK_DEF=$cases/clock_tree_small.def \
+        $OPENROAD scripts/clock_tree.tcl
+done
 
 finish_cases
