@@ -44,14 +44,14 @@ check-slvt:
 # clock's reported beside them, one session a corner
 #
 # Arguments: the layout, then its parasitics or nothing. CLOCK_TREE_SKEW_PS
-# tightens the skew limit.
+# tightens the skew limit, and CLOCK_TREE_LIB_DIR gives a kit update's Liberty.
 define check_clock_tree
 	@echo "check: clock trees of $(1) at $(CLOCK_CORNERS)"
 	@mkdir -p $(CHECKS)/clock_tree
 	@failed=0; \
 	for corner in $(CLOCK_CORNERS); do \
 	    CHECK_DEF=$(1) CHECK_CORNER=$$corner $(if $(2),CHECK_SPEF=$(2)) $(if $(CLOCK_TREE_SKEW_PS),CHECK_SKEW_PS=$(CLOCK_TREE_SKEW_PS)) \
-	        $(OPENROAD) scripts/clock_tree.tcl > $(CHECKS)/clock_tree/$$corner.log 2>&1; \
+	        $(if $(CLOCK_TREE_LIB_DIR),CHECK_LIB_DIR=$(CLOCK_TREE_LIB_DIR)) $(OPENROAD) scripts/clock_tree.tcl > $(CHECKS)/clock_tree/$$corner.log 2>&1; \
 	    status=$$?; \
 	    grep "^clock_tree\|^PASS\|^FAIL" $(CHECKS)/clock_tree/$$corner.log; \
 	    if [ $$status -ne 0 ] || ! grep -q "^PASS clock_tree $$corner:" $(CHECKS)/clock_tree/$$corner.log; then \

@@ -1,7 +1,7 @@
 # Clock insertion delay and skew at one corner
 #
 # Usage: CHECK_DEF=LAYOUT.def CHECK_CORNER=SS|TT|FF [CHECK_SPEF=FILE.spef] [CHECK_SDC=FILE.sdc]
-#        [CHECK_INSERTION_PS=N] [CHECK_SKEW_PS=N] openroad -exit scripts/clock_tree.tcl
+#        [CHECK_LIB_DIR=DIR] [CHECK_INSERTION_PS=N] [CHECK_SKEW_PS=N] openroad -exit scripts/clock_tree.tcl
 
 # The specification's limits on clk_core. A run may tighten them, never loosen them.
 set insertion_limit_ps 380.0
@@ -105,6 +105,10 @@ proc check {} {
     # Silence the kit's warnings about timing groups from output pins, which the timer skips.
     suppress_message STA 1212
     set lib_dir $platform_dir/lib/NLDM
+    if {[info exists env(CHECK_LIB_DIR)]} {
+        set lib_dir $env(CHECK_LIB_DIR)
+    }
+    puts "clock_tree $corner: Liberty from $lib_dir"
     read_corner_liberty $lib_dir $corner
 
     # The register files have one typical view, which stands in at every corner.

@@ -67,5 +67,7 @@ for fault in constant stopped; do
         env CHECK_SDC=$cases/clock_tree_fabric_$fault.sdc CHECK_CORNER=SS CHECK_DEF=$cases/clock_tree_small.def \
         $OPENROAD scripts/clock_tree.tcl
 done
+run_case clock_tree_no_liberty "FAIL clock_tree SS: expected one AO LVT SS library" \
+    env $clock_case CHECK_LIB_DIR=$cases CHECK_DEF=$cases/clock_tree_small.def $OPENROAD scripts/clock_tree.tcl
 
 finish_cases
