@@ -248,7 +248,9 @@ These weaknesses stay listed. None is an open item of sign-off, and
   to the clock tree moves them too.
 * The power recovery slowed the clock buffers over the ``clk_fabric``
   registers as well, whose spread grew from 4.0 to 18.3 ps at SS in the
-  flow's report. The project's clock-tree check reads ``clk_core`` only.
+  flow's report. The project's clock-tree check reports it at every corner
+  (34.7 ps at SS by its own measure, run clock-fabric1) but sets no bar,
+  because the specification gives no limit for ``clk_fabric``.
 * After the kit-update ECO and the power recovery the encoder region is 56.1%
   dense (densest bin 64.8%). The 55% limit is held at placement (54.9%), for
   which it was set.

@@ -54,6 +54,32 @@ top balanced to the ECO's views must be balanced again to the recovered
 layout's. The ``clk_fabric`` registers' mean arrival is 120.4 ps at SS, with
 18.3 ps between the earliest and the latest (119.1 and 4.0 ps in the ECO).
 
+The clock-tree check reports ``clk_fabric`` beside ``clk_core`` at every
+corner. The specification sets no limit on ``clk_fabric``, so these figures
+are reported only and never fail the check. Run clock-fabric1 read the
+recovered layout and the 200G variant with the kit update's Liberty
+(``make check-clock-tree`` with ``CLOCK_TREE_LIB_DIR=build/kit/lib``):
+
+======  =================  ==============  ============  =============
+Corner  Layout             Earliest (ps)   Latest (ps)   Spread (ps)
+======  =================  ==============  ============  =============
+SS      400G recovered     103.3           138.0         34.7
+TT      400G recovered     74.4            97.3          22.9
+FF      400G recovered     58.3            76.4          18.1
+SS      200G variant       110.9           127.5         16.6
+TT      200G variant       81.0            96.4          15.4
+FF      200G variant       64.2            79.5          15.4
+======  =================  ==============  ============  =============
+
+The installed Liberty gave the same figures (run clock-fabric2). As for
+``clk_core``'s skew, the spread runs from the earliest early arrival to the
+latest late arrival over every register clock pin of the clock, the scan
+lockup latches included, with no derates. Even without derates the timer's
+early and late arrivals at one register differ (by 14.1 ps at the latest
+``clk_fabric`` register of the recovered layout at SS), so this spread is
+wider than the flow's 18.3 ps, which is taken between the mean arrivals of
+the rising-edge flip-flops.
+
 A single latency used at every corner would hide hold failures at FF, so the
 DSP must time its side with the arrival of each corner.
 

@@ -386,7 +386,9 @@ Check                        Target
 ===========================  =============================================
 Scan shift simulation        A pattern flushes through every chain
 Four-state simulation        No port unknown after either reset
-Clock tree                   Insertion at most 380 ps, skew at most 60 ps
+Clock tree                   ``clk_core`` insertion at most 380 ps, skew
+                             at most 60 ps. ``clk_fabric`` reported only,
+                             because no limit applies to it
 SLVT share                   At most 32% of instances
 Starting utilization         58% at 1.5:1
 Floorplan and scan targets   Pin sides, macro rows and orientation,
