@@ -38,3 +38,74 @@ $(REVB_DESIGN): $(REVB)/src.sha256
 # Every bench run of the patched bench in the four-state simulator
 revb-sim: $(REVB_DESIGN)
 	@$(MAKE) --no-print-directory sim SIM_DESIGN=$(REVB_DESIGN) SIM_DIR=$(REVB)/sim
+
+# Synthesis of the patched RTL with the kit update, in build/revb/synth: the
+# netlist that the ECO takes its new logic from and that equivalence starts at
+REVB_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REVB_DESIGN)"))["files"]))')
+
+.PHONY: revb-synth
+revb-synth: $(REVB_DESIGN) kit-update
+	@$(MAKE) --no-print-directory FLOW=$(REVB) FLOW_KIT=$(KIT) FLOW_RTL="$(REVB_RTL)" $(REVB)/synth/fxo.v
+
+# Derivation of the change
+#
+# The points that differ are found on random values of every register and
+# input, plus every point that reads a new register, whose change can hide
+# behind a rare decode (a read of one register address). Each is given the
+# patched netlist's whole logic, down to registers and inputs, and the
+# changed netlist is read back and held to the patched netlist on the same
+# values. The proof of the ECO layout's netlist follows in revb-equivalence.
+REVB_KIT_SS = $(foreach group,$(KIT_GROUPS),$(foreach vt,$(KIT_LOADED_VTS),\
+    $(firstword $(sort $(wildcard $(KIT_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))))
+REVB_FLOP := SDFHx1_ASAP7_75t_R
+REVB_CHAIN_GROWTH := 5
+
+$(REVB)/derive/inputs.sha256: FLOW_INPUTS = $(RECOVERY)/final/fxo.v $(RECOVERY)/final/fxo.def $(REVB)/synth/fxo.v \
+    $(FLOW)/stitch/chains.txt eco/revb_derive.py
+$(REVB)/derive/inputs.sha256: $(RECOVERY)/final/fxo.odb revb-synth
+
+$(REVB)/%/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(FLOW_INPUTS)); echo "REVB_FLOP=$(REVB_FLOP) REVB_CHAIN_GROWTH=$(REVB_CHAIN_GROWTH)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(REVB)/derive/changes.json: $(REVB)/derive/inputs.sha256
+	@echo "revb: deriving the change from $(REVB)/synth/fxo.v onto $(RECOVERY)/final/fxo.v"
+	@python3 eco/revb_derive.py --routed $(RECOVERY)/final/fxo.v --routed-def $(RECOVERY)/final/fxo.def \
+	    --patched $(REVB)/synth/fxo.v --chains $(FLOW)/stitch/chains.txt --liberty $(REVB_KIT_SS) \
+	    --macro-models $(MACRO_MODELS) --flop-master $(REVB_FLOP) --chain-growth $(REVB_CHAIN_GROWTH) \
+	    --out $(@D) > $(@D)/derive.log 2>&1 || { tail -20 $(@D)/derive.log; exit 1; }
+	@grep -v "^derive: scan:" $(@D)/derive.log | tail -11
+
+.PHONY: revb-derive
+revb-derive: $(REVB)/derive/changes.json
+
+# ECO on the routed database of the recovered layout, at the raised capacitance
+$(REVB)/route/inputs.sha256: FLOW_INPUTS = $(RECOVERY)/route/fxo.odb $(REVB)/derive/changes.json $(RECOVERY_ACTIVITY) \
+    eco/revb.tcl eco/common.tcl tools/layout_hooks.tcl $(BACKEND_SETUP) $(KIT)/ban_list.txt $(KIT)/rcx_patterns.rules \
+    $(KIT)/setRC.tcl $(KIT)/lib/liberty_SS.txt
+$(REVB)/final/inputs.sha256: FLOW_INPUTS = $(REVB)/route/fxo.odb flow/finish.tcl flow/finish_gds.py $(BACKEND_SETUP)
+$(REVB)/views/inputs.sha256: FLOW_INPUTS = $(REVB)/final/fxo.odb flow/views.tcl $(BACKEND_SETUP)
+
+$(REVB)/route/inputs.sha256: $(RECOVERY)/route/fxo.odb $(REVB)/derive/changes.json $(RECOVERY_ACTIVITY) kit-update
+$(REVB)/final/inputs.sha256: $(REVB)/route/fxo.odb
+$(REVB)/views/inputs.sha256: $(REVB)/final/fxo.odb
+
+$(REVB)/route/fxo.odb $(REVB)/final/fxo.odb $(REVB)/views/fxo.lef: FLOW_THREADS = $(BACKEND_THREADS)
+
+.PHONY: revb revb-route
+revb: $(REVB)/final/fxo.odb
+revb-route: $(REVB)/route/fxo.odb
+
+$(REVB)/route/fxo.odb: $(REVB)/route/inputs.sha256
+	@echo "revb: functional ECO on $(RECOVERY)/route/fxo.odb"
+	@start=$$(date +%s); \
+	$(ECO_ENV) ECO_KIT=$(KIT) REVB_CHANGES=$(REVB)/derive/changes.json POWER_ACTIVITY=$(RECOVERY_ACTIVITY) \
+	    POWER_SCOPE=$(RECOVERY_SCOPE) FLOW_DB=$(RECOVERY)/route/fxo.odb FLOW_OUT=$(REVB)/route $(LAYOUT) eco/revb.tcl \
+	    > $(REVB)/route/revb.log 2>&1 || { tail -20 $(REVB)/route/revb.log; exit 1; }; \
+	echo "revb: took $$(( $$(date +%s) - start )) s"
+	@cat $(REVB)/route/summary.txt
+
+# Netlist, parasitics, GDS and reports at the raised capacitance
+$(REVB)/final/fxo.odb: $(REVB)/final/inputs.sha256
+	$(call finish_layout,$(REVB)/route/fxo.odb,$(REVB)/final,$(ECO_ENV))

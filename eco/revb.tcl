@@ -1,0 +1,171 @@
+# Revision B on the recovered layout
+
+package require json
+source flow/backend_settings.tcl
+source eco/common.tcl
+source $env(FLOW_HOOKS)
+set out $env(FLOW_OUT)
+set kit $env(ECO_KIT)
+set summary [open $out/summary.txt w]
+
+# Slack that the repair aims for on the changed logic, in ps, as in the
+# power recovery: the router reads setup a few ps below sign-off
+set revb_setup_margin 17.5
+set revb_hold_margin 9.5
+
+# Read the recovered layout with the kit update's Liberty and layer RC
+read_db $env(FLOW_DB)
+set ::clock_tree_built 1
+read_scenes {func shift} {SS TT FF}
+source $layer_rc
+reread_modes {func shift}
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Bar the banned cells, and keep the logic of every repair as it is
+set banned [lmap entry [read_list $kit/ban_list.txt] {lindex $entry 0}]
+set_dont_use [concat $backend_dont_use $banned]
+keep_logic
+count "banned cells listed" [llength $banned]
+record_start
+
+# Time on extracted wires, and price the recovered layout's workload activity,
+# which the new nets lack
+extract_parasitics -for_timing -ext_model_file $rc_rules
+read_saif -scope $env(POWER_SCOPE) $env(POWER_ACTIVITY)
+report_step start
+
+# Take the fill out and open the routes for changes
+remove_fillers
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set strips [add_pin_strips]
+global_route -start_incremental
+
+# Apply the derived change: new nets and cells, reconnected pins, removed cells
+set channel [open $env(REVB_CHANGES)]
+set changes [json::json2dict [read $channel]]
+close $channel
+set touched [dict create]
+proc find_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        error "no net $name"
+    }
+    dict set ::touched $name $net
+    return $net
+}
+
+foreach name [dict get $changes new_nets] {
+    odb::dbNet_create $block $name
+}
+
+set added {}
+foreach cell [dict get $changes add] {
+    set master [$db findMaster [dict get $cell master]]
+    if {$master eq "NULL"} {
+        error "no master [dict get $cell master]"
+    }
+    set inst [odb::dbInst_create $block $master [dict get $cell name]]
+    lassign [dict get $cell place] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict for {pin net} [dict get $cell pins] {
+        [$inst findITerm $pin] connect [find_net $net]
+    }
+    lappend added $inst
+}
+count "cells added by the change" [llength $added]
+
+foreach entry [dict get $changes reconnect] {
+    lassign $entry name pin net
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "no instance $name"
+    }
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+        dict set touched [[$iterm getNet] getName] [$iterm getNet]
+    }
+    $iterm disconnect
+    $iterm connect [find_net $net]
+}
+count "pins reconnected" [llength [dict get $changes reconnect]]
+
+# Remove the cells that drive nothing, and the nets that they leave empty
+foreach name [dict get $changes remove] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "no instance $name"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+    odb::dbInst_destroy $inst
+}
+count "cells removed by the change" [llength [dict get $changes remove]]
+set emptied 0
+dict for {name net} $touched {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        dict unset touched $name
+        incr emptied
+    }
+}
+count "nets left empty and removed" $emptied
+
+# Place the new cells in free sites beside their logic, every other cell locked
+legalize_only $added
+global_connect
+
+# Route the changed nets again
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $out/drc_change.rpt -verbose 1
+count "nets routed again" [dict size $touched]
+
+extract_parasitics -for_timing -ext_model_file $rc_rules
+report_step changed
+
+# Repair on the extracted wires, with every cell and net outside the change
+# kept, so that only the new cells are sized and only the changed nets buffered
+set kept 0
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $added $inst] < 0 && [[$inst getMaster] getType] eq "CORE"} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && ![$net isSpecial]} {
+        $net setDoNotTouch 1
+    }
+}
+count "cells kept from the repair" $kept
+repair_extracted_wires $rc_rules $revb_setup_margin $revb_hold_margin
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+report_step repaired
+
+# Fill the rows, check the rules and antennas, and count the change
+finish_rows $out $strips
+report_change
+
+# Save before extraction, which drops the router's patches from the session
+write_db $out/fxo.odb
+write_def $out/fxo.def
+
+extract_parasitics -for_timing -ext_model_file $rc_rules
+report_step final
+report_cell_use final $summary
+close $summary
