@@ -61,6 +61,7 @@ SIM_DIR = build/sim$(if $(filter design.json,$(SIM_DESIGN)),,/$(basename $(notdi
 BENCH_FILES = $(shell python3 -c 'import json; b = json.load(open("$(SIM_DESIGN)"))["bench"]; print(" ".join(b["files"][:-1]))')
 BENCH_TOP_FILE = $(shell python3 -c 'import json; print(json.load(open("$(SIM_DESIGN)"))["bench"]["files"][-1])')
 BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(SIM_DESIGN)"))["bench"]["top"])')
+BENCH_INCLUDES = $(shell python3 -c 'import json; print(" ".join("-I " + p for p in json.load(open("$(SIM_DESIGN)"))["bench"]["inc"]))')
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))')
 BENCH_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["files"]))')
 BENCH_DEFINES = $(shell python3 -c 'import json; d = json.load(open("$(SIM_DESIGN)")); print(" ".join(dict.fromkeys((d.get("defines") or []) + (d["bench"].get("defines") or []))))')
@@ -72,7 +73,7 @@ sim:
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	    name=$${run#+test=}; \
-	    $(SIMULATE) -f $(SIM_DIR)/files.f -I tb --top $(BENCH_TOP) $$run > $(SIM_DIR)/$$name.log 2>&1; \
+	    $(SIMULATE) -f $(SIM_DIR)/files.f $(BENCH_INCLUDES) --top $(BENCH_TOP) $$run > $(SIM_DIR)/$$name.log 2>&1; \
 	    if [ $$? -eq 0 ] && tail -1 $(SIM_DIR)/$$name.log | grep -qx "BENCH PASS"; then \
 	        echo "sim: $$name passed"; \
 	    else \
