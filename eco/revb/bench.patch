@@ -295,7 +295,7 @@ diff -ru a/tb/fxo_tb_runs.svh b/tb/fxo_tb_runs.svh
              used_offsets.push_back(first_offset);
          end
 +        sticky_dont_care = '0;
-+        run_loss_disable(LANES / 2 + 1);
++        run_loss_disable(LANES / 2 + 1, 1);
  
          // Below 16 streams, give every stream the offsets that it has not had yet
          if (LANES < MARKER_LANES) begin
@@ -320,7 +320,7 @@ diff -ru a/tb/fxo_tb_runs.svh b/tb/fxo_tb_runs.svh
          wait_aligned(9000, "lanes enabled after core reset");
          wait_intervals(1);
          check_status("lanes enabled after core reset");
-+        run_loss_core_reset(3, 10 % LANES);
++        run_loss_core_reset(3, 10 % LANES, 5);
      endtask
  
      // Wait until otu_ready falls again, as it does once the FIFO is full
@@ -383,7 +383,7 @@ diff -ru a/tb/fxo_tb_runs.svh b/tb/fxo_tb_runs.svh
          ahb_write(ADDR_TX_MAP_LO, map_low(DEFAULT_MAP));
          ahb_write(ADDR_TX_MAP_HI, map_high(DEFAULT_MAP));
          ahb_write(ADDR_RX_MAP_LO, map_low(DEFAULT_MAP));
-@@ -857,3 +880,367 @@
+@@ -857,3 +880,389 @@
          end
          check_status("after a fabric reset");
      endtask
@@ -542,8 +542,26 @@ diff -ru a/tb/fxo_tb_runs.svh b/tb/fxo_tb_runs.svh
 +        config_write_between(ADDR_MARKER_CFG, 32'h33);
 +    endtask
 +
-+    // A stream disabled after two bad markers drops its run
-+    task automatic run_loss_disable(int stream);
++    // Wait until the lock model has a stream locked, and give the run that
++    // follows the markers after the one that locked it
++    task automatic wait_stream_locked(int stream, string where, output longint next_interval);
++        longint waited;
++        waited = 0;
++        while (!lock.is_locked(stream) && waited < 4 * INTERVAL_CYCLES) begin
++            @(core_tick);
++            waited++;
++        end
++        if (!lock.is_locked(stream)) begin
++            board.fail($sformatf("%s: the lock model has stream %0d unlocked", where, stream), "bench");
++        end
++        next_interval = tx.interval_global + 1;
++        $display("%s: stream %0d locks at cycle %0d", where, stream, core_cycle);
++    endtask
++
++    // A stream disabled after two bad markers drops its run. Another stream
++    // stays disabled while it relocks, so that no alignment round takes in
++    // the bad markers that follow its lock.
++    task automatic run_loss_disable(int stream, int parked);
 +        longint first;
 +        config_write_between(ADDR_MARKER_CFG, 32'h33);
 +        first = tx.interval_global + 2;
@@ -558,25 +576,27 @@ diff -ru a/tb/fxo_tb_runs.svh b/tb/fxo_tb_runs.svh
 +        // Whether a disable sets LOCK_LOST is not stated, so that bit is not judged here
 +        rx.allow_disturbance = 1'b1;
 +        sticky_dont_care = STICKY_LOCK_LOST;
-+        config_write_between(ADDR_RX_LANE_EN, LANE_BITS & ~(32'h1 << stream));
++        config_write_between(ADDR_RX_LANE_EN, LANE_BITS & ~(32'h1 << stream) & ~(32'h1 << parked));
 +        check_status($sformatf("stream %0d disabled during its run", stream));
-+        config_write_between(ADDR_RX_LANE_EN, LANE_BITS);
++        config_write_between(ADDR_RX_LANE_EN, LANE_BITS & ~(32'h1 << parked));
 +        rx.allow_disturbance = 1'b0;
-+        realign_and_clear($sformatf("stream %0d enabled again", stream));
 +
-+        // Two more bad markers and a good one keep the lock
-+        first = tx.interval_global + 2;
++        // The two markers after the lock are bad, and then one is good
++        wait_stream_locked(stream, "stream enabled again", first);
 +        channel.damage_marker(stream, first, bad_marker_mask());
 +        channel.damage_marker(stream, first + 1, bad_marker_mask());
 +        for (int k = 0; k < 3; k++) begin
 +            wait_markers_passed(first + k);
 +            check_status($sformatf("stream %0d enabled again, interval %0d of a new run", stream, k + 1));
 +        end
++        config_write_between(ADDR_RX_LANE_EN, LANE_BITS);
++        realign_and_clear($sformatf("streams %0d and %0d enabled", stream, parked));
 +    endtask
 +
 +    // A core reset after one bad marker at LOSS 2: the run starts from zero
-+    // and the core takes LOSS 2 again from the fabric
-+    task automatic run_loss_core_reset(int stream, int other);
++    // and the core takes LOSS 2 again from the fabric. One stream stays
++    // disabled until the runs after the reset are over, as above.
++    task automatic run_loss_core_reset(int stream, int other, int parked);
 +        longint first;
 +        config_write_between(ADDR_MARKER_CFG, 32'h23);
 +        first = tx.interval_global + 2;
@@ -584,13 +604,13 @@ diff -ru a/tb/fxo_tb_runs.svh b/tb/fxo_tb_runs.svh
 +        $display("loss: LOSS 2, stream %0d gets a bad marker in interval %0d, then the core is reset", stream, first);
 +        wait_markers_passed(first);
 +        check_status($sformatf("LOSS 2, stream %0d, one bad marker", stream));
++        rx.allow_disturbance = 1'b1;
++        config_write_between(ADDR_RX_LANE_EN, LANE_BITS & ~(32'h1 << parked));
++        rx.allow_disturbance = 1'b0;
 +        wait_quiet(20, 260);
 +        core_reset(60);
-+        wait_aligned(12000, "core reset during a run");
-+        wait_intervals(1);
-+        check_status("core reset during a run");
 +
-+        first = tx.interval_global + 2;
++        wait_stream_locked(stream, "core reset during a run", first);
 +        channel.damage_marker(stream, first, bad_marker_mask());
 +        channel.damage_marker(other, first, bad_marker_mask());
 +        channel.damage_marker(other, first + 1, bad_marker_mask());
@@ -599,6 +619,8 @@ diff -ru a/tb/fxo_tb_runs.svh b/tb/fxo_tb_runs.svh
 +        check_status($sformatf("after the core reset, stream %0d starts a new run", stream));
 +        wait_markers_passed(first + 1);
 +        check_status($sformatf("after the core reset, stream %0d loses lock at LOSS 2", other));
++        wait_markers_passed(first + 3);
++        config_write_between(ADDR_RX_LANE_EN, LANE_BITS);
 +        realign_and_clear("core reset during a run, relock");
 +        config_write_between(ADDR_MARKER_CFG, 32'h33);
 +    endtask
