@@ -20,8 +20,8 @@ $(ECO)/final/inputs.sha256: $(ECO)/route/fxo.odb
 
 $(ECO)/%/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(FLOW_INPUTS)); echo "CW_LANES=$(CW_LANES)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; { sha256sum $(sort $(FLOW_INPUTS)); echo "CW_LANES=$(CW_LANES)"; } > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ECO)/route/fxo.odb $(ECO)/final/fxo.odb: FLOW_THREADS = $(BACKEND_THREADS)
 

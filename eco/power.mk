@@ -34,8 +34,8 @@ $(RECOVERY)/views/inputs.sha256: $(RECOVERY)/final/fxo.odb
 
 $(RECOVERY)/%/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(FLOW_INPUTS)); echo "CW_LANES=$(CW_LANES)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; { sha256sum $(sort $(FLOW_INPUTS)); echo "CW_LANES=$(CW_LANES)"; } > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(RECOVERY)/route/fxo.odb $(RECOVERY)/final/fxo.odb $(RECOVERY)/views/fxo.lef: FLOW_THREADS = $(BACKEND_THREADS)
 

@@ -61,6 +61,8 @@ flow-pictures: $(FLOW)/floorplan/fxo.png $(FLOW)/place/fxo.png
 #
 # Each stage reruns when the content of its inputs changes. The stamp below is
 # rewritten only when their hashes differ, so dates alone never start a stage.
+# Each shell hashes into a file of its own, because the own checks of several
+# layouts can hash the same stages at once.
 $(FLOW)/synth/inputs.sha256: FLOW_INPUTS = $(FLOW_RTL) tools/synth.tcl $(FLOW_SDC) $(FLOW_KIT_FILES)
 $(FLOW)/floorplan/inputs.sha256: FLOW_INPUTS = $(FLOW)/synth/fxo.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(FLOW_SETUP)
 $(FLOW)/scan/inputs.sha256: FLOW_INPUTS = $(FLOW)/floorplan/fxo.odb flow/scan_swap.tcl $(FLOW_SETUP)
@@ -75,8 +77,8 @@ $(FLOW)/place/inputs.sha256: $(FLOW)/pdn/fxo.odb
 
 $(FLOW)/%/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(FLOW_INPUTS)); printf '%s\n' $(FLOW_KEYS); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; { sha256sum $(sort $(FLOW_INPUTS)); printf '%s\n' $(FLOW_KEYS); } > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # Synthesis
 $(FLOW)/synth/fxo.v: $(FLOW)/synth/inputs.sha256
