@@ -14,8 +14,10 @@ VARIANT_200G := FLOW=build/fxo_200g CW_LANES=2 FLOW_TOP=fxo_200g FLOW_DEFINES=FX
     FEED_LATTICE="$(VARIANT_FEED_LATTICE)" \
     EQUIVALENCE_OUT=build/equivalence/fxo_200g SIGNOFF_CONFIG=signoff/fxo_200g.toml
 
-fxo_200g-%: FORCE
-	@$(MAKE) --no-print-directory $(VARIANT_200G) $*
+# Bring the kit up to date here, and let the variant's make only read it, so
+# that a parallel build of both blocks writes the kit in one process.
+fxo_200g-%: kit-update FORCE
+	@$(MAKE) --no-print-directory $(VARIANT_200G) KIT_READ_ONLY=1 $*
 
 VARIANT_FLOW := build/fxo_200g
 VARIANT_PIN_ORDER := doc/fxo_200g_pin_order.csv
@@ -36,7 +38,7 @@ fxo_200g-pin-order: fxo_200g-flow-final
 # scan shift, banned instances and the pin order
 check-own-200g: fxo_200g-flow-final
 	@status=0; \
-	$(MAKE) --no-print-directory $(VARIANT_200G) check-xstate check-slvt check-clock-tree flow-check scan-shift \
+	$(MAKE) --no-print-directory $(VARIANT_200G) KIT_READ_ONLY=1 check-xstate check-slvt check-clock-tree flow-check scan-shift \
 	    CHECKS=build/checks-200g XSTATE_NETLIST=$(VARIANT_FLOW)/final/fxo.v SLVT_DEF=$(VARIANT_FLOW)/final/fxo.def \
 	    CLOCK_TREE_DEF=$(VARIANT_FLOW)/final/fxo.def CLOCK_TREE_SPEF=$(VARIANT_FLOW)/final/fxo_SS.spef || status=1; \
 	$(MAKE) --no-print-directory fxo_200g-banned-count || status=1; \
