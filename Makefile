@@ -32,7 +32,8 @@ help:
 	@echo "make sim           every bench run in the four-state simulator"
 	@echo "make equivalence   prove the synthesized netlist equal to the RTL"
 	@echo "make early         sign-off of constraints and taps on the placed design"
-	@echo "make signoff       rebuild the 400G block, its ECO, its power recovery and the 200G variant, sign off each, run the own checks"
+	@echo "make -j 12 signoff rebuild the 400G block, its ECO, its power recovery and the 200G variant side by side,"
+	@echo "                   sign off each as its layout is done, one at a time, run the own checks and the views"
 	@echo "make eco           kit-update ECO on the frozen routed layout"
 	@echo "make recovery      power recovery on the routed kit-update ECO, in build/power"
 	@echo "make check-own-recovery  the project's own checks on the recovered layout"
@@ -99,25 +100,112 @@ early: $(FLOW)/place/fxo.odb
 # Hand-off views of the 400G block, from the recovered layout
 views: recovery-views
 
-# Rebuild the frozen design, its ECO, the ECO's power recovery and the 200G
-# variant to GDS, then the whole sign-off of each, one at a time, the
-# project's own checks on every layout, and the hand-off views of the
-# recovered 400G layout and of the variant. SIGNOFF_FLAGS=--release holds
-# every sign-off to the release bars. Run it without -j: the two layouts'
-# builds both make the kit update, which one make call must build alone.
+# Whole sign-off of every configuration
+#
+# make -j 12 signoff builds the kit update, then the layouts side by side, and
+# starts each configuration's sign-off and own checks as soon as its layout is
+# routed. Sign-offs run one at a time under SIGNOFF_LOCK, because one sign-off
+# of the 400G layout can take most of the machine's memory, and the own checks
+# of one layout at a time under SIGNOFF_CHECKS_LOCK. A part that waits for a
+# lock holds a job slot but no core, so the 12 slots cover five sign-offs and
+# five own checks waiting or running beside the two layout chains.
+#
+# Cores: a sign-off that starts while a layout still builds gets
+# SIGNOFF_JOBS_BESIDE_LAYOUT = 7, the layout's back end keeps its 6 threads
+# (fixed, so that layouts repeat) and the own checks take about 2. Once every
+# layout is routed, a sign-off gets SIGNOFF_JOBS = 13.
+#
+# Each part records its result in SIGNOFF_RESULTS, a failing part stops none
+# of the others, and the summary at the end prints every part's result and
+# fails if any part failed or did not run. SIGNOFF_FLAGS=--release holds
+# every sign-off to the release bars.
+SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
-signoff: $(FLOW)/final/fxo.odb $(ECO)/final/fxo.odb $(RECOVERY)/final/fxo.odb fxo_200g-flow-final
+SIGNOFF_JOBS ?= 13
+SIGNOFF_JOBS_BESIDE_LAYOUT ?= 7
+SIGNOFF_LOCK ?= build/signoff.lock
+SIGNOFF_CHECKS_LOCK ?= build/signoff-checks.lock
+SIGNOFF_RESULTS := build/signoff-results
+
+# Configurations, each with its sign-off configuration, its routed layout and
+# its own checks
+SIGNOFF_NAMES := fxo_200g fxo fxo-eco fxo-power
+
+signoff_config_fxo_200g := $(VARIANT_SIGNOFF_CONFIG)
+signoff_layout_fxo_200g := fxo_200g-flow-final
+signoff_checks_fxo_200g := check-own-200g
+
+signoff_config_fxo := $(SIGNOFF_CONFIG)
+signoff_layout_fxo := $(FLOW)/final/fxo.odb
+signoff_checks_fxo := check-own
+
+signoff_config_fxo-eco := $(ECO_SIGNOFF_CONFIG)
+signoff_layout_fxo-eco := $(ECO)/final/fxo.odb
+signoff_checks_fxo-eco := check-own-eco
+
+signoff_config_fxo-power := $(RECOVERY_SIGNOFF_CONFIG)
+signoff_layout_fxo-power := $(RECOVERY)/final/fxo.odb
+signoff_checks_fxo-power := check-own-recovery
+
+# Hand-off views, each after the sign-off whose reports it copies
+SIGNOFF_VIEWS := views views-200g
+signoff_after_views := fxo-power
+signoff_after_views-200g := fxo_200g
+
+SIGNOFF_PARTS := $(addprefix signoff-run-,$(SIGNOFF_NAMES)) $(addprefix signoff-checks-,$(SIGNOFF_NAMES)) \
+    $(addprefix signoff-,$(SIGNOFF_VIEWS))
+SIGNOFF_LAYOUTS := $(foreach name,$(SIGNOFF_NAMES),$(signoff_layout_$(name)))
+
+.PHONY: signoff signoff-layouts $(SIGNOFF_PARTS)
+
+signoff: kit-update
+	@rm -rf $(SIGNOFF_RESULTS) && mkdir -p $(SIGNOFF_RESULTS) && date +%s > $(SIGNOFF_RESULTS)/start
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory check-own || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory check-own-eco || status=1; \
-	signoff run $(RECOVERY_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory check-own-recovery || status=1; \
-	signoff run $(VARIANT_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory check-own-200g || status=1; \
-	$(MAKE) --no-print-directory views views-200g || status=1; \
+	$(MAKE) --no-print-directory --keep-going --output-sync=target KIT_READ_ONLY=1 signoff-layouts $(SIGNOFF_PARTS) \
+	    || status=1; \
+	begin=$$(cat $(SIGNOFF_RESULTS)/start 2>/dev/null || date +%s); \
+	for part in $(SIGNOFF_PARTS); do \
+	    if read result start end 2>/dev/null < $(SIGNOFF_RESULTS)/$$part; then \
+	        printf 'signoff: %-26s %s, %d s from %d s\n' $$part $$result $$(( end - start )) $$(( start - begin )); \
+	        test $$result = PASS || status=1; \
+	    else \
+	        printf 'signoff: %-26s NOT RUN, a step that it needs failed\n' $$part; status=1; \
+	    fi; \
+	done; \
+	echo "signoff: took $$(( $$(date +%s) - begin )) s"; \
 	exit $$status
+
+# Prerequisites of the parts
+$(foreach name,$(SIGNOFF_NAMES),$(eval signoff-run-$(name) signoff-checks-$(name): $(signoff_layout_$(name))))
+$(foreach view,$(SIGNOFF_VIEWS),$(eval signoff-$(view): signoff-run-$(signoff_after_$(view))))
+
+# Run one part, write its result with its start and end, and exit 0 so that
+# make goes on with the others. Arguments: the lock that the part must hold,
+# or nothing, and its command.
+define signoff_part
+	@mkdir -p $(SIGNOFF_RESULTS); \
+	$(if $(1),exec 9> $(1); flock 9;) \
+	start=$$(date +%s); \
+	if $(2); then result=PASS; else result=FAIL; fi; \
+	echo "$$result $$start $$(date +%s)" > $(SIGNOFF_RESULTS)/$@; \
+	echo "signoff: $@ $$result"
+endef
+
+# Every layout routed: the sign-offs that start after this take more cores
+signoff-layouts: $(SIGNOFF_LAYOUTS)
+	@mkdir -p $(SIGNOFF_RESULTS) && touch $(SIGNOFF_RESULTS)/layouts-done
+
+SIGNOFF_RUN = $(SIGNOFF) run $(signoff_config_$*) $(SIGNOFF_FLAGS) \
+    -j $$(test -e $(SIGNOFF_RESULTS)/layouts-done && echo $(SIGNOFF_JOBS) || echo $(SIGNOFF_JOBS_BESIDE_LAYOUT))
+
+$(addprefix signoff-run-,$(SIGNOFF_NAMES)): signoff-run-%:
+	$(call signoff_part,$(SIGNOFF_LOCK),$(SIGNOFF_RUN))
+
+$(addprefix signoff-checks-,$(SIGNOFF_NAMES)): signoff-checks-%:
+	$(call signoff_part,$(SIGNOFF_CHECKS_LOCK),$(MAKE) --no-print-directory $(signoff_checks_$*))
+
+$(addprefix signoff-,$(SIGNOFF_VIEWS)): signoff-%:
+	$(call signoff_part,,$(MAKE) --no-print-directory $*)
 
 # Small pictures of the frozen, ECO and recovered layouts and of the variant;
 # the README shows the recovered layout's

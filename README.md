@@ -74,7 +74,7 @@ built under `build/`.
 | Command | Result |
 |---|---|
 | `make ci` | the test command that CI runs (`.ci/run`), in lanes for the 400G block, its ECO and recovery, and the 200G variant |
-| `make signoff` | the 400G frozen design, its ECO, the power recovery and the 200G variant rebuilt to GDS, the whole sign-off of each in turn (`signoff/fxo.toml`, `signoff/fxo_eco.toml`, `signoff/fxo_power.toml`, `signoff/fxo_200g.toml`), the own checks and both hand-offs |
+| `make -j 12 signoff` | the 400G frozen design, its ECO, the power recovery and the 200G variant rebuilt to GDS side by side, the whole sign-off of each as soon as its layout is done and one at a time (`signoff/fxo.toml`, `signoff/fxo_eco.toml`, `signoff/fxo_power.toml`, `signoff/fxo_200g.toml`), the own checks and both hand-offs |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars |
 | `make recovery`, `make check-own-recovery` | the power recovery in `build/power`, and the project's own checks on it |
 | `make power-eco`, `make power-recovery` | the power breakdown of a routed layout by group, kind and unit (also `power-frozen`, `power-200g`) |
