@@ -446,3 +446,30 @@ routed netlist.
 
 CI runs no whole sign-off of any layout. The static IR drop, which only the
 whole sign-off measures, is therefore not checked in CI.
+
+Release run
+~~~~~~~~~~~
+
+``make -j 12 signoff`` builds the kit update, then the layouts side by side,
+and signs off each configuration as soon as its layout is routed, one
+sign-off at a time. The 200G layout is routed first, so its sign-off runs
+while the 400G layouts still build, and the other sign-offs follow it back to
+back. The own checks of each layout run beside the sign-offs, and only the
+hand-off views follow the last one.
+
+You can therefore estimate a release run as the kit update and the 200G
+layout, plus every sign-off, plus the views. In the serial release run of
+release 1.2 (commit 2159f73, 12,273 s) the kit update and the 200G layout
+took about 400 s, the 400G layouts about 1,300 s, and the sign-offs of
+``fxo_200g``, ``fxo``, ``fxo-eco`` and ``fxo-power`` 1,275, 2,295, 2,325 and
+2,820 s. The views took about 70 s. With ``fxo-revb`` as a fifth
+configuration that takes as long as ``fxo-power``, the release run is
+estimated at 400 + 11,535 + 100 s, about 12,000 s (3 hours 20 minutes),
+against about 16,000 s (4 hours 30 minutes) in the serial order.
+
+The estimate assumes that each sign-off takes as long as in that run, where
+it had all 15 cores. A sign-off now gets 7 cores while a layout builds beside
+it and 13 afterwards, which can lengthen the first one most. It also assumes
+that the ``fxo-revb`` layout is routed before the other four sign-offs end,
+about 2 hours 30 minutes into the run. No run of the new order has been
+timed yet.
