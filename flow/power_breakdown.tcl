@@ -211,19 +211,44 @@ proc breakdown {} {
     suppress_message STA 1212
     read_corner_liberty $lib_dir $corner
 
-    # The register files have one typical view, which stands in at every corner.
+    # Read the register files' typical view, which stands in at every corner
+    #
+    # Its read data is timed from rclk as a clocked arc, but the cell has no
+    # flip-flop model, so the timer's activity propagation never reaches the
+    # read data and leaves those pins and the cells behind them at zero
+    # whatever the SAIF says. A copy with that arc made combinational is read
+    # instead.
     set macro_libs [glob -nocomplain $lib_dir/fakeregfile_*.lib]
     if {[llength $macro_libs] == 0} {
         fail "no register-file Liberty in $lib_dir"
     }
+    file mkdir $out_dir/liberty
     foreach macro_lib $macro_libs {
-        read_liberty $macro_lib
+        set original [open $macro_lib]
+        set text [read $original]
+        close $original
+        set arcs [regsub -all {timing_type\s*:\s*rising_edge\s*;} $text "timing_type : combinational ;" text]
+        if {$arcs != 1} {
+            fail "expected one clocked read arc in $macro_lib, found $arcs"
+        }
+        set power_lib $out_dir/liberty/[file tail $macro_lib]
+        set copy [open $power_lib w]
+        puts -nonewline $copy $text
+        close $copy
+        read_liberty $power_lib
     }
-    puts "power_breakdown $corner: Liberty from $lib_dir"
+    puts "power_breakdown $corner: Liberty from $lib_dir, register files' read arc made combinational"
 
-    # Constrain the clocks as built
+    # Take the drivers, loads and constants, and remove the clocks
+    #
+    # With the combinational read arc a clock would spread through the
+    # register files onto the read data, and the timer replaces the activity
+    # of every clock pin by the clock's own. Without clocks each pin keeps
+    # the simulated activity, gated clocks included.
     read_sdc $sdc_file
-    set_propagated_clock [all_clocks]
+    delete_clock [all_clocks]
+
+    # Read the layout's TT parasitics
     if {$corner eq "TT"} {
         puts "power_breakdown $corner: reading $env(POWER_SPEF)"
         read_spef $env(POWER_SPEF)
@@ -231,30 +256,31 @@ proc breakdown {} {
 
     # Annotate the workload's activity
     #
-    # The timer would fill every pin that the file leaves out with a default
-    # activity, so too small an annotated share fails the run.
+    # A pin counts as annotated only where the activity that the timer uses
+    # for it comes from the file. The timer fills a pin that the file leaves
+    # out, or that its propagation does not reach, with a default or zero,
+    # so too small a share fails the run.
     puts "power_breakdown $corner: activity from $saif_file, scope $scope"
     read_saif -scope $scope $saif_file
-    sta::redirect_string_begin
-    report_activity_annotation
-    set annotation [sta::redirect_string_end]
-    set annotated 0
-    set pins 0
-    foreach line [split $annotation "\n"] {
-        if {[string trim $line] eq ""} {
+    set origins [dict create]
+    foreach pin [get_pins -hierarchical *] {
+        if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} {
             continue
         }
-        if {![regexp {^\s*(\S+)\s+(\d+)\s*$} $line -> origin count]} {
-            fail "unparsed annotation line: $line"
-        }
+        dict incr origins [lindex [get_property $pin activity] 2]
+    }
+    set annotated 0
+    set pins 0
+    dict for {origin count} $origins {
         incr pins $count
         if {$origin in {saif vcd}} {
             incr annotated $count
         }
     }
     if {$pins == 0} {
-        fail "no pins in the activity annotation report"
+        fail "no connected pins in the layout"
     }
+    puts "power_breakdown $corner: activity origins: $origins"
     set annotated_pct [expr {100.0 * $annotated / $pins}]
     set annotated_figure [format "%d of %d pins annotated (%.2f%%)" $annotated $pins $annotated_pct]
     puts "power_breakdown $corner: $annotated_figure"
@@ -396,13 +422,12 @@ proc breakdown {} {
                 {*}[dynamic_blank $values]] "\t"]
         }
     }
-    foreach {row index} {total 0 "timer sequential" 1 "timer combinational" 2 "timer clock" 3 "timer macro" 4 "timer pad" 5} {
-        set values [lmap value [lrange $design [expr {4 * $index}] [expr {4 * $index + 3}]] {milliwatts $value}]
-        puts $tsv [join [list $corner design $row "" {*}[dynamic_blank $values]] "\t"]
-    }
+    set values [lmap value [lrange $design 0 3] {milliwatts $value}]
+    puts $tsv [join [list $corner design total "" {*}[dynamic_blank $values]] "\t"]
     puts $tsv [join [list $corner annotation pins $pins $annotated "" "" [format %.2f $annotated_pct]] "\t"]
     close $tsv
     puts "power_breakdown $corner: wrote $tsv_file"
+
     if {$corner eq "TT"} {
         puts [format "PASS power_breakdown %s: total %.3f mW, %s" $corner [expr {$total * 1e3}] $annotated_figure]
     } else {

@@ -161,18 +161,21 @@ def main():
         kinds_sum = sum(figures[f"{kind}_power_mw"] for kind in ("internal", "switching", "leakage"))
         lines.append(f"Sign-off's figures from {arguments.signoff}")
         lines.append(f"{'':<30} {'sign-off':>9} {'here':>9}")
+
+        def group_total(group):
+            values = row_values("TT", "group", group)
+            return values["total"] if values else 0.0
+
         pairs = [
             ("power_mw", figures["power_mw"], total),
             ("internal + switching + leakage", kinds_sum, total),
             ("internal_power_mw", figures["internal_power_mw"], design["internal"]),
             ("switching_power_mw", figures["switching_power_mw"], design["switching"]),
             ("leakage_power_mw", figures["leakage_power_mw"], design["leakage"]),
-            ("clock_power_mw", figures["clock_power_mw"], row_values("TT", "design", "timer clock")["total"]),
-            ("sequential_power_mw", figures["sequential_power_mw"],
-             row_values("TT", "design", "timer sequential")["total"]),
-            ("combinational_power_mw", figures["combinational_power_mw"],
-             row_values("TT", "design", "timer combinational")["total"]),
-            ("macro_power_mw", figures["macro_power_mw"], row_values("TT", "design", "timer macro")["total"]),
+            ("clock_power_mw", figures["clock_power_mw"], clock["total"]),
+            ("sequential_power_mw", figures["sequential_power_mw"], group_total("sequential")),
+            ("combinational_power_mw", figures["combinational_power_mw"], group_total("combinational")),
+            ("macro_power_mw", figures["macro_power_mw"], group_total("register files")),
         ]
         for label, theirs, ours in pairs:
             lines.append(f"{label:<30} {theirs:>9.3f} {ours:>9.3f}")

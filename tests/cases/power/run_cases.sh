@@ -10,7 +10,7 @@ cases=tests/cases/power
 mkdir -p "$out_dir"
 source "$(dirname "$0")/../runner.sh"
 
-# Drop one pin of the good activity, which leaves 16 of 17 pins annotated
+# Drop one pin of the good activity, which leaves 13 of 14 cell pins annotated
 sed '/^(INSTANCE output1$/,/^)$/{/^(Y /d}' "$cases/power_small_full.saif" > "$out_dir/power_small_partial.saif"
 if cmp -s "$cases/power_small_full.saif" "$out_dir/power_small_partial.saif"; then
     case_failed "case partial: the edit changed nothing in $cases/power_small_full.saif"
@@ -20,9 +20,9 @@ small="POWER_DEF=$cases/power_small.def POWER_SDC=$cases/power_small.sdc POWER_C
 small="$small POWER_LIB_DIR=${FLOW_HOME:?}/platforms/asap7/lib/NLDM"
 run_case good "PASS power_breakdown SS: leakage" \
     env $small POWER_SAIF=$cases/power_small_full.saif POWER_OUT=$out_dir/good $OPENROAD flow/power_breakdown.tcl
-run_case partial "FAIL power_breakdown SS: 16 of 17 pins annotated (94.12%), below the 95.0% floor" \
+run_case partial "FAIL power_breakdown SS: 13 of 14 pins annotated (92.86%), below the 95.0% floor" \
     env $small POWER_SAIF=$out_dir/power_small_partial.saif POWER_OUT=$out_dir/partial $OPENROAD flow/power_breakdown.tcl
-run_case wrong_scope "FAIL power_breakdown SS: 0 of 17 pins annotated" \
+run_case wrong_scope "FAIL power_breakdown SS: 0 of 14 pins annotated" \
     env $small POWER_SAIF=$cases/power_small_full.saif POWER_SCOPE=fxo_tb/other POWER_OUT=$out_dir/wrong_scope \
     $OPENROAD flow/power_breakdown.tcl
 run_case missing_activity "FAIL power_breakdown SS: missing file" \
@@ -30,6 +30,18 @@ run_case missing_activity "FAIL power_breakdown SS: missing file" \
 run_case typical_without_parasitics "FAIL power_breakdown TT: the typical corner needs" \
     env $small POWER_CORNER=TT POWER_SAIF=$cases/power_small_full.saif POWER_OUT=$out_dir/no_spef \
     $OPENROAD flow/power_breakdown.tcl
+
+# The read data of a register file and the cells behind it keep the file's
+# activity only where the breakdown reads its copy of the register file's
+# Liberty, so every pin of this layout counts as annotated.
+run_case register_file "PASS power_breakdown SS: leakage" \
+    env $small POWER_DEF=$cases/power_regfile.def POWER_SAIF=$cases/power_regfile.saif POWER_OUT=$out_dir/regfile \
+    $OPENROAD flow/power_breakdown.tcl
+if grep -q "^PASS power_breakdown SS: .* 8 of 8 pins annotated" "$out_dir/register_file.log"; then
+    case_passed "case register_file pins: all 8 connected pins take the file's activity"
+else
+    case_failed "case register_file pins: expected 8 of 8 pins annotated"
+fi
 
 # Units of the cells without one in their names: the input and hold buffers
 # drive the encoder's register, and the output buffer drives only a port, so
