@@ -8,9 +8,13 @@ POWER_BREAKDOWN ?= build/power_breakdown
 POWER_RUN ?= 1
 POWER_THREADS ?= 4
 POWER_INSTALLED_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+POWER_INSTALLED_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 POWER_SIGNOFF ?= build/signoff
 POWER_BENCH := design.json model/fxo_model_pkg.sv tb/fxo_tb_pkg.sv tb/fxo_tb.sv tb/fxo_tb_runs.svh \
     macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v
+
+# Extraction rules of the kit whose Liberty folder is given
+power_rules = $(if $(filter $(POWER_INSTALLED_LIB),$(1)),$(POWER_INSTALLED_RULES),$(KIT)/rcx_patterns.rules)
 
 .PHONY: power-all power-breakdown-faults
 
@@ -18,7 +22,9 @@ POWER_BENCH := design.json model/fxo_model_pkg.sv tb/fxo_tb_pkg.sv tb/fxo_tb.sv 
 #
 # Arguments: name, routed netlist, DEF, folder of its SPEF files, top module,
 # RTL macros, Liberty folder and sign-off's report of the layout. The results
-# go to $(POWER_BREAKDOWN)/NAME, and power-NAME makes them.
+# go to $(POWER_BREAKDOWN)/NAME, and power-NAME makes them. The breakdown
+# extracts the wires itself with the rules of the Liberty folder's kit, and
+# reads the SPEF files only for their total capacitance.
 define power_layout
 POWER_LAYOUTS += $(1)
 $(POWER_BREAKDOWN)/$(1)/workload.saif: POWER_NETLIST = $(2)
@@ -28,9 +34,10 @@ $(POWER_BREAKDOWN)/$(1)/workload.saif: $(2)
 $(POWER_BREAKDOWN)/$(1)/power.rpt: POWER_DEF = $(3)
 $(POWER_BREAKDOWN)/$(1)/power.rpt: POWER_SPEF = $(4)/fxo_TT.spef
 $(POWER_BREAKDOWN)/$(1)/power.rpt: POWER_LIB_DIR = $(7)
+$(POWER_BREAKDOWN)/$(1)/power.rpt: POWER_RC_RULES = $(call power_rules,$(7))
 $(POWER_BREAKDOWN)/$(1)/power.rpt: POWER_SIGNOFF_REPORT = $(8)
 $(POWER_BREAKDOWN)/$(1)/power.rpt: POWER_NAME = pb-$(1)$(POWER_RUN)
-$(POWER_BREAKDOWN)/$(1)/power.rpt: $(3) $(4)/fxo_TT.spef
+$(POWER_BREAKDOWN)/$(1)/power.rpt: $(3) $(4)/fxo_TT.spef $(call power_rules,$(7))
 .PHONY: power-$(1)
 power-$(1): $(POWER_BREAKDOWN)/$(1)/power.rpt
 endef
@@ -62,7 +69,8 @@ $(POWER_BREAKDOWN)/%/power.rpt: $(POWER_BREAKDOWN)/%/workload.saif flow/power_br
 	@start=$$(date +%s); \
 	sessions=""; \
 	for corner in SS TT FF; do \
-	    POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_LIB_DIR=$(POWER_LIB_DIR) POWER_CORNER=$$corner \
+	    POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_RC_RULES=$(POWER_RC_RULES) \
+	        POWER_LIB_DIR=$(POWER_LIB_DIR) POWER_CORNER=$$corner \
 	        POWER_SAIF=$< POWER_OUT=$(@D) $(OPENROAD) flow/power_breakdown.tcl > $(@D)/breakdown_$$corner.log 2>&1 & \
 	    sessions="$$sessions $$!"; \
 	done; \

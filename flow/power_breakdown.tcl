@@ -161,6 +161,28 @@ proc dynamic_blank {values} {
     return [list "" "" [lindex $values 2] ""]
 }
 
+# Total of a SPEF file's net capacitances, in pF
+proc spef_capacitance {file} {
+    set spef [open $file]
+    set total 0.0
+    set unit ""
+    while {[gets $spef line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> scale unit]} {
+            if {$unit ne "PF" || $scale != 1} {
+                close $spef
+                fail "unexpected capacitance unit $scale $unit in $file"
+            }
+        } elseif {[regexp {^\*D_NET\s+\S+\s+(\S+)} $line -> capacitance]} {
+            set total [expr {$total + $capacitance}]
+        }
+    }
+    close $spef
+    if {$unit eq ""} {
+        fail "no capacitance unit in $file"
+    }
+    return $total
+}
+
 proc milliwatts {watts} {
     return [format %.6f [expr {$watts * 1e3}]]
 }
@@ -189,7 +211,10 @@ proc breakdown {} {
     }
     if {$corner eq "TT"} {
         if {![info exists env(POWER_SPEF)] || ![file isfile $env(POWER_SPEF)]} {
-            fail "the typical corner needs the layout's TT parasitics in POWER_SPEF"
+            fail "the typical corner needs the router's TT parasitics in POWER_SPEF"
+        }
+        if {![info exists env(POWER_RC_RULES)] || ![file isfile $env(POWER_RC_RULES)]} {
+            fail "the typical corner needs the layout kit's extraction rules in POWER_RC_RULES"
         }
     }
     set scope fxo_tb/dut
@@ -248,10 +273,15 @@ proc breakdown {} {
     read_sdc $sdc_file
     delete_clock [all_clocks]
 
-    # Read the layout's TT parasitics
+    # Extract the wires with the kit's rules
+    #
+    # The router's own extraction of the same layout and rules holds about
+    # 10% more wire capacitance, so its SPEF is only summed for comparison.
     if {$corner eq "TT"} {
-        puts "power_breakdown $corner: reading $env(POWER_SPEF)"
-        read_spef $env(POWER_SPEF)
+        puts "power_breakdown $corner: extracting with $env(POWER_RC_RULES)"
+        extract_parasitics -ext_model_file $env(POWER_RC_RULES)
+        write_spef $out_dir/extracted_TT.spef
+        read_spef $out_dir/extracted_TT.spef
     }
 
     # Annotate the workload's activity
@@ -424,10 +454,22 @@ proc breakdown {} {
     }
     set values [lmap value [lrange $design 0 3] {milliwatts $value}]
     puts $tsv [join [list $corner design total "" {*}[dynamic_blank $values]] "\t"]
+
     puts $tsv [join [list $corner annotation pins $pins $annotated "" "" [format %.2f $annotated_pct]] "\t"]
     close $tsv
     puts "power_breakdown $corner: wrote $tsv_file"
 
+    # Compare the extracted wire capacitance with the router's
+    if {$corner eq "TT"} {
+        set wire [open $out_dir/wire_TT.tsv w]
+        puts $wire [join {source capacitance_pf} "\t"]
+        foreach {source file} [list extracted $out_dir/extracted_TT.spef router $env(POWER_SPEF)] {
+            set capacitance [spef_capacitance $file]
+            puts $wire [join [list $source [format %.4f $capacitance]] "\t"]
+            puts [format "power_breakdown %s: %s wire capacitance %.3f pF" $corner $source $capacitance]
+        }
+        close $wire
+    }
     if {$corner eq "TT"} {
         puts [format "PASS power_breakdown %s: total %.3f mW, %s" $corner [expr {$total * 1e3}] $annotated_figure]
     } else {

@@ -38,6 +38,19 @@ def read_tables(folder):
     return rows
 
 
+def read_wire(folder):
+    path = f"{folder}/wire_TT.tsv"
+    try:
+        with open(path) as table:
+            wire = {row["source"]: float(row["capacitance_pf"]) for row in csv.DictReader(table, delimiter="\t")}
+    except (OSError, KeyError, ValueError) as error:
+        fail(f"cannot read the wire capacitance from {path}: {error}")
+    for source in ("extracted", "router"):
+        if source not in wire:
+            fail(f"no {source} wire capacitance in {path}")
+    return wire
+
+
 def saif_duration_ns(path):
     scale = {"fs": 1e-6, "ps": 1e-3, "ns": 1.0, "us": 1e3}
     timescale = duration = None
@@ -180,6 +193,9 @@ def main():
         for label, theirs, ours in pairs:
             lines.append(f"{label:<30} {theirs:>9.3f} {ours:>9.3f}")
         lines.append(f"power_mw less the sum of its kinds: {figures['power_mw'] - kinds_sum:.3f} mW")
+        wire = read_wire(arguments.folder)
+        lines.append(f"Wire capacitance (pF): sign-off {figures['wire_capacitance_TT_pf']:.3f}, "
+                     f"extracted here {wire['extracted']:.3f}, router's SPEF {wire['router']:.3f}")
         lines.append("")
 
     report = "\n".join(lines)

@@ -27,9 +27,12 @@ run_case wrong_scope "FAIL power_breakdown SS: 0 of 14 pins annotated" \
     $OPENROAD flow/power_breakdown.tcl
 run_case missing_activity "FAIL power_breakdown SS: missing file" \
     env $small POWER_SAIF=$out_dir/none.saif POWER_OUT=$out_dir/missing $OPENROAD flow/power_breakdown.tcl
-run_case typical_without_parasitics "FAIL power_breakdown TT: the typical corner needs" \
+run_case typical_without_parasitics "FAIL power_breakdown TT: the typical corner needs the router's" \
     env $small POWER_CORNER=TT POWER_SAIF=$cases/power_small_full.saif POWER_OUT=$out_dir/no_spef \
     $OPENROAD flow/power_breakdown.tcl
+run_case typical_without_rules "FAIL power_breakdown TT: the typical corner needs the layout kit's" \
+    env $small POWER_CORNER=TT POWER_SPEF=$cases/power_small.def POWER_SAIF=$cases/power_small_full.saif \
+    POWER_OUT=$out_dir/no_rules $OPENROAD flow/power_breakdown.tcl
 
 # The read data of a register file and the cells behind it keep the file's
 # activity only where the breakdown reads its copy of the register file's
