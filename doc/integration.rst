@@ -162,44 +162,50 @@ power-200g`` (``make power-all`` makes all but the recovered layout's) break a
 routed layout's power down by group, kind and unit. Each
 runs the ``workload`` test on the routed netlist, takes the toggle counts of
 every net over the whole run (11,174 ns, or 11,146 ns for the 200G variant)
-and moves them onto the cell pins. OpenROAD then reads the layout, its TT
-parasitics, the TT Liberty of the layout's kit (the installed kit for the
-frozen layout, the kit update for the ECO, the recovered layout and the
-variant) and the
-functional constraints with propagated clocks. The run fails unless at least
-95% of the pins are annotated, and every run below annotated all of them.
-You find the report and a CSV of every row in
+and moves them onto the cell pins. OpenROAD then reads the layout and the
+Liberty of the layout's kit (the installed kit for the frozen layout, the
+kit update for the ECO, the recovered layout and the variant). At TT it
+extracts the wires itself with that kit's extraction rules, as sign-off
+does, because the router's SPEF of the same layout holds about 10% more wire
+capacitance. The register files are read from a copy of their Liberty in
+which the read arc is combinational, since the timer otherwise gives their
+read data and the cells behind it no activity. The functional constraints
+give the drivers, loads and constants, and their clocks are removed, so
+every pin, clock pins included, keeps its simulated activity. The run fails
+unless the activity that the timer uses comes from the workload for at
+least 95% of the pins. You find the report and a CSV of every row in
 ``build/power_breakdown/NAME/power.rpt`` and ``power.csv``.
 
 The figures are for the workload at the signed-off period, in mW, from runs
-pb-frozen1, pb-eco1, pb-recovery3 and pb-200g1. Every figure rests on the
-register files' stated power in their Liberty views, which are typical only,
-and is an estimate. pb-recovery3 read the recovered layout of run power3.
-The hand-off's layout (run power8) differs from it in the threshold voltage
-of three port buffers, and its breakdown (pb-recovery8) gave the same
-figures to the last digit shown.
+pb-frozen2, pb-eco2 and pb-recovery9, which read the layouts that sign-off
+judged (their extracted wire capacitance equals sign-off's to the last
+digit). The 200G column is from run pb-200g1, made with the earlier method,
+which read the router's SPEF and left the register files' read data at zero
+activity. Every figure rests on the register files' stated power in their
+Liberty views, which are typical only, and is an estimate. pb-recovery9
+read the recovered layout that gave sign-off's 291.958 mW.
 
 =============================  ===========  ===========  ============  ============
 Group                          Frozen       ECO          Recovered     200G
-                               pb-frozen1   pb-eco1      pb-recovery3  pb-200g1
+                               pb-frozen2   pb-eco2      pb-recovery9  pb-200g1
 =============================  ===========  ===========  ============  ============
-Clock trunk buffers            0.116        0.117        0.119         0.101
-Clock tree buffers             18.309       18.483       12.799        9.324
-Register-file clock buffers    0.949        0.949        0.949         0.497
-Clock gates                    0.195        0.196        0.192         0.110
-Clock network                  19.569       19.746       14.058        10.033
-Flip-flops and latches         42.157       42.820       42.278        22.186
-Combinational cells            28.059       34.474       33.322        17.147
-Register files                 166.748      166.748      166.748       87.338
-Total                          256.533      263.787      256.406       136.703
+Clock trunk buffers            0.116        0.117        0.118         0.101
+Clock tree buffers             17.892       18.048       12.450        9.324
+Register-file clock buffers    0.947        0.947        0.947         0.497
+Clock gates                    0.194        0.195        0.190         0.110
+Clock network                  19.149       19.307       13.706        10.033
+Flip-flops and latches         41.784       42.419       41.845        22.186
+Combinational cells            27.345       33.677       32.557        17.147
+Register files                 167.021      167.047      167.045       87.338
+Total                          255.298      262.450      255.153       136.703
 =============================  ===========  ===========  ============  ============
 
 =============================  ===========  ===========  ============  ============
 Kind                           Frozen       ECO          Recovered     200G
-                               pb-frozen1   pb-eco1      pb-recovery3  pb-200g1
+                               pb-frozen2   pb-eco2      pb-recovery9  pb-200g1
 =============================  ===========  ===========  ============  ============
-Internal                       215.705      218.123      213.148       114.404
-Switching                      38.031       42.857       40.508        20.802
+Internal                       215.622      218.033      213.160       114.404
+Switching                      36.880       41.610       39.243        20.802
 Leakage                        2.797        2.807        2.751         1.498
 =============================  ===========  ===========  ============  ============
 
@@ -213,23 +219,23 @@ while each clock gate stays in the unit that its name gives.
 
 =============================  ===========  ===========  ============  ============
 Unit                           Frozen       ECO          Recovered     200G
-                               pb-frozen1   pb-eco1      pb-recovery3  pb-200g1
+                               pb-frozen2   pb-eco2      pb-recovery9  pb-200g1
 =============================  ===========  ===========  ============  ============
-Encoders                       30.306       36.460       34.994        19.401
-Scrambler and mapper           4.408        4.640        4.612         2.480
-Distributor                    0.042        0.042        0.041         0.043
-Lane lock                      13.595       13.898       13.861        6.850
-Deskew                         139.125      139.317      139.194       69.638
-Crossbar                       3.368        3.465        3.443         1.251
-Control                        1.274        1.282        1.286         0.795
-Ingress FIFO                   41.780       41.801       41.799        24.895
-Transmit lane map              2.318        2.388        2.367         1.011
-Alignment control              0.823        0.823        0.822         0.352
-Receive lane clock gates       0.121        0.121        0.121         0.064
-Clock buffers                  19.374       19.550       13.866        9.922
+Encoders                       29.628       35.701       34.255        19.401
+Scrambler and mapper           4.349        4.574        4.545         2.480
+Distributor                    0.041        0.042        0.041         0.043
+Lane lock                      13.425       13.715       13.669        6.850
+Deskew                         139.201      139.415      139.286       69.638
+Crossbar                       3.322        3.415        3.392         1.251
+Control                        1.273        1.281        1.283         0.795
+Ingress FIFO                   41.884       41.908       41.903        24.895
+Transmit lane map              2.276        2.344        2.322         1.011
+Alignment control              0.823        0.824        0.822         0.352
+Receive lane clock gates       0.120        0.121        0.121         0.064
+Clock buffers                  18.955       19.112       13.515        9.922
 =============================  ===========  ===========  ============  ============
 
-The deskew and FIFO rows hold the register files, 127.1 mW and 39.6 mW of
+The deskew and FIFO rows hold the register files, 127.3 mW and 39.8 mW of
 the 400G block (63.6 mW and 23.8 mW in the variant). A tie cell and the
 buffer that it drives onto ``ahb_hresp`` belong to no unit and draw no power.
 
@@ -239,9 +245,9 @@ same in each row.
 
 ======  ===========  ===========  ============  ============
 Corner  Frozen       ECO          Recovered     200G
-        pb-frozen1   pb-eco1      pb-recovery3  pb-200g1
+        pb-frozen2   pb-eco2      pb-recovery9  pb-200g1
 ======  ===========  ===========  ============  ============
-SS      3.344        3.425        3.068         1.952
+SS      3.344        3.425        3.069         1.952
 TT      2.797        2.807        2.751         1.498
 FF      2.764        2.770        2.735         1.469
 ======  ===========  ===========  ============  ============
@@ -257,18 +263,21 @@ Figure (mW)                              Frozen       ECO          Recovered    
 =======================================  ===========  ===========  ============  ============
 Sign-off's ``power_mw``                  292.202      299.361      291.958       155.304
 Sign-off's internal, switching, leakage  255.402      262.561      255.158       136.104
-Breakdown total                          256.533      263.787      256.406       136.703
-Breakdown less sign-off's sum            +1.131       +1.226       +1.248        +0.599
+Breakdown total                          255.298      262.450      255.153       136.703
+Breakdown less sign-off's sum            -0.104       -0.111       -0.005        +0.599
 =======================================  ===========  ===========  ============  ============
 
-The internal and leakage figures agree within 0.1 mW. The breakdown's
-switching power is about 3% higher (1.2, 1.3 and 1.3 mW, 0.6 mW in the variant),
-most of it in the combinational cells. The window is the same, since
-sign-off's workload time equals the run's length. The cause of the
-difference was not found. Sign-off takes its activity from its own
-simulation and may extract its own parasitics, while the breakdown reads the
-layout's TT SPEF. The breakdown's run has no cell delays, so it counts no
-glitches, and its switching power is a lower bound in that respect.
+Each figure of the 400G layouts now agrees with sign-off's within 0.2 mW.
+The breakdown's internal power is 0.07 to 0.18 mW lower and its switching
+power 0.06 to 0.07 mW higher, because its activity comes from its own run of
+the workload rather than sign-off's simulation. The earlier method stood
+1.1 to 1.2 mW above sign-off (256.406 against 255.158 mW on the recovered
+layout) for two reasons. The router's SPEF holds about 10% more wire
+capacitance than the extraction that sign-off makes with the same rules,
+which added 1.6 mW of switching power. The register files' read data and
+the cells behind it had no activity, which took 0.35 mW away. The 200G
+figure still carries both. The breakdown's run has no cell delays, so it
+counts no glitches, and neither does sign-off's.
 
 Kit update
 ----------

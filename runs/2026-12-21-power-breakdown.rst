@@ -167,10 +167,118 @@ Sign-off's register files                203.836   203.862   106.668
 register-file figure holds the same addition. The breakdown carries only
 the register files' Liberty power, so its total is compared with the sum of
 the kinds, which it exceeds by 0.4% to 0.5%. Internal and leakage power
-agree within 0.1 mW. Switching power is about 3% higher here. The cause was
-not found, because sign-off's activity and extraction were not read. Its
-activity comes from its own simulation of the same window, and it may
-extract its own parasitics where the breakdown reads the layout's TT SPEF.
+agree within 0.1 mW. Switching power is about 3% higher here. The next
+section gives the cause.
+
+Basis matched to sign-off
+-------------------------
+
+Run pb-recovery9 found the cause on the recovered layout in the
+workspace's build, the one that gave sign-off's 291.958 mW (its extracted
+wire capacitance equals sign-off's to the last digit). Its cell sum with the
+earlier method is 256.406 mW, as in pb-recovery8. Sign-off's power step, as
+its written script and log show, reads the layout's database with the kit
+update's TT Liberty, extracts its own parasitics from the layout with the
+kit's extraction rules, defines no clock, and sets every pin's activity from
+its own simulation of the workload. Diagnostic OpenROAD sessions, kept
+outside the repository, swapped one input of the earlier breakdown at a time
+for sign-off's written SPEF, activity or register-file Liberty, and gave the
+following cell sums at TT, in mW:
+
+================================================  ========  =========  =======  =======
+Session                                           Internal  Switching  Leakage  Total
+================================================  ========  =========  =======  =======
+Earlier breakdown (router's SPEF, own SAIF)       213.148   40.508     2.751    256.406
+Sign-off's extraction instead of the router's     213.132   38.938     2.751    254.821
+Sign-off's extraction and activity, new method    213.229   39.177     2.751    255.158
+pb-recovery9 (this change)                        213.160   39.243     2.751    255.153
+Sign-off's report                                 213.229   39.177     2.751    255.158
+================================================  ========  =========  =======  =======
+
+Two causes were found. The larger is the extraction. The router's SPEF of
+the recovered layout holds 124.358 pF of wire capacitance (95.670 pF to
+ground and 28.688 pF coupling). OpenROAD's ``extract_parasitics`` with the
+same rules file on the same DEF gives 112.619 pF (57.681 pF and
+54.938 pF), which is sign-off's ``wire_capacitance_TT_pf`` and its SPEF to
+the last digit. The median net holds 12.5% more capacitance in the router's
+file. That alone took 1.57 mW of switching power off the breakdown, spread
+over every unit (0.57 mW in the encoders, 0.32 mW in the clock tree).
+
+The second cause ran the other way. The register files' Liberty times the
+read data from ``rclk`` as a clocked arc, but the cell has no flip-flop
+model, so the timer's activity propagation never reaches the read data. The
+1,344 read-data pins and the 117 cells behind them were left at zero
+activity although the SAIF held theirs (for example ``rdata_out[14]`` of
+stream 5, 1,792 toggles), while the annotation report still counted them
+as annotated. Sign-off reads register-file Liberty in which that arc is
+combinational. With that arc the breakdown gains 0.30 mW of switching power
+on the read-data nets and 0.05 mW of internal power. The breakdown now
+reads its own copy with the arc made combinational, and removes the clocks
+after reading the constraints, because a clock would otherwise spread
+through the register files onto the read data and the timer would give
+those pins the clock's activity (0.45 mW more switching power in a trial).
+
+The set of Liberty files, the clocks, the case analysis on ``scan_en`` and
+the ports' drivers and loads made no difference that the sessions could
+show. The derived Liberty and the installed one gave the same figures for
+the cells of this layout (the third row used the derived Liberty), and the
+session without clocks differed from the one with propagated clocks by
+0.0005 mW before the register-file change. The ideal clock's activity
+(2.89855e9 per second) and the simulated one on the clock tree
+(2.89851e9) agree.
+
+What remains, -0.005 mW in total, is the activity source: 0.069 mW less
+internal and 0.066 mW more switching power than with sign-off's own
+simulation. On 1,705 pins in the deskew read logic the SAIF gives about
+three times sign-off's toggle rate (5.0e8 against 1.6e8 per second), and on
+1,970 pins of the reset and control nets it gives no toggle where sign-off
+counts one. Neither was traced further.
+
+pb-recovery9 ran the three corner sessions of the breakdown recipe
+directly, with the inputs of the workspace's build linked into a copy of the
+repository at this change, and a fresh simulation of the recovered netlist
+(``BENCH PASS``, 16,194 core cycles). Its report ends with::
+
+    power_mw                         291.958   255.153
+    internal + switching + leakage   255.158   255.153
+    internal_power_mw                213.229   213.160
+    switching_power_mw                39.177    39.243
+    leakage_power_mw                   2.751     2.751
+    clock_power_mw                    13.740    13.706
+    sequential_power_mw               41.903    41.845
+    combinational_power_mw            32.454    32.557
+    macro_power_mw                   203.861   167.045
+    Wire capacitance (pF): sign-off 112.619, extracted here 112.619, router's SPEF 124.358
+
+Against sign-off's 291.958 mW, which adds the specification's 36.8 mW for
+the register files, the breakdown now stands at 255.153 + 36.8 =
+291.953 mW, where it stood at 293.206 mW before.
+
+pb-frozen2 and pb-eco2 ran the same way on the frozen and ECO layouts of
+that build, each with a fresh simulation, and again matched sign-off's wire
+capacitance (104.869 pF and 113.788 pF, against 115.588 pF and 125.380 pF in
+the router's SPEF):
+
+=========  ========================  ===========  ===========  ==========
+Layout     Sign-off's sum of kinds   Before       After        After less
+                                                               sign-off
+=========  ========================  ===========  ===========  ==========
+Frozen     255.402                   256.533      255.298      -0.104
+ECO        262.561                   263.787      262.450      -0.111
+Recovered  255.158                   256.406      255.153      -0.005
+=========  ========================  ===========  ===========  ==========
+
+The before figures are pb-frozen1, pb-eco1 and pb-recovery8. In the frozen
+and ECO layouts the activity costs 0.17 mW of internal power against
+sign-off's and adds 0.06 mW of switching power.
+
+The annotated share now counts a pin only where the activity that the timer
+uses for it comes from the SAIF. A register-file test case passes with
+8 of 8 pins. Run with the installed register-file Liberty in place of the
+copy, the same case failed with ``4 of 8 pins annotated (50.00%), below the
+95.0% floor``. The TT session now takes longer, because the extraction
+takes about 80 s on one thread: the three sessions of pb-recovery9 took
+320 s on a loaded machine.
 
 Run time
 --------
@@ -210,5 +318,15 @@ The following were not run or not checked:
 * The SS and FF sessions read no parasitics and report leakage only.
 * The register files' views are typical only, so their leakage does not
   change with the corner and all their power is an estimate.
-* The 3% switching difference to sign-off was not traced.
-* ``make ci`` and sign-off were not run with this change.
+* The toggle-rate differences between the SAIF and sign-off's own
+  simulation, in the deskew read logic and on the reset nets, were not
+  traced.
+* Which extraction is nearer the silicon was not judged. The flow's timing
+  reports read the router's SPEF, with about 10% more wire capacitance than
+  sign-off's.
+* The 200G variant was not run again, because the workspace's build held no
+  final layout of it. Its figures still rest on the router's SPEF and leave
+  the register files' read data at zero.
+* ``make power-recovery`` itself was not run, only its recipe, because the
+  copy's make would have rebuilt the kit and the layouts from its empty
+  build folder. ``make ci`` and sign-off were not run with this change.
