@@ -38,6 +38,19 @@ def read_tables(folder):
     return rows
 
 
+def read_wire(folder):
+    path = f"{folder}/wire_TT.tsv"
+    try:
+        with open(path) as table:
+            wire = {row["source"]: float(row["capacitance_pf"]) for row in csv.DictReader(table, delimiter="\t")}
+    except (OSError, KeyError, ValueError) as error:
+        fail(f"cannot read the wire capacitance from {path}: {error}")
+    for source in ("extracted", "router"):
+        if source not in wire:
+            fail(f"no {source} wire capacitance in {path}")
+    return wire
+
+
 def saif_duration_ns(path):
     scale = {"fs": 1e-6, "ps": 1e-3, "ns": 1.0, "us": 1e3}
     timescale = duration = None
@@ -161,22 +174,28 @@ def main():
         kinds_sum = sum(figures[f"{kind}_power_mw"] for kind in ("internal", "switching", "leakage"))
         lines.append(f"Sign-off's figures from {arguments.signoff}")
         lines.append(f"{'':<30} {'sign-off':>9} {'here':>9}")
+
+        def group_total(group):
+            values = row_values("TT", "group", group)
+            return values["total"] if values else 0.0
+
         pairs = [
             ("power_mw", figures["power_mw"], total),
             ("internal + switching + leakage", kinds_sum, total),
             ("internal_power_mw", figures["internal_power_mw"], design["internal"]),
             ("switching_power_mw", figures["switching_power_mw"], design["switching"]),
             ("leakage_power_mw", figures["leakage_power_mw"], design["leakage"]),
-            ("clock_power_mw", figures["clock_power_mw"], row_values("TT", "design", "timer clock")["total"]),
-            ("sequential_power_mw", figures["sequential_power_mw"],
-             row_values("TT", "design", "timer sequential")["total"]),
-            ("combinational_power_mw", figures["combinational_power_mw"],
-             row_values("TT", "design", "timer combinational")["total"]),
-            ("macro_power_mw", figures["macro_power_mw"], row_values("TT", "design", "timer macro")["total"]),
+            ("clock_power_mw", figures["clock_power_mw"], clock["total"]),
+            ("sequential_power_mw", figures["sequential_power_mw"], group_total("sequential")),
+            ("combinational_power_mw", figures["combinational_power_mw"], group_total("combinational")),
+            ("macro_power_mw", figures["macro_power_mw"], group_total("register files")),
         ]
         for label, theirs, ours in pairs:
             lines.append(f"{label:<30} {theirs:>9.3f} {ours:>9.3f}")
         lines.append(f"power_mw less the sum of its kinds: {figures['power_mw'] - kinds_sum:.3f} mW")
+        wire = read_wire(arguments.folder)
+        lines.append(f"Wire capacitance (pF): sign-off {figures['wire_capacitance_TT_pf']:.3f}, "
+                     f"extracted here {wire['extracted']:.3f}, router's SPEF {wire['router']:.3f}")
         lines.append("")
 
     report = "\n".join(lines)
