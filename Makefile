@@ -32,12 +32,15 @@ help:
 	@echo "make sim           every bench run in the four-state simulator"
 	@echo "make equivalence   prove the synthesized netlist equal to the RTL"
 	@echo "make early         sign-off of constraints and taps on the placed design"
-	@echo "make -j 12 signoff rebuild the 400G block, its ECO, its power recovery and the 200G variant side by side,"
+	@echo "make -j 12 signoff rebuild the 400G block, its ECO, power recovery and revision B, and the 200G variant,"
 	@echo "                   sign off each as its layout is done, one at a time, run the own checks and the views"
 	@echo "make eco           kit-update ECO on the frozen routed layout"
 	@echo "make recovery      power recovery on the routed kit-update ECO, in build/power"
 	@echo "make check-own-recovery  the project's own checks on the recovered layout"
-	@echo "make views         hand-off views of the recovered 400G layout in build/power/handoff"
+	@echo "make revb-sim      every run of revision B's patched bench in the four-state simulator"
+	@echo "make revb          revision B: patched synthesis, derived change and ECO on the recovered layout"
+	@echo "make check-own-revb  the project's own checks on revision B"
+	@echo "make views         hand-off views of revision B in build/revb/handoff"
 	@echo "make views-200g    hand-off views of the 200G variant in build/fxo_200g/handoff"
 	@echo "make fxo_200g-T    make flow target T for the 200G variant in build/fxo_200g"
 	@echo "make check-own-200g  the project's own checks on the 200G variant"
@@ -98,8 +101,8 @@ equivalence-final: $(FLOW)/final/fxo.odb
 early: $(FLOW)/place/fxo.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place/fxo.def
 
-# Hand-off views of the 400G block, from the recovered layout
-views: recovery-views
+# Hand-off views of the 400G block, from revision B
+views: revb-views
 
 # Whole sign-off of every configuration
 #
@@ -130,7 +133,7 @@ SIGNOFF_RESULTS := build/signoff-results
 
 # Configurations, each with its sign-off configuration, its routed layout and
 # its own checks
-SIGNOFF_NAMES := fxo_200g fxo fxo-eco fxo-power
+SIGNOFF_NAMES := fxo_200g fxo fxo-eco fxo-power fxo-revb
 
 signoff_config_fxo_200g := $(VARIANT_SIGNOFF_CONFIG)
 signoff_layout_fxo_200g := fxo_200g-flow-final
@@ -148,9 +151,13 @@ signoff_config_fxo-power := $(RECOVERY_SIGNOFF_CONFIG)
 signoff_layout_fxo-power := $(RECOVERY)/final/fxo.odb
 signoff_checks_fxo-power := check-own-recovery
 
+signoff_config_fxo-revb := $(REVB_SIGNOFF_CONFIG)
+signoff_layout_fxo-revb := $(REVB)/final/fxo.odb
+signoff_checks_fxo-revb := check-own-revb
+
 # Hand-off views, each after the sign-off whose reports it copies
 SIGNOFF_VIEWS := views views-200g
-signoff_after_views := fxo-power
+signoff_after_views := fxo-revb
 signoff_after_views-200g := fxo_200g
 
 SIGNOFF_PARTS := $(addprefix signoff-run-,$(SIGNOFF_NAMES)) $(addprefix signoff-checks-,$(SIGNOFF_NAMES)) \

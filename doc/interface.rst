@@ -12,9 +12,12 @@ port widths that change.
 The 400G block has two revisions. Revision A is the design of releases 1.0
 to 1.2. Revision B adds one register field, ``MARKER_CFG.LOSS``, the number
 of bad markers in a row that loses marker lock, and is otherwise the same at
-every port and register. The 200G variant is revision A. Firmware tells the
-revisions apart by the reset value of ``MARKER_CFG``: 0x00000033 on revision
-B and 0x00000003 on revision A. ``ID`` is the same on both.
+every port and register. The 200G variant, and any build at ``CW_LANES`` of 2
+or 3, is revision A. Firmware tells the revisions apart by ``MARKER_CFG``
+read after a fabric reset and before any write to it: 0x00000033 on
+revision B and 0x00000003 on revision A. Once the register has been written,
+write 0xF to ``LOSS``, read it back (revision A reads 0) and restore the
+value. ``ID`` is the same on both.
 
 Sizes
 -----
@@ -294,7 +297,26 @@ lost lane is reported.
 
 The allowance keeps lock at the code's working error rate: at a bit error
 rate of 2e-4, a marker has more than three bad nibbles with a probability of
-about 2e-9.
+about 2e-10. A marker is then bad mostly because both its lane byte and its
+complement byte are hit, with a probability of about 2.6e-6, which is about
+27 bad markers a second over 16 streams. The time between losses of lock
+on a working link at that error rate therefore depends on ``LOSS``:
+
+======  =========================================
+LOSS    Mean time between losses over 16 streams
+======  =========================================
+1       about 37 ms
+2       about 4 hours
+3       about 180 years
+======  =========================================
+
+A ``LOSS`` of 1 suits only a link whose error rate is far below the code's
+working rate.
+
+Only markers judged while locked count as bad. A stream that fails to
+confirm its first marker goes back to its search without a bad marker, and a
+stream that is disabled or reset loses lock without ``LOCK_LOST``.
+``ALIGN_LOST`` is set only when the streams were aligned.
 
 A disabled stream (``RX_LANE_EN`` bit 0) is held in its reset state and never
 locks. Its clock is stopped, and the input window of its lock search keeps the
@@ -389,9 +411,13 @@ Offset       Name             Access  Reset         Fields
 0x040+4s     SKEW[s]          RO      0x00000000    Bits 8:0, skew of stream ``s`` in cycles, valid while ALIGNED
 ===========  ===============  ======  ============  ======================================================
 
-``LOSS`` reads back as written, 0 included. On revision A and on the 200G
-variant, ``MARKER_CFG`` resets to 0x00000003 and bits 7:4 read as zero and
-ignore writes.
+Bits that the table does not name read as zero and ignore writes.
+``LOSS`` reads back as written, 0 included. A write of ``MARKER_CFG`` sets
+both fields, so firmware written for revision A, which writes 0x00000003,
+sets ``LOSS`` to 0 and lock is lost at the first bad marker. Write the
+register by read, modify and write, or with ``LOSS`` given. On revision A
+and on the 200G variant, ``MARKER_CFG`` resets to 0x00000003 and bits 7:4
+read as zero and ignore writes.
 
 At ``CW_LANES = 2``, ``ID`` resets to 0x46584F02 and ``RX_LANE_EN`` to
 0x000000FF. Streams, slots and positions 8 to 15 do not exist, so
@@ -460,7 +486,11 @@ A core reset during a run of bad markers            Every stream starts its sear
                                                     stream can lock again.
 A fabric reset during a run of bad markers          MARKER_CFG returns to 0x00000033 and the configuration
 (revision B)                                        is sent again. Once it is applied, a locked stream goes
-                                                    on with its run against a LOSS of 3.
+                                                    on with its run against a LOSS of 3, so write
+                                                    MARKER_CFG again after every fabric reset.
+A snapshot that disables a stream on the edge at    The marker is judged first. A run that reaches LOSS
+which its marker is judged (revision B)             loses lock and sets LOCK_LOST, and the stream is in
+                                                    reset from the next edge.
 A read and a write of the same deskew or FIFO       The read returns the old word. The design never reads a
 register-file word at one edge                      word in the cycle that writes it.
 otu_valid with otu_ready at 0                       The word is ignored.

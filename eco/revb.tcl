@@ -1,6 +1,5 @@
 # Revision B on the recovered layout
 
-package require json
 source flow/backend_settings.tcl
 source eco/common.tcl
 source $env(FLOW_HOOKS)
@@ -42,10 +41,27 @@ set strips [add_pin_strips]
 global_route -start_incremental
 
 # Apply the derived change: new nets and cells, reconnected pins, removed cells
-set channel [open $env(REVB_CHANGES)]
-set changes [json::json2dict [read $channel]]
-close $channel
+source $env(REVB_CHANGES)
 set touched [dict create]
+# Connect a pin to a net, with a kept net or cell, such as the scan enable
+# tree or a lockup latch, released for the edit alone
+proc connect_pin {iterm net} {
+    set inst [$iterm getInst]
+    set kept [list [$net isDoNotTouch] [$inst isDoNotTouch]]
+    $net setDoNotTouch 0
+    $inst setDoNotTouch 0
+    if {[$iterm getNet] ne "NULL"} {
+        set old [$iterm getNet]
+        set old_kept [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        $old setDoNotTouch $old_kept
+    }
+    $iterm connect $net
+    $net setDoNotTouch [lindex $kept 0]
+    $inst setDoNotTouch [lindex $kept 1]
+}
+
 proc find_net {name} {
     set net [[ord::get_db_block] findNet $name]
     if {$net eq "NULL"} {
@@ -55,28 +71,28 @@ proc find_net {name} {
     return $net
 }
 
-foreach name [dict get $changes new_nets] {
+foreach name $change_nets {
     odb::dbNet_create $block $name
 }
 
 set added {}
-foreach cell [dict get $changes add] {
-    set master [$db findMaster [dict get $cell master]]
+foreach cell $change_cells {
+    lassign $cell name master_name x y pins
+    set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
-        error "no master [dict get $cell master]"
+        error "no master $master_name"
     }
-    set inst [odb::dbInst_create $block $master [dict get $cell name]]
-    lassign [dict get $cell place] x y
+    set inst [odb::dbInst_create $block $master $name]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    dict for {pin net} [dict get $cell pins] {
-        [$inst findITerm $pin] connect [find_net $net]
+    dict for {pin net} $pins {
+        connect_pin [$inst findITerm $pin] [find_net $net]
     }
     lappend added $inst
 }
 count "cells added by the change" [llength $added]
 
-foreach entry [dict get $changes reconnect] {
+foreach entry $change_pins {
     lassign $entry name pin net
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -86,13 +102,12 @@ foreach entry [dict get $changes reconnect] {
     if {[$iterm getNet] ne "NULL"} {
         dict set touched [[$iterm getNet] getName] [$iterm getNet]
     }
-    $iterm disconnect
-    $iterm connect [find_net $net]
+    connect_pin $iterm [find_net $net]
 }
-count "pins reconnected" [llength [dict get $changes reconnect]]
+count "pins reconnected" [llength $change_pins]
 
 # Remove the cells that drive nothing, and the nets that they leave empty
-foreach name [dict get $changes remove] {
+foreach name $change_removed {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "no instance $name"
@@ -103,9 +118,10 @@ foreach name [dict get $changes remove] {
             dict set touched [$net getName] $net
         }
     }
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
 }
-count "cells removed by the change" [llength [dict get $changes remove]]
+count "cells removed by the change" [llength $change_removed]
 set emptied 0
 dict for {name net} $touched {
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {

@@ -356,7 +356,6 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--macro-models", nargs="+", required=True)
     parser.add_argument("--flop-master", required=True, help="scan flip-flop for new registers")
-    parser.add_argument("--chain-growth", type=int, required=True, help="most flops added to one chain")
     parser.add_argument("--scan-out", default="scan_out[", help="outputs that the chains drive")
     parser.add_argument("--reuse-nets", action="store_true",
                         help="reuse routed nets of equal value inside the logic, not only registers and inputs")
@@ -484,6 +483,20 @@ def main():
         return min(nets, key=lambda net: (distance(net), net))
 
     taken = {}
+
+    def buffered(source):
+        nets = [source]
+        front = [source]
+        while front:
+            for load, pin in routed.loads.get(front.pop(), []):
+                if load != "port" and routed.kind(load) == "logic":
+                    master, pins = routed.instances[load]
+                    for output, function in cells[master]["outputs"].items():
+                        if function == "A" and output in pins:
+                            nets.append(pins[output])
+                            front.append(pins[output])
+        return nets
+
     tie_nets = {"1'b0": [], "1'b1": []}
     for net, (driver, pin) in routed.driver.items():
         if driver != "port" and routed.kind(driver) == "logic":
@@ -501,19 +514,29 @@ def main():
                 raise SystemExit(f"FAIL derive: no tie cell gives {net}")
             return nearest(ties, anchor)
 
-        # Reuse a routed net of the same value, unless the value is too rare to tell nets apart
+        # Take a register's output or an input from the same register or port of the routed
+        # netlist, or from a buffer that it drives. A net that only looks equal on random
+        # values can differ at a rare decode, such as a write to one register address.
+        driver, pin = patched.driver[net]
+        if driver == "port" or patched.kind(driver) != "logic":
+            if driver == "port":
+                source = net
+            elif driver in routed.instances and pin in routed.instances[driver][1]:
+                source = routed.instances[driver][1][pin]
+            else:
+                raise SystemExit(f"FAIL derive: {driver}/{pin} has no routed counterpart")
+            return nearest(buffered(source), anchor)
+
+        # Reuse a routed net of the same value where asked, unless the value is too rare to
+        # tell nets apart
         signature = patched_values[net]
         ones = bin(signature).count("1")
-        leaf = patched.driver[net][0] == "port" or patched.kind(patched.driver[net][0]) != "logic"
-        if (reuse or leaf) and min(ones, WIDTH - ones) >= MIN_ONES:
+        if reuse and min(ones, WIDTH - ones) >= MIN_ONES:
             candidates = by_signature.get(signature, [])
             if candidates:
                 return nearest(candidates, anchor)
         if net in taken:
             return taken[net]
-        driver, pin = patched.driver[net]
-        if driver == "port" or patched.kind(driver) != "logic":
-            raise SystemExit(f"FAIL derive: {net} comes from {driver} but no routed net carries it")
         master, pins = patched.instances[driver]
         output = new_net(net)
         taken[net] = output
@@ -562,21 +585,45 @@ def main():
             chains[int(chain)].append([kind, instance.replace("\\", ""), clock])
             if kind == "flop":
                 clock_of[instance.replace("\\", "")] = (int(chain), clock)
-    growth = collections.Counter()
+    # Share the new registers out so that the chains end within one flop of each
+    # other, as stitching left them, each register to the nearest chain with room
+    lengths = {chain: sum(1 for entry in entries if entry[0] == "flop") for chain, entries in chains.items()}
+    total = sum(lengths.values()) + len(new_registers)
+    base, extra = divmod(total, len(chains))
+    longest = sorted(chains, key=lambda chain: (-lengths[chain], chain))[:extra]
+    room = {chain: base + (chain in longest) - lengths[chain] for chain in chains}
+    if min(room.values()) < 0:
+        raise SystemExit("FAIL derive: the chains are too uneven to balance")
+    choices = []
+    for name in new_registers:
+        domain = clock_of[neighbour(name)][1]
+        for chain, entries in chains.items():
+            best = None
+            for index, (kind, instance, clock) in enumerate(entries[:-1]):
+                if kind == "flop" and clock == domain and entries[index + 1][0] != "end":
+                    x, y = places[instance]
+                    distance = abs(x - anchors[name][0]) + abs(y - anchors[name][1])
+                    if best is None or distance < best[0]:
+                        best = (distance, instance)
+            if best:
+                choices.append((best[0], name, chain, best[1]))
+    options = collections.Counter(name for _, name, _, _ in choices)
+    assigned = {}
+    for distance, name, chain, instance in sorted(choices, key=lambda choice: (options[choice[1]], choice[0])):
+        if name not in assigned and room[chain] > 0:
+            assigned[name] = (distance, chain, instance)
+            room[chain] -= 1
+    if len(assigned) != len(new_registers):
+        raise SystemExit("FAIL derive: some new registers found no chain with room")
     si_net = {}
     scan = []
     for name in new_registers:
+        distance, chain, before = assigned[name]
         domain = clock_of[neighbour(name)][1]
-        candidates = []
-        for chain, entries in chains.items():
-            if growth[chain] >= args.chain_growth:
-                continue
-            for index, (kind, instance, clock) in enumerate(entries[:-1]):
-                if kind == "flop" and clock == domain and entries[index + 1][0] != "end":
-                    x, y = places.get(instance, (None, None)) if instance in places else anchors[instance]
-                    distance = abs(x - anchors[name][0]) + abs(y - anchors[name][1])
-                    candidates.append((distance, chain, index, instance))
-        distance, chain, index, before = min(candidates)
+        index = next(i for i, entry in enumerate(chains[chain]) if entry[1] == before)
+        while chains[chain][index + 1][1] in added:
+            index += 1
+        before = chains[chain][index][1]
         kind, after, _ = chains[chain][index + 1]
         after_pin = "D" if kind == "lockup" else "SI"
         if after in added:
@@ -593,8 +640,7 @@ def main():
         else:
             si_net[after] = added[name]["pins"]["QN"]
         chains[chain].insert(index + 1, ["flop", name, domain])
-        growth[chain] += 1
-        log(f"scan: {name} joins chain {chain} after {before}, {distance / 1000:.1f} um away")
+        log(f"scan: {name} joins chain {chain} after {chains[chain][index][1]}, {distance / 1000:.1f} um away")
 
     scan = [[after, "D" if after.startswith("scan_lockup_") else "SI", net] for after, net in si_net.items()]
 
@@ -639,6 +685,17 @@ def main():
         "remove": sorted(odb_name(name) for name in removed),
     }
     json.dump(changes, open(f"{args.out}/changes.json", "w"), indent=1)
+    with open(f"{args.out}/changes.tcl", "w") as stream:
+        stream.write("# Generated by eco/revb_derive.py; do not edit\n")
+        stream.write("set change_nets {\n" + "".join(f"    {{{net}}}\n" for net in changes["new_nets"]) + "}\n")
+        stream.write("set change_cells {\n")
+        for cell in changes["add"]:
+            pins = " ".join(f"{pin} {{{net}}}" for pin, net in cell["pins"].items())
+            stream.write(f"    {{{{{cell['name']}}} {cell['master']} {cell['place'][0]} {cell['place'][1]} {{{pins}}}}}\n")
+        stream.write("}\n")
+        stream.write("set change_pins {\n" + "".join(f"    {{{{{name}}} {pin} {{{net}}}}}\n"
+                                                   for name, pin, net in changes["reconnect"]) + "}\n")
+        stream.write("set change_removed {\n" + "".join(f"    {{{name}}}\n" for name in changes["remove"]) + "}\n")
     with open(f"{args.out}/chains.txt", "w") as stream:
         stream.write("# chain position kind instance clock\n")
         for chain in sorted(chains):

@@ -13,7 +13,7 @@ lib = "build/kit/lib_kit"
 
 # The patched RTL's netlist is the start of the equivalence check
 [files]
-synth = "$revb/synth/fxo.v"
+synth = "$revb/flow/synth/fxo.v"
 def = "$revb/final/fxo.def"
 gds = "$revb/final/fxo.gds"
 
