@@ -217,6 +217,67 @@ V13    The budget gave 605 ps to the register files'       low       The plan gi
        setup, without their 50 ps setup.
 =====  ==================================================  ========  ==============================================  ==========================================
 
+Revision B
+----------
+
+Revision B (the loss-of-lock count ``MARKER_CFG.LOSS``, made as an ECO on
+release 1.2's layout) was reviewed with only the requirements, the plan, the
+revised interface specification and the ECO plan, before the patch was made.
+Cases where the documents already gave one outcome that a bench can check
+are not listed: a snapshot on the edge of a good or bad marker decision,
+``LOSS`` lowered to, below or above the run while locked or not, a core
+reset during a run, and the clock domains of the new scan flip-flops.
+
+=====  ==================================================  ========  ==============================================  ==========================================
+Item   Failing case                                        Severity  Fix                                             Covered by
+=====  ==================================================  ========  ==============================================  ==========================================
+RB1    Firmware written for revision A writes              high      ``LOSS`` of 0 acts as 1, as the change asks.    Bench run ``registers`` (writes of 0x33
+       ``MARKER_CFG`` = 0x3, which sets ``LOSS`` to 0, so            The specification says so at the register       and read-back of every ``LOSS``) and
+       lock is lost about 27 times a second at the                   table and tells firmware to write the register  ``line_errors`` (``LOSS`` 0 loses lock at
+       working error rate.                                           by read, modify and write.                      the first bad marker).
+RB2    The specification gave 2e-9 for a marker with more  high      Corrected to 2e-10. The bad-marker rate is      Arithmetic in the specification, section
+       than three bad nibbles (it is 2e-10), and a marker            given (2.6e-6 a marker, 27 a second over 16     "Marker lock". No bench run measures ates.
+       is bad far more often from its lane bytes, which              streams) with the mean time between losses
+       makes ``LOSS`` = 1 unusable at the working rate.              r for ``LOSS`` 1 to 3.
+RB3    The reset value tells the revisions apart only      medium    The specification gives the read after a        Bench run ``registers`` (reset value
+       until the register is written.                                fabric reset and a write, read-back and         0x00000033 and read-back of bits 7:4).
+                                                                     restore probe of ``LOSS``.
+RB4    "A compare with LOSS - 1" did not say "at least",   medium    The RTL compares the run with ``max(LOSS, 1) -  Bench runs ``handshake_reset`` (lowered
+       and an equality compare fails both lowered cases.             1`` as "at least", which the ECO plan now       below and to the run, raised) and
+                                                                     states.                                         ``line_errors``. The sign-off mutant in
+                                                                                                                     the compare was caught (bench notes).
+RB5    The edge on which a marker is judged is seen at no  medium    The bench sweeps the snapshot across the        Bench run ``handshake_reset``: the sweep
+       port, so the same-edge rule cannot be checked from            decision edges of 16 streams and, in the RTL    places the apply edge between streams 9
+       the ports.                                                    runs of ``make revb-sim``, watches the lock     and 10 (bench notes). Sign-off's build
+                                                                     units' inputs by name.                          checks only the order of the split.
+RB6    Whether a disable sets ``LOCK_LOST``, whether       low       The specification states each: only markers     Bench runs ``lock_offsets`` (disable in a
+       ``ALIGN_LOST`` needs alignment, whether failed                judged while locked count, a disable or reset   run) and ``handshake_reset``. The disable
+       confirmations count, and a disable on the decision            loses lock without ``LOCK_LOST``, and a         on the decision edge is not placed by any
+       edge were open.                                               disable on that edge is judged first.           run.
+RB7    After a fabric reset a locked stream runs against   low       The specification tells firmware to write       Bench run ``fabric_reset`` (``LOSS`` 6,
+       ``LOSS`` 3 until firmware writes the register                 ``MARKER_CFG`` again after every fabric reset.  runs of 2 and 1: the run of 3 loses lock
+       again, earlier or later than it expects.                                                                      after the reset, the run of 2 keeps it).
+RB8    "Nearest chain" could put many new flip-flops on    medium    The derivation shares the 44 flip-flops out so  Floorplan and scan check (chains 962 to
+       one chain and break the 1% balance, and a chain               that the chains stay within one flop, each to   963) and the scan shift through all 16
+       list written by the same stage could hide a fault.            the nearest chain with room. The check traces   chains from the derivation's list, which
+                                                                     the chains in the layout itself.                fails on a wrong length.
+RB9    No slack or density figure showed that the new      medium    The run record gives the slack at the changed   Revision B's layout run and sign-off (run
+       compare and the cells beside the lane-lock units              endpoints and the placement of the new cells.   record).
+       fit.
+RB10   A net matched on random values can differ at a      medium    Registers and inputs are taken only from the    The derivation's sweep found one such
+       rare decode, and a wrong reuse would pass a check             same register or port or its buffers, the       match (a ``LOSS`` bit written by
+       on the same values.                                           changed logic is taken whole, and the ECO       ``RX_LANE_EN``) through a failed gate-
+                                                                     netlist is proved equal to the patched RTL.     level ``core_reset`` run. Equivalence of
+                                                                                                                     the ECO netlist (own checks).
+RB11   The ECO plan named skew at SS only, and did not     low       Skew and insertion are checked at every         Own checks and sign-off of fxo-revb.
+       say that the locked limits still hold.                        corner. The locked limits file is included
+                                                                     whole.
+RB12   The plan's receive lock still said three bad        low       The interface specification gives both          None needed.
+       markers.                                                      revisions. The plan stays the frozen design's.
+RB13   The revision of builds at ``CW_LANES`` 2 and 3,     low       The specification states both.                  Bench run ``registers`` (bits 31:8 of a
+       and bits 31:8 of ``MARKER_CFG``, were not stated.                                                             write are dropped).
+=====  ==================================================  ========  ==============================================  ==========================================
+
 Listed weaknesses
 -----------------
 

@@ -58,6 +58,7 @@ revb-synth: $(REVB_DESIGN) kit-update
 REVB_KIT_SS = $(foreach group,$(KIT_GROUPS),$(foreach vt,$(KIT_LOADED_VTS),\
     $(firstword $(sort $(wildcard $(KIT_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))))
 REVB_FLOP := SDFHx1_ASAP7_75t_R
+REVB_TAP := BUFx2_ASAP7_75t_R
 
 $(REVB)/derive/inputs.sha256: FLOW_INPUTS = $(RECOVERY)/final/fxo.v $(RECOVERY)/final/fxo.def $(REVB)/flow/synth/fxo.v \
     $(FLOW)/stitch/chains.txt eco/revb_derive.py
@@ -65,14 +66,14 @@ $(REVB)/derive/inputs.sha256: $(RECOVERY)/final/fxo.odb revb-synth
 
 $(REVB)/%/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@new=$@.$$$$; { sha256sum $(sort $(FLOW_INPUTS)); echo "REVB_FLOP=$(REVB_FLOP)"; } > $$new; \
+	@new=$@.$$$$; { sha256sum $(sort $(FLOW_INPUTS)); echo "REVB_FLOP=$(REVB_FLOP) REVB_TAP=$(REVB_TAP)"; } > $$new; \
 	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(REVB)/derive/changes.tcl: $(REVB)/derive/inputs.sha256
 	@echo "revb: deriving the change from $(REVB)/flow/synth/fxo.v onto $(RECOVERY)/final/fxo.v"
 	@python3 eco/revb_derive.py --routed $(RECOVERY)/final/fxo.v --routed-def $(RECOVERY)/final/fxo.def \
 	    --patched $(REVB)/flow/synth/fxo.v --chains $(FLOW)/stitch/chains.txt --liberty $(REVB_KIT_SS) \
-	    --macro-models $(MACRO_MODELS) --flop-master $(REVB_FLOP) \
+	    --macro-models $(MACRO_MODELS) --flop-master $(REVB_FLOP) --tap-buffer $(REVB_TAP) \
 	    --out $(@D) > $(@D)/derive.log 2>&1 || { tail -20 $(@D)/derive.log; exit 1; }
 	@grep -v "^derive: scan:" $(@D)/derive.log | tail -11
 

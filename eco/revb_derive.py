@@ -356,6 +356,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--macro-models", nargs="+", required=True)
     parser.add_argument("--flop-master", required=True, help="scan flip-flop for new registers")
+    parser.add_argument("--tap-buffer", required=True, help="buffer that takes the new loads of an old net")
     parser.add_argument("--scan-out", default="scan_out[", help="outputs that the chains drive")
     parser.add_argument("--reuse-nets", action="store_true",
                         help="reuse routed nets of equal value inside the logic, not only registers and inputs")
@@ -484,6 +485,25 @@ def main():
 
     taken = {}
 
+    taps = {}
+
+    def tap(source):
+        if source in taps:
+            return taps[source]
+        output = new_net(source)
+        taps[source] = output
+        driver = routed.driver[source][0]
+        place = list(place_of(driver)) if driver != "port" else list(anchors_of_port(source))
+        added[f"revb_tap_{len(taps)}"] = {"master": args.tap_buffer, "from": f"tap of {source}", "place": place,
+                                          "pins": {"A": source, "Y": output}}
+        return output
+
+    def anchors_of_port(port):
+        for load, _ in routed.loads.get(port, []):
+            if load != "port":
+                return place_of(load)
+        raise SystemExit(f"FAIL derive: input {port} drives no placed cell")
+
     def buffered(source):
         nets = [source]
         front = [source]
@@ -504,7 +524,7 @@ def main():
             if function in ("0", "1"):
                 tie_nets[f"1'b{function}"].append(net)
 
-    def need(net, anchor, reuse=True):
+    def need(net, anchor, reuse=True, unit=""):
         if net in register_nets:
             return register_nets[net]
         # Take a constant from the nearest tie cell of its value
@@ -517,6 +537,8 @@ def main():
         # Take a register's output or an input from the same register or port of the routed
         # netlist, or from a buffer that it drives. A net that only looks equal on random
         # values can differ at a rare decode, such as a write to one register address.
+        # A new buffer beside the source takes the new loads, so that the old paths
+        # through that net keep their delay.
         driver, pin = patched.driver[net]
         if driver == "port" or patched.kind(driver) != "logic":
             if driver == "port":
@@ -525,7 +547,7 @@ def main():
                 source = routed.instances[driver][1][pin]
             else:
                 raise SystemExit(f"FAIL derive: {driver}/{pin} has no routed counterpart")
-            return nearest(buffered(source), anchor)
+            return tap(nearest(buffered(source), anchor))
 
         # Reuse a routed net of the same value where asked, unless the value is too rare to
         # tell nets apart
@@ -535,14 +557,14 @@ def main():
             candidates = by_signature.get(signature, [])
             if candidates:
                 return nearest(candidates, anchor)
-        if net in taken:
-            return taken[net]
+        if (net, unit) in taken:
+            return taken[(net, unit)]
         master, pins = patched.instances[driver]
         output = new_net(net)
-        taken[net] = output
+        taken[(net, unit)] = output
         name = f"revb_{len(added) + 1}"
         added[name] = {"master": master, "pins": {}, "from": driver}
-        inputs = [need(pins[input_pin], anchor, reuse) for input_pin in cells[master]["inputs"]]
+        inputs = [need(pins[input_pin], anchor, reuse, unit) for input_pin in cells[master]["inputs"]]
         for input_pin, input_net in zip(cells[master]["inputs"], inputs):
             added[name]["pins"][input_pin] = input_net
         added[name]["pins"][pin] = output
@@ -552,8 +574,14 @@ def main():
         return output
 
     reconnect = []
+    # Logic that the patched netlist shares between units, such as the decode of
+    # LOSS that every lane-lock unit reads, is taken once for each unit and
+    # placed beside it, so that one copy does not drive wires across the die.
+    def unit_of(name):
+        return name.rsplit(".", 1)[0] if "." in name else ""
+
     for name, pin in changed:
-        net = need(patched.instances[name][1][pin], anchors[name], args.reuse_nets)
+        net = need(patched.instances[name][1][pin], anchors[name], args.reuse_nets, unit_of(name))
         reconnect.append([name, pin, net])
     for port in changed_ports:
         driver, pin = routed.driver[port]
@@ -561,7 +589,7 @@ def main():
         if master is None or cells[master]["outputs"].get(pin) != "A":
             raise SystemExit(f"FAIL derive: output {port} has no port buffer to reconnect")
         anchor = place_of(driver)
-        reconnect.append([driver, "A", need(port, anchor, args.reuse_nets)])
+        reconnect.append([driver, "A", need(port, anchor, args.reuse_nets, "ports")])
 
     # Give each new register its logic and the clock of its nearest old neighbour
     for name in new_registers:
@@ -570,7 +598,7 @@ def main():
         clock_source = min(clock_sources, key=lambda other: (abs(place_of(other)[0] - anchors[name][0])
                                                              + abs(place_of(other)[1] - anchors[name][1]), other))
         added[name] = {"master": args.flop_master, "from": name, "place": list(anchors[name]),
-                       "pins": {"D": need(pins["D"], anchors[name], args.reuse_nets),
+                       "pins": {"D": need(pins["D"], anchors[name], args.reuse_nets, unit_of(name)),
                                 "CLK": routed.instances[clock_source][1]["CLK"],
                                 "QN": register_nets[pins["QN"]]}}
 
