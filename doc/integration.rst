@@ -305,11 +305,31 @@ the cells behind it had no activity, which took 0.35 mW away. The 200G
 figure still carries both. The breakdown's run has no cell delays, so it
 counts no glitches, and neither does sign-off's.
 
+Revision B
+----------
+
+The 400G hand-off is revision B. It adds ``MARKER_CFG.LOSS`` (bits 7:4), the
+number of bad markers in a row that loses marker lock, reset 3, so
+``MARKER_CFG`` resets to 0x00000033 (interface specification, sections
+"Marker lock" and "Registers"). No port, clock, memory, reset or other
+register changes. Firmware written for revision A must write ``MARKER_CFG``
+by read, modify and write, because a write of 0x00000003 sets ``LOSS`` to 0,
+which acts as 1. The 200G variant stays at revision A.
+
+Revision B is an all-layer ECO of release 1.2's layout, the power recovery
+of the kit-update ECO. It adds 44 scan flip-flops and the logic that they
+need, removes the logic that they replace, and routes only the changed nets
+again (run record "Revision B by functional ECO"). Every macro, port, pin,
+power-grid wire and every other cell keeps its place, so the pin order and
+the block's outline do not change. The views of revision B replace those of
+release 1.2 at the DSP top.
+
 Kit update
 ----------
 
-The hand-off views come from the recovered layout, the power recovery on the
-ECO layout, which was closed against the late kit update. It holds none of
+The hand-off views come from revision B, a functional ECO on the recovered
+layout, the power recovery on the ECO layout, which was closed against the
+late kit update. It holds none of
 these cells, and its timing views and parasitics are at the raised
 capacitance:
 

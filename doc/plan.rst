@@ -408,8 +408,10 @@ Checks in CI
 
 ``make ci`` runs the checks of every landing in lanes side by side and ends
 with a count of passed and failed checks. The sources lane runs sign-off's
-checks of the 400G block's sources, the bench, coverage and mutants, and the
-bench in the four-state simulator. The 400G lane runs:
+checks of the 400G block's sources, the bench, coverage and mutants, the
+bench in the four-state simulator, revision B's patched bench (every run, a
+few seconds each) and the synthesis of revision B's patched RTL. The 400G
+lane runs:
 
 * the flow from synthesis to detailed routing
 * the floorplan and scan check and the flow gate, each also on damaged
@@ -432,6 +434,14 @@ Once the 400G block is routed, the ECO lane starts beside it and runs:
   netlist and the DEF, its macros and supply wiring against the ECO,
   sign-off's frozen items, the pin order and the equivalence of its netlist
 * the power breakdown of the ECO layout
+
+Once the recovery is routed, the revision B lane starts beside the ECO lane
+and runs the derivation of the change and the ECO through routing and
+finishing, then its banned-instance count in the netlist and the DEF, the
+pin order, its macros and supply wiring against the recovered layout,
+sign-off's frozen items and the scan shift through every chain. The proof of
+the ECO netlist against the patched RTL, the longest of them, runs beside
+these.
 
 The checks that read only the placed 400G layout (the floorplan check on
 damaged layouts and the early sign-off) run after the routing, beside the

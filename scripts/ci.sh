@@ -31,6 +31,8 @@ lane_sources() {
     check "sign-off of sources, bench, coverage and mutants" signoff run signoff/fxo.toml --only lock,design,bench,coverage,mutants -j 8 \
         --out build/signoff-ci/fxo
     check "bench in the four-state simulator" make sim
+    check "revision B: patched bench in the four-state simulator" make revb-sim
+    check "revision B: synthesis of the patched RTL" make revb-synth
 }
 
 # The 400G block and the project's scripts. Once the block is routed, its
@@ -64,6 +66,8 @@ lane_400g() {
 lane_eco() {
     check "kit-update ECO through routing and finishing" make eco
     check "power recovery through routing and finishing" make recovery
+    lane=revb lane_revb > build/ci/revb.log 2>&1 &
+    local revb=$!
     check "no banned instance in the ECO netlist" make eco-banned-count
     check "ECO layout keeps the macros and supply wiring" make eco-compare-frozen
     check "pin order for the DSP top matches the ECO layout" make check-pin-order DEF=build/eco/final/fxo.def
@@ -75,6 +79,26 @@ lane_eco() {
     check "pin order for the DSP top matches the recovered layout" make check-pin-order DEF=build/power/final/fxo.def
     check "equivalence of the ECO netlist" make eco-equivalence
     check "equivalence of the recovered netlist" make recovery-equivalence
+    wait $revb
+}
+
+# Revision B on the recovered layout, once the recovery is routed. The proof
+# of its netlist, the longest check, runs beside the others.
+lane_revb() {
+    check "revision B: derivation and ECO through routing and finishing" make revb
+    lane=revb-proof lane_revb_proof > build/ci/revb-proof.log 2>&1 &
+    local proof=$!
+    check "revision B: no banned instance in the netlist and layout" make revb-banned-count
+    check "revision B: pin order for the DSP top matches the layout" make check-pin-order DEF=build/revb/final/fxo.def
+    check "revision B: layout keeps the macros and supply wiring" make revb-compare-frozen
+    check "revision B: sign-off's frozen items" signoff run signoff/fxo_revb.toml --only frozen \
+        --out build/signoff-ci/fxo-revb
+    check "revision B: scan shift through every chain" make revb-scan-shift
+    wait $proof
+}
+
+lane_revb_proof() {
+    check "revision B: equivalence of the ECO netlist with the patched RTL" make revb-equivalence
 }
 
 # The 200G variant on the updated kit
@@ -105,7 +129,7 @@ second=$!
 wait $sources $first $second
 
 # Print each lane's log, then the failures and the count
-for lane in sources 400g eco 200g; do
+for lane in sources 400g eco revb revb-proof 200g; do
     echo "ci: log of the $lane lane"
     cat "build/ci/$lane.log"
 done

@@ -1,0 +1,87 @@
+Revision B by functional ECO
+============================
+
+Revision B adds ``MARKER_CFG.LOSS`` (interface specification, section
+"Marker lock"). It was made on the routed database of the recovered layout
+(release 1.2, build/power/route), under the kit update, by ``make revb``.
+The plan is in the document "Revision B of the 400G block".
+
+Derivation
+----------
+
+The patched RTL was synthesized with the flow's own script, the kit update's
+Liberty and its ban list (89,068 cells, 15,411 flip-flops, 44 more than the
+frozen synthesis). ``eco/revb_derive.py`` compared that netlist with the
+recovered layout's routed netlist (97,568 instances). Every register output,
+register-file output and input had the same random values in both, 4,096
+sets with ``scan_en`` at 0. A register whose data input took other values, a
+register of the patched netlist alone, and an output that reads a new
+register were the changed points::
+
+    derive: changed register inputs 64
+    derive: changed outputs 4
+    derive: new registers 44
+    derive: logic cells added 1322
+    derive: routed cells removed 262
+    derive: pins reconnected 68
+    derive: scan pins reconnected 30
+    derive: nets added 1366
+    derive: chain lengths 962 to 963
+
+The 64 register inputs are ``bad_count[0]``, ``bad_count[1]``, ``state[2]``
+and ``lock_lost_event`` of each lane-lock unit. The 4 outputs are
+``ahb_hrdata[7:4]``, which the random values alone did not show, because
+``LOSS`` is read at one address only. The 44 new registers are
+``marker_loss[3:0]`` in the register bank, snapshot bits 149 to 152 in the
+configuration sender and receiver, and ``bad_count[3:2]`` in each lane-lock
+unit. Each changed point takes the patched netlist's whole logic down to
+registers and inputs, with one copy for each unit. Each register or input
+that the new logic reads is taken from the same register or port, through a
+new buffer beside it (287 of the 1,322 cells). The routed cells that drive
+nothing afterwards are removed. The stage's ``summary.txt`` lists every
+changed point, new register, added and removed cell.
+
+Three faults were found on the way:
+
+* The first derivation took nets that only looked equal on the random
+  values. A gate-level run of the patched bench's ``core_reset`` failed: a
+  write to ``RX_LANE_EN`` changed ``LOSS``. A sweep of every address showed
+  that the register bank's new inputs read a routed net that carries
+  ``ahb_hwdata`` except at address 2. Registers and inputs now come only from
+  the same register or port or its buffers.
+* The decode of ``LOSS``, shared by all 16 units in the patched netlist, was
+  taken once and placed at one unit. The ECO read -385 ps at SS after repair.
+  With one copy for each unit it read -63.7 ps.
+* The remaining path was an old one, from the configuration receiver's
+  acknowledge register, whose output had gained the new capture logic's
+  load and wire. With the new loads behind a new buffer, setup returned to
+  the recovered layout's figure.
+
+The changed netlist was proved equal to the patched RTL by the equivalence
+checker (run proof3, 15 minutes, with the patched synthesis's stages as
+hints). The frozen synthesis's stages as hints gave no verdict in 13
+minutes (proof4), and so did earlier runs on netlists with the faults above.
+
+Layout
+------
+
+``eco/revb.tcl`` applied the change, legalized the 1,366 new cells with
+every other cell locked, routed the 1,387 changed nets again (incremental
+global route and the detailed router) and repaired on extracted wires with
+every old cell and net kept. The router's figures at the raised capacitance:
+
+=========  ===========  ==========  ===========  ==========  ==========
+Step       Setup SS     Hold SS     Setup FF     Hold FF     Power TT
+=========  ===========  ==========  ===========  ==========  ==========
+Start      +17.2 ps     +37.8 ps    +169.0 ps    +9.9 ps     256.78 mW
+Changed    -649.0 ps    +39.5 ps    +86.7 ps     +11.4 ps    256.93 mW
+Repaired   +17.1 ps     +39.5 ps    +169.0 ps    +12.4 ps    256.93 mW
+Final      +17.1 ps     +39.5 ps    +169.0 ps    +12.4 ps    256.94 mW
+=========  ===========  ==========  ===========  ==========  ==========
+
+The router reported no violation and no antenna fault. 1,405 cells were
+added (the repair added 39 buffers), 262 removed and none resized, and 29
+old cells moved by legalization. The router's power is the workload's
+activity on the recovered layout's nets, so the new nets carry estimates.
+The worst setup endpoint at SS is the encoder loop's, as in the recovered
+layout (+19.5 ps against +20.1 ps in the finish report).
