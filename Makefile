@@ -215,12 +215,13 @@ $(addprefix signoff-checks-,$(SIGNOFF_NAMES)): signoff-checks-%:
 $(addprefix signoff-,$(SIGNOFF_VIEWS)): signoff-%:
 	$(call signoff_part,,$(MAKE) --no-print-directory $*)
 
-# Small pictures of the frozen, ECO and recovered layouts and of the variant;
-# the README shows the recovered layout's
-runs-picture: $(FLOW)/final/fxo.png $(ECO)/final/fxo.png $(RECOVERY)/final/fxo.png
+# Small pictures of the frozen, ECO, recovered and revision B layouts and of
+# the variant; the README shows revision B's
+runs-picture: $(FLOW)/final/fxo.png $(ECO)/final/fxo.png $(RECOVERY)/final/fxo.png $(REVB)/final/fxo.png
 	cp $(FLOW)/final/fxo_small.png runs/fxo_routed.png
 	cp $(ECO)/final/fxo_small.png runs/fxo_eco.png
 	cp $(RECOVERY)/final/fxo_small.png runs/fxo_power.png
+	cp $(REVB)/final/fxo_small.png runs/fxo_revb.png
 	$(MAKE) --no-print-directory fxo_200g-flow-pictures fxo_200g-build/fxo_200g/final/fxo.png
 	cp build/fxo_200g/final/fxo_small.png runs/fxo_200g_routed.png
 	cp build/fxo_200g/place/fxo_small.png runs/fxo_200g_placed.png

@@ -643,6 +643,12 @@ def main():
             room[chain] -= 1
     if len(assigned) != len(new_registers):
         raise SystemExit("FAIL derive: some new registers found no chain with room")
+    scan_flops = [(instance, places[instance]) for instance in clock_of if instance in places]
+
+    def nearest_flop(anchor):
+        return min(scan_flops, key=lambda item: (abs(item[1][0] - anchor[0]) + abs(item[1][1] - anchor[1]),
+                                                 item[0]))[0]
+
     si_net = {}
     scan = []
     for name in new_registers:
@@ -660,7 +666,9 @@ def main():
             old = si_net[after]
         else:
             old = routed.instances[after][1][after_pin]
-        enable = added[before]["pins"]["SE"] if before in added else routed.instances[before][1]["SE"]
+        # Take the scan enable of the nearest old flip-flop, whose branch of the
+        # enable tree ends beside the new one, rather than the chain neighbour's
+        enable = routed.instances[nearest_flop(anchors[name])][1]["SE"]
         added[name]["pins"]["SI"] = old
         added[name]["pins"]["SE"] = enable
         if after in added:
