@@ -26,8 +26,8 @@ Configuration sender   The snapshot grows from 149 to 153 bits, ``LOSS`` at the 
 and receiver           so every existing bit keeps its index. The core copy resets
                        to 3
 Lane lock (16 units)   The count of bad markers in a row grows from 2 to 4 bits. The
-                       compare with 2 becomes a compare with ``LOSS - 1``, where a
-                       ``LOSS`` of 0 counts as 1
+                       compare with 2 becomes "the run is at least ``LOSS - 1``",
+                       where a ``LOSS`` of 0 counts as 1
 AHB read data          Bits 7:4 of a ``MARKER_CFG`` read carry ``LOSS``
 =====================  ==============================================================
 
@@ -39,22 +39,32 @@ How the change is derived
 -------------------------
 
 The patched RTL is synthesized with the flow's own synthesis script and the
-kit update's Liberty and ban list. Its netlist and the routed netlist of
-release 1.2 keep every register under the RTL's name, so the two are
-compared point by point. ``eco/revb_derive.py`` gives every net of both a
-signature: the value that it takes for 2,048 random values of every register
-output, register-file output and input port, with ``scan_en`` at 0. A
-register whose data input has a new signature, a register that only the
-patched netlist has, and an output port with a new signature are the changed
-points. For each changed point, the logic that drives it in the patched
-netlist is taken over, and the taking stops at every net whose signature a
-net of the routed layout already has. That net is reused, the one nearest to
-the changed point where several carry the same value. Cells of the routed
-layout that drive nothing once the changed points are reconnected are
-removed. The derivation writes what it adds, removes and reconnects to the
-stage's folder, and the run record gives the counts. A signature match is
-only a likelihood, so the ECO netlist is proved equal to the patched RTL by
-the equivalence checker before it is signed off.
+kit update's Liberty and ban list (``make revb-synth``). Its netlist and the
+routed netlist of release 1.2 keep every register under the RTL's name, so
+``eco/revb_derive.py`` compares the two point by point. Every register
+output, register-file output and input takes the same 4,096 random values in
+both, with ``scan_en`` at 0. The changed points are:
+
+* a register whose data input takes other values, or a clock gate whose
+  enable does,
+* a register that only the patched netlist has,
+* an output that takes other values, or that reads a new register. Random
+  values miss a change that only a rare decode shows, such as a read of one
+  register address.
+
+Each changed point takes the patched netlist's whole logic, down to
+registers and inputs. A register or input that this logic reads comes from
+the same register or port of the routed layout, or a buffer that it drives,
+never from a net that only looks equal on the random values. A new buffer
+beside that source takes the new loads, so the old paths through it keep
+their delay. Logic that the patched netlist shares between units (the
+decode of ``LOSS`` that every lane-lock unit reads) is taken once for each
+unit and placed beside it. Cells of the routed layout that drive nothing
+once the changed points are reconnected are removed. The changed netlist is
+read back and held to the patched netlist on the same values, and the
+stage writes what it adds, removes and reconnects to its folder. The ECO
+layout's netlist is proved equal to the patched RTL by the equivalence
+checker before it is signed off.
 
 Layout
 ------
@@ -69,10 +79,12 @@ and net outside the change keeps its master, place and route.
    locked.
 2. A new register takes the clock net of the nearest register on the same
    clock gate, so the tree is not rebuilt.
-3. A new register joins the scan chain of the nearest register on the same
-   clock, right after it, and takes its scan enable net. No chain may grow
-   more than 1% past the shortest. The stage writes the new chain list for
-   the scan shift test.
+3. The new registers are shared out over the 16 chains so that the chains
+   end within one flop of each other, as stitching left them, each to the
+   chain with room whose nearest register on the same clock lies nearest. A
+   new register joins right after that register and takes the scan enable
+   net of its nearest old neighbour. The derivation writes the new chain
+   list for the scan shift test.
 4. Only the changed nets are routed again. Extraction and a repair on the
    extracted wires follow, with every cell and net outside the change kept
    as it is, so the repair can only size the new cells and buffer the
@@ -86,9 +98,16 @@ the patched RTL and bench, starts its frozen table from the recovered
 layout, and keeps the macros, ports, pins, pin order, outline and supply
 wiring. Its goals are the change size (``eco_cells_changed``), ``power_mw``
 of at most 292.2, worst setup at SS of at least +20 ps and worst hold at FF
-of at least +8 ps. The project's own checks on it are the core skew at SS
-(at most 50 ps), insertion delay (at most 380 ps at every corner), the SLVT
-share (at most 32%), banned instances in the netlist and the DEF, static
-drop (at most 2% per rail), the floorplan and scan check, the scan shift
+of at least +8 ps. Every limit of the frozen design still holds, because the
+locked limits file is included whole. The project's own checks on it are
+the core skew at every corner (at most 50 ps, as kept for the recovery),
+insertion delay (at most 380 ps at every corner), the SLVT
+share (at most 32%), banned instances in the netlist and the DEF, the
+floorplan and scan check, the scan shift
 through all 16 chains, the four-state check, frozen items and pin order, and
 equivalence of the ECO netlist with the patched RTL.
+
+The static drop (at most 2% per rail) is judged by sign-off's drop check
+alone. The project has no drop analysis of its own, and writes none beside
+sign-off's. The change leaves every supply wire in place, which the own
+frozen-layout comparison checks.

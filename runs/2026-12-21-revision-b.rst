@@ -85,3 +85,44 @@ old cells moved by legalization. The router's power is the workload's
 activity on the recovered layout's nets, so the new nets carry estimates.
 The worst setup endpoint at SS is the encoder loop's, as in the recovered
 layout (+19.5 ps against +20.1 ps in the finish report).
+
+The first layout (revb-eco3) passed its own checks (revb-own1), but its
+sign-off (revb-part1) failed the electrical check on four SE pins of new
+flip-flops, 523 ps of slew at SS against 320. A new flip-flop had taken the
+scan enable branch of its chain neighbour, which ended up to 65 um away, and
+no repair sees that slew because case analysis holds the enable constant. A
+new flip-flop now takes the branch of its nearest old flip-flop
+(revb-eco4), and the check passed.
+
+Scan
+----
+
+The 44 new flip-flops were shared out so that the chains end at 963 (13
+chains) and 962 flip-flops (3 chains), within one flop as stitching left
+them. Each goes to the chain with room whose nearest register on the same
+clock lies nearest. For 34 of them that register is within 17 um, and for
+the other 10 it lies 21 to 65 um away, because the nearer chains had no room
+left. The scan shift through all 16 chains passed on the chain list that the
+derivation wrote, and the floorplan check traced the same lengths in the
+layout.
+
+Scan-input paths
+----------------
+
+The recovery lost 5 to 7 ps on the paths from ``scan_in`` into the fabric
+registers during its routing and repair. Revision B routes none of their
+nets again (no ``scan_in`` net is among the changed ones), and sign-off's
+slack on them moved by +0.3 to +0.8 ps, from the capture clock, whose tree
+gained the new registers' loads, and the port budgets, which follow the
+registers' mean clock arrival:
+
+==========================  ===============  ===============
+Path at SS (sign-off)       Recovered        Revision B
+==========================  ===============  ===============
+``scan_in[6]`` to fabric    +25.7 ps         +26.4 ps
+``scan_in[5]`` to fabric    +27.1 ps         +27.4 ps
+``scan_in[7]`` to fabric    +28.4 ps         +29.2 ps
+==========================  ===============  ===============
+
+The port buffer's delay is the same in both (26.3 ps), so the loss did not
+come back, and its cause in the recovery stays untraced.

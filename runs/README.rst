@@ -90,6 +90,16 @@ release-fxo-1.2        2159f73  release           +25.32    0         +8.86     
 release-eco-1.2        2159f73  release           +23.31    0         +9.64     0         0      13,269       `releases.rst`_
 release-power-1.2      2159f73  release           +25.48    0         +14.13    0         0      13,145       `releases.rst`_
 release-200g-1.2       2159f73  release           +41.99    0         +10.69    0         0      6,506        `releases.rst`_
+pb-frozen2             3e38921  power breakdown   n/a       n/a       n/a       n/a       n/a    12,650       `2026-12-21-power-breakdown.rst`_
+pb-eco2                3e38921  power breakdown   n/a       n/a       n/a       n/a       n/a    13,269       `2026-12-21-power-breakdown.rst`_
+pb-recovery9           3e38921  power breakdown   n/a       n/a       n/a       n/a       n/a    13,145.2     `2026-12-21-power-breakdown.rst`_
+revb-synth             b33e551  synthesis         n/a       n/a       n/a       n/a       n/a    n/a          `2026-12-21-revision-b.rst`_
+revb-eco1              b42fcc1  ECO final         -385.0    -22,718   +12.1     n/a       0      13,200.7     `2026-12-21-revision-b.rst`_
+revb-eco2              b42fcc1  ECO final         -63.7     -1,859    +12.2     n/a       0      13,219.5     `2026-12-21-revision-b.rst`_
+revb-eco3              878fe73  ECO final         +17.1     0         +12.4     n/a       0      13,240.0     `2026-12-21-revision-b.rst`_
+revb-part1             878fe73  sign-off (part)   n/a       n/a       n/a       n/a       n/a    13,240.0     `2026-12-21-revision-b.rst`_
+revb-own1              878fe73  own checks        n/a       n/a       n/a       n/a       n/a    13,240.0     `2026-12-21-revision-b.rst`_
+revb-eco4              458570f  ECO final         +17.1     0         +13.3     n/a       0      13,240.3     `2026-12-21-revision-b.rst`_
 =====================  =======  ================  ========  ========  ========  ========  =====  ===========  ============================
 
 From the clock tree on, hold is the worst of SS and FF, and from the final
@@ -119,6 +129,14 @@ the scan-input buffer step on top of b8455f2, and power-part6 and power-own7
 checked power7's layout. power-full1 is the whole sign-off of power8's
 layout, whose goals check failed only on a pending row that nothing failed
 under any more, before that row was removed.
+The revision B runs (prefix revb-) are ``make revb`` and its checks at the
+commit named, at the raised capacitance, with the stage's own slacks on
+extracted wires (hold at FF). revb-eco1 and revb-eco2 ran the derivation as
+it stood while the faults of the run record were found, on top of b42fcc1:
+revb-eco1 took the decode of ``LOSS`` once for all lane-lock units, and
+revb-eco2 had no buffer on the tapped old nets. revb-part1 is the first
+sign-off of revb-eco3's layout, stopped once its electrical check had
+failed.
 
 .. _`2026-12-20-synthesis.rst`: 2026-12-20-synthesis.rst
 .. _`2026-12-20-placement.rst`: 2026-12-20-placement.rst
@@ -136,3 +154,4 @@ under any more, before that row was removed.
 .. _`releases.rst`: releases.rst
 .. _`2026-12-21-power-breakdown.rst`: 2026-12-21-power-breakdown.rst
 .. _`2026-12-21-power-recovery.rst`: 2026-12-21-power-recovery.rst
+.. _`2026-12-21-revision-b.rst`: 2026-12-21-revision-b.rst

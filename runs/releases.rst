@@ -170,3 +170,35 @@ all 41 in 2,513 s. Both clones' four routed DEFs were the signed-off ones.
 
 No item was open in ``signoff/pending`` at this release. The weaknesses that
 stay listed are given in the design review (section "Listed weaknesses").
+
+Figures of the kit-update ECO and the power recovery
+----------------------------------------------------
+
+These columns stood in the README until revision B took over the 400G
+hand-off. Each is the whole sign-off of one layout with the own checks on
+it: run eco-full2 of the ECO layout with the raised extraction rules, and
+run power-full1 of the power recovery (commit b386d65, own checks
+power-own8), which the release run release-power-1.2 matched.
+
+===============================  ====================================================  =============================================  ===================================================================================================  ====================================================
+Target                           Specification                                         400G ECO                                       400G recovered (b386d65)                                                                             Runs
+===============================  ====================================================  =============================================  ===================================================================================================  ====================================================
+Setup at SS, both modes          not negative at 690 ps                                +23.31 ps                                      +25.48 ps (at least 20 kept from the ECO)                                                            full5, eco-full2, power-full1, 200g-full2
+Hold at SS and FF, both modes    not negative                                          +9.64 ps                                       +14.13 ps (at least 8 kept)                                                                          full5, eco-full2, power-full1, 200g-full2
+Encoder loop slack               60 ps at freeze (400G)                                +38.5 ps at SS                                 +20.1 ps at SS                                                                                       flow3, eco2, power8, 200g-final-3 (flow reports)
+Core insertion delay             at most 380 ps                                        324.2, 250.4, 209.5 ps                         323.4, 250.4, 210.5 ps                                                                               own clock-tree check
+Core clock skew                  at most 60 ps                                         48.9, 35.4, 30.8 ps                            49.1, 39.6, 34.4 ps (at most 50 kept)                                                                own clock-tree check
+Transmit and receive throughput  at least 31.8 (400G), 15.9 (200G) symbols a cycle     same RTL                                       same RTL                                                                                             full5, 200g-full2 (bench ``workload``)
+Receive latency                  at most 16 cycles                                     same RTL                                       same RTL                                                                                             full5, 200g-full2 (bench ``workload``)
+Static IR drop                   at most 2% per rail                                   1.65% VDD, 1.62% VSS                           1.61% VDD, 1.58% VSS                                                                                 full5, eco-full2, power-full1, 200g-full2
+SLVT share                       at most 32% of instances                              9.31%                                          4.22%                                                                                                own SLVT check
+Banned instances                 none after the kit update                             0                                              0 (netlist and DEF)                                                                                  own count
+Macros, pins, power grid         unchanged by the ECO                                  unchanged                                      unchanged against the ECO                                                                            eco-full2 and power-full1 frozen checks, own compare
+Cells                            about 80,000 (ceiling 160,000); 200G ceiling 80,000   95,989                                         97,547 routed                                                                                        full5, 200g-full2
+Outline                          1.5:1 at 58% starting utilization                     same                                           same                                                                                                 floorplan check, sign-off
+Encoder region density           at most 55% per bin at placement (400G, for the ECO)  not measured (the check reads placed layouts)  mean 56.1%, densest bin 64.8% after the ECO and recovery, not judged (the limit holds at placement)  floorplan check
+Routing                          signals on M1 to M7, no violation                     0 violations, DRC and LVS pass                 0 violations, DRC and LVS pass                                                                       full5, eco-full2, power-full1, 200g-full2
+Power at TT (workload)           none                                                  299.4 mW, 132.3 mW                             292.0 mW, 124.9 mW (goal at most 292.2 mW)                                                           full5, eco-full2, power-full1, 200g-full2
+Coverage and mutants             90%; 26 of 30 and 14 of 20                            same                                           same (power-full1)                                                                                   full5, power-full1, 200g-full2
+Scan                             16 balanced chains                                    shift passes                                   shift passes                                                                                         own scan shift
+===============================  ====================================================  =============================================  ===================================================================================================  ====================================================
