@@ -409,9 +409,8 @@ Checks in CI
 ``make ci`` runs the checks of every landing in lanes side by side and ends
 with a count of passed and failed checks. The sources lane runs sign-off's
 checks of the 400G block's sources, the bench, coverage and mutants, the
-bench in the four-state simulator, revision B's patched bench (every run, a
-few seconds each) and the synthesis of revision B's patched RTL. The 400G
-lane runs:
+bench in the four-state simulator and revision B's patched bench (every run,
+a few seconds each). The 400G lane runs:
 
 * the flow from synthesis to detailed routing
 * the floorplan and scan check and the flow gate, each also on damaged
@@ -436,8 +435,8 @@ Once the 400G block is routed, the ECO lane starts beside it and runs:
 * the power breakdown of the ECO layout
 
 Once the recovery is routed, the revision B lane starts beside the ECO lane
-and runs the derivation of the change and the ECO through routing and
-finishing, then its banned-instance count in the netlist and the DEF, the
+and runs the synthesis of the patched RTL, the derivation of the change and
+the ECO through routing and finishing, then its banned-instance count in the netlist and the DEF, the
 pin order, its macros and supply wiring against the recovered layout,
 sign-off's frozen items and the scan shift through every chain. The proof of
 the ECO netlist against the patched RTL, the longest of them, runs beside

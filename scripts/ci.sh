@@ -32,7 +32,6 @@ lane_sources() {
         --out build/signoff-ci/fxo
     check "bench in the four-state simulator" make sim
     check "revision B: patched bench in the four-state simulator" make revb-sim
-    check "revision B: synthesis of the patched RTL" make revb-synth
 }
 
 # The 400G block and the project's scripts. Once the block is routed, its
