@@ -319,9 +319,9 @@ These weaknesses stay listed. None is an open item of sign-off, and
   step sees its slew under case analysis. Sign-off's electrical check found
   that twice (runs power-check1 to power-check3), and only sign-off checks
   those pins' slew.
-* CI takes 42 minutes from a fresh clone (016526e, 2,513 s), over the 30
-  aimed at. Its longest chain is the 400G flow to routing, the ECO and the
-  power recovery, which must run one after the other.
+* CI took 42 minutes from a fresh clone before the revision B lane
+  (016526e, 2,513 s), over the 30 aimed at. The lane adds revision B's ECO
+  after the recovery, and CI with it has not yet run from a fresh clone.
 * The recovery's threshold passes at 70, 50 and 35 ps lost 0.4 ps on a path
   that no moved cell touched, for a cause not found, so they are left out.
 * The ECO's sign-off reads the kit's own Liberty, so only the project's
@@ -330,3 +330,28 @@ These weaknesses stay listed. None is an open item of sign-off, and
   The variant's sign-off reads the derived Liberty.
 * Every power and drop figure rests on the register files' stated power and
   is an estimate (Integration notes, section "Power").
+* Revision B meets the power goal of 292.2 mW by 0.10 mW (292.10 mW, run
+  revb-full1). The recovery had 0.24 mW, and the change's 44 flip-flops and
+  their logic took 0.14 mW of it. No old cell may be swapped to win it back.
+* Revision B's core skew at SS is 49.3 ps, 0.7 ps under the 50 ps kept from
+  the recovery (run revb-own2). Its 44 new flip-flops hang on the clock tree's
+  existing leaves, which were not rebuilt.
+* Ten of revision B's 44 new flip-flops join a chain whose nearest register
+  lies 21 to 65 um away, because the nearer chains had no room under the
+  one-flop balance (run record "Revision B by functional ECO", section
+  "Scan").
+* Revision B moved 24 old cells (hold buffers and configuration-receiver
+  gates beside the new cells) by one or two sites, and their nets were routed
+  again. A trial that also locked the repair's FIRM cells during the ECO's
+  own legalization gave the same layout byte for byte, so another step moves
+  them. It was not traced.
+* The scan enable of a new flip-flop is judged only by sign-off's electrical
+  check, because case analysis hides its slew from the repair. It found the
+  first revision B layout's four long enable branches (run revb-part1).
+* Revision B's bench passes sign-off's default mutant draw (29 of 30 and 17
+  of 20), but a second draw (seed 2) caught 24 of 30, under the 85% bar. Its
+  8 survivors lie in logic that revision B does not change, and 7 of them
+  have no better test yet (Testbench notes of the patched bench).
+* The proof of revision B's derived netlist took 15 minutes with the patched
+  synthesis's stages as hints and gave no verdict with the frozen
+  synthesis's, while the proof of the ECO layout's netlist took 35 seconds.

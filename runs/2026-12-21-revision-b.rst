@@ -126,3 +126,41 @@ Path at SS (sign-off)       Recovered        Revision B
 
 The port buffer's delay is the same in both (26.3 ps), so the loss did not
 come back, and its cause in the recovery stays untraced.
+
+Sign-off
+--------
+
+``signoff run signoff/fxo_revb.toml -j 12 --record`` on revb-eco4's layout
+(run revb-full1) ended::
+
+    SIGNOFF PASS fxo-revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its goals, and the recovered layout's figures (power-full1) beside them:
+
+=====================  =================  ===============  ==============
+Figure                 Goal               Revision B       Recovered
+=====================  =================  ===============  ==============
+``power_mw``           at most 292.2      292.10           291.958
+``setup_slack_ns``     at least 0.020     0.025493         0.025483
+``hold_slack_ns``      at least 0.008     0.012911         0.014128
+``eco_cells_changed``  recorded           1,670            16,363
+=====================  =================  ===============  ==============
+
+The change is 1,408 cells added, 262 removed and none resized, with 24 old
+cells moved and 2,482 nets routed again by sign-off's count. Static drop is
+1.607% on VDD and 1.578% on VSS, DRC and LVS pass, coverage is 98.2% of
+lines and 97.9% of branches, and the mutant check caught 29 of 30 and 17 of
+20. The frozen check found no change to ports, pins, pin order, outline or
+M8 and M9. Sign-off's equivalence check proved the ECO netlist equal to the
+patched synthesis, and its ``rtl`` check passed against the patched RTL.
+The 18 figures were written to ``runs/signoff.csv``.
+
+The own checks on the same layout (revb-own2, ``make check-own-revb``) all
+passed: four-state reset with no unknown, SLVT 4.40%, core insertion 323.7,
+250.6 and 210.8 ps and skew 49.3, 39.7 and 34.6 ps at SS, TT and FF (at most
+380 and 50), ``clk_fabric`` insertion 138.9, 98.1 and 76.8 ps with a spread
+of 34.9, 23.2 and 18.3 ps (no limit), the floorplan and scan check with
+chains of 963 and 962, the scan shift through all 16 chains, no banned
+instance in the netlist or the DEF, macros and supply wiring unchanged
+against the recovered layout, the pin order, and the ECO netlist proved
+equal to the patched RTL (35 s).

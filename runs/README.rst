@@ -100,6 +100,8 @@ revb-eco3              878fe73  ECO final         +17.1     0         +12.4     
 revb-part1             878fe73  sign-off (part)   n/a       n/a       n/a       n/a       n/a    13,240.0     `2026-12-21-revision-b.rst`_
 revb-own1              878fe73  own checks        n/a       n/a       n/a       n/a       n/a    13,240.0     `2026-12-21-revision-b.rst`_
 revb-eco4              458570f  ECO final         +17.1     0         +13.3     n/a       0      13,240.3     `2026-12-21-revision-b.rst`_
+revb-full1             458570f  sign-off          +25.49    0         +12.91    0         0      13,240       `2026-12-21-revision-b.rst`_
+revb-own2              458570f  own checks        n/a       n/a       n/a       n/a       n/a    13,240.3     `2026-12-21-revision-b.rst`_
 =====================  =======  ================  ========  ========  ========  ========  =====  ===========  ============================
 
 From the clock tree on, hold is the worst of SS and FF, and from the final

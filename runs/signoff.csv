@@ -52,6 +52,24 @@ fxo-power,setup_slack_ns,0.025483
 fxo-power,synth_cells,81608
 fxo-power,timed_endpoints,66260
 fxo-power,wire_length_um,635027
+fxo-revb,bench_cycles,15986
+fxo-revb,bench_rx_latency_cycles,13
+fxo-revb,bench_rx_symbols_per_cycle,31.912
+fxo-revb,bench_tx_symbols_per_cycle,31.912
+fxo-revb,cell_area_um2,13240.3
+fxo-revb,core_area_um2,27377.4
+fxo-revb,die_area_um2,28112
+fxo-revb,eco_cells_changed,1670
+fxo-revb,excepted_endpoints,908
+fxo-revb,exceptions,8
+fxo-revb,hold_slack_ns,0.012911
+fxo-revb,max_delays_ns,0.69
+fxo-revb,period_ns,0.69
+fxo-revb,power_mw,292.1
+fxo-revb,setup_slack_ns,0.025493
+fxo-revb,synth_cells,89047
+fxo-revb,timed_endpoints,66436
+fxo-revb,wire_length_um,646134
 fxo_200g,bench_cycles,15946
 fxo_200g,bench_rx_latency_cycles,13
 fxo_200g,bench_rx_symbols_per_cycle,15.956
