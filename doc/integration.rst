@@ -16,8 +16,8 @@ south-west corner, where the DSP's clock spine ends beside its PLL. The pin
 order for the DSP top is ``doc/fxo_pin_order.csv``: each port bit with its
 edge, its order along the edge, its layer and its place, written by
 ``scripts/pin_order.py`` from the kit-update ECO's layout (``make pin-order``).
-The power recovery keeps every pin, and CI fails when the file no longer
-matches the ECO layout or the recovered layout.
+The power recovery and revision B keep every pin, and CI fails when the file
+no longer matches the ECO layout, the recovered layout or revision B.
 Signals use M1 to M7 only. M8 and M9 carry the block's power mesh, and the
 DSP's own wires must not cross the block on them.
 
@@ -416,11 +416,11 @@ written under each corner's name.
 Hand-off views
 --------------
 
-``make views`` writes the views of the recovered layout into
-``build/power/handoff`` (``make eco-views`` writes those of the kit-update
-ECO's layout into ``build/eco/handoff``). It copies the timing and drop
-reports of the layout's whole sign-off (power-full1 for the recovered
-layout), and stops and names the missing reports when that has not run. The
+``make views`` writes the views of revision B into ``build/revb/handoff``
+(``make recovery-views`` and ``make eco-views`` write those of the recovered
+layout and the kit-update ECO's layout). It copies the timing and drop
+reports of the layout's whole sign-off (revb-full1 for revision B), and
+stops and names the missing reports when that has not run. The
 hand-off holds the GDS, the abstract LEF, Liberty timing views at SS, TT and FF, the netlist,
 the parasitics, the SDC of each mode, the routed database and DEF, the pin
 order, and sign-off's timing and drop reports.
@@ -429,10 +429,12 @@ Each Liberty view is written in a layout session that loads its own corner
 alone. With several corners loaded, the fast view would take the slow
 corner's clock-to-output and hide hold misses at the DSP top. The views are
 also written from constraints without the board's driving cell, which would
-count in every arc. In the recovered layout's views (release run of commit
-2159f73, release-power-1.2), ``dec_valid[0]`` leaves the clock pin after
-425.4, 309.2 and 245.3 ps at SS, TT and FF at the smallest load of the table;
-in the ECO's views, after 430.3, 312.2 and 247.3 ps.
+count in every arc. In revision B's views (layout of commit 458570f, run
+revb-full1), ``dec_valid[0]`` leaves the clock pin after 425.5, 309.3 and
+245.4 ps at SS, TT and FF at the smallest load of the table; in the
+recovered layout's views (release run of commit 2159f73,
+release-power-1.2), after 425.4, 309.2 and 245.3 ps, and in the ECO's views
+after 430.3, 312.2 and 247.3 ps.
 
 The three parasitic files ``fxo_SS.spef``, ``fxo_TT.spef`` and
 ``fxo_FF.spef`` are byte for byte the same. The kit has one set of extraction

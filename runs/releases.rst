@@ -171,6 +171,27 @@ all 41 in 2,513 s. Both clones' four routed DEFs were the signed-off ones.
 No item was open in ``signoff/pending`` at this release. The weaknesses that
 stay listed are given in the design review (section "Listed weaknesses").
 
+Toward release 1.3
+------------------
+
+Release 1.3 adds revision B (configuration ``fxo-revb``), from which the
+400G hand-off comes, and is the commit at which all five configurations pass
+``signoff run --release``. That release run has not been made yet.
+
+* Revision B's layout of commit 458570f passed its whole sign-off (run
+  revb-full1, with ``--record``, SIGNOFF PASS, 29 passed) and every own
+  check (revb-own2). The run record "Revision B by functional ECO" gives its
+  figures.
+* ``make -j 12 signoff`` now builds the layouts side by side and signs off
+  each as soon as its layout is routed, one at a time (implementation plan,
+  section "Release run"). A build of it from an empty build folder, with a
+  stand-in for the sign-off command, rebuilt the four earlier layouts with
+  DEFs byte for byte release 1.2's (md5 485ad841, 171f7f8e, 015c16f4 and
+  72fae6fc). That build predates revision B's configuration, so it is not the
+  release run.
+* The earlier releases' RTL, model, bench and flow scripts did not change.
+  Revision B is a patch that make applies to a copy in ``build/revb/src``.
+
 Figures of the kit-update ECO and the power recovery
 ----------------------------------------------------
 
