@@ -6,7 +6,7 @@ module fxo_align_control #(
     input  logic                   rst,
     input  logic [LANES-1:0]       lock,
     input  logic [4*LANES-1:0]     lane_id,
-    input  logic [LANES-1:0]       marker_start,
+    input  logic [LANES-1:0]       marker_counted,
 
     output logic [LANES*LANES-1:0] detected_select,
     output logic                   read_load,
@@ -27,11 +27,13 @@ module fxo_align_control #(
     localparam int DATA_CYCLES     = 2176;
     localparam int CODEWORD_CYCLES = 68;
 
-    // The latest stream's first data word leaves its lock unit 6 cycles
-    // after its marker and must not be formed before 6 cycles later. With
-    // this wait the first read advance comes 10 cycles after that marker and
-    // the first form 12. One cycle less reads a RAM word in its write cycle.
-    localparam int START_WAIT      = 7;
+    // A marker counts 4 cycles after its first word leaves the lock unit.
+    // The latest stream's first data word leaves its lock unit 2 cycles
+    // after its marker counts and must not be formed before 6 cycles later.
+    // With this wait the first read advance comes 6 cycles after that count
+    // and the first form 8. One cycle less reads a RAM word in its write
+    // cycle.
+    localparam int START_WAIT      = 3;
 
     typedef enum logic [2:0] {
         IDLE,
@@ -44,6 +46,7 @@ module fxo_align_control #(
     state_t                state;
     logic [LANES*LANES-1:0] lane_match;
     logic                  all_locked;
+    logic                  all_lock_now;
     logic                  full_set;
     logic                  armed;
     logic [LANES-1:0]      seen;
@@ -92,9 +95,12 @@ module fxo_align_control #(
         end
     end
 
-    // Alignment rounds
-    assign seen_next = (state == WINDOW ? seen : '0) | marker_start;
-    assign lost      = (state == START || state == RUN) && !(&lock);
+    // Alignment rounds. A round counts only judged markers of locked streams,
+    // and ends without a skew error as soon as any stream's lock falls, even
+    // in the cycle that would complete it.
+    assign all_lock_now = &lock;
+    assign seen_next    = (state == WINDOW ? seen : '0) | marker_counted;
+    assign lost         = (state == START || state == RUN) && !all_lock_now;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -113,17 +119,17 @@ module fxo_align_control #(
                     end
                 end
                 ARMED: begin
-                    if (!armed) begin
+                    if (!armed || !all_lock_now) begin
                         state <= IDLE;
                     end else if (&seen_next) begin
                         state     <= START;
                         read_load <= 1'b1;
-                    end else if (|marker_start) begin
+                    end else if (|marker_counted) begin
                         state <= WINDOW;
                     end
                 end
                 WINDOW: begin
-                    if (!armed) begin
+                    if (!armed || !all_lock_now) begin
                         state <= IDLE;
                     end else if (&seen_next) begin
                         state     <= START;
@@ -171,7 +177,7 @@ module fxo_align_control #(
             skew <= '0;
         end else if (state == ARMED || state == WINDOW) begin
             for (int s = 0; s < LANES; s++) begin
-                if (marker_start[s]) begin
+                if (marker_counted[s]) begin
                     skew[9*s +: 9] <= state == WINDOW ? window_count : 9'd0;
                 end
             end

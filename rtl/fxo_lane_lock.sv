@@ -8,6 +8,7 @@ module fxo_lane_lock (
     output logic [19:0] word,
     output logic        word_is_marker,
     output logic        marker_start,
+    output logic        marker_counted,
 
     output logic        lock,
     output logic [3:0]  lane_id,
@@ -233,6 +234,11 @@ module fxo_lane_lock (
 
     assign lock    = state == LOCKED;
     assign lane_id = lock ? lane_number : 4'd0;
+
+    // A marker counts for an alignment round once it has been judged, in the
+    // cycle after its check, and only if the stream is still locked then, so
+    // that the marker that ends the lock never counts.
+    assign marker_counted = check_valid && marker_step[5] && lock;
 
     // Flag marker words on the way out
     always_ff @(posedge clk) begin

@@ -32,6 +32,7 @@ module fxo_rx #(
     logic [LANES-1:0]       enable_q;
     logic [LANES-1:0]       lock_lost;
     logic [LANES-1:0]       marker_start;
+    logic [LANES-1:0]       marker_counted;
     logic [20*LANES-1:0]    read_word;
     logic [LANES*LANES-1:0] detected_select;
     logic                   read_load;
@@ -76,6 +77,7 @@ module fxo_rx #(
             .word             (word),
             .word_is_marker   (word_is_marker),
             .marker_start     (marker_start[s]),
+            .marker_counted   (marker_counted[s]),
             .lock             (lock[s]),
             .lane_id          (lane_id[4*s +: 4]),
             .bad_marker_event (bad_marker_event[s]),
@@ -102,7 +104,7 @@ module fxo_rx #(
         .rst              (rst),
         .lock             (lock),
         .lane_id          (lane_id),
-        .marker_start     (marker_start),
+        .marker_counted   (marker_counted),
         .detected_select  (detected_select),
         .read_load        (read_load),
         .read_advance     (read_advance),
