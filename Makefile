@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 
 include tools/tools.mk
+include flow/sources.mk
 include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
@@ -20,7 +21,7 @@ VARIANT_SIGNOFF_CONFIG := signoff/fxo_200g.toml
 EQUIVALENCE_CHECK := tools/equivalence.sh
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: help ci lint sim equivalence equivalence-final early signoff views runs-picture
+.PHONY: help ci lint sim sim-200g equivalence equivalence-final early signoff views runs-picture
 
 help:
 	@echo "make ci            checks that every landing must pass"
@@ -29,7 +30,7 @@ help:
 	@echo "make flow-views    hand-off views: LEF, Liberty, netlist, SPEF, SDC, pin order"
 	@echo "make flow-gate     hold the routed layout to its constraints, supplies, wires and slack"
 	@echo "make check-own     the project's own checks beside sign-off"
-	@echo "make sim           every bench run in the four-state simulator"
+	@echo "make sim           every bench run in the four-state simulator (make sim-200g for the variant)"
 	@echo "make equivalence   prove the synthesized netlist equal to the RTL"
 	@echo "make early         sign-off of constraints and taps on the placed design"
 	@echo "make -j 12 signoff rebuild the 400G block, its ECO, power recovery and revision B, and the 200G variant,"
@@ -58,10 +59,11 @@ lint:
 	    macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v sim/cells/ICGx1_ASAP7_75t_R.v
 
 # Every bench run in the four-state simulator, with the FIFO count monitor that
-# only an RTL build can hold. SIM_DESIGN names another design description, such
-# as designs/fxo_200g.json, whose defines and bench defines go into the file list.
-SIM_DESIGN ?= design.json
-SIM_DIR = build/sim$(if $(filter design.json,$(SIM_DESIGN)),,/$(basename $(notdir $(SIM_DESIGN))))
+# only an RTL build can hold. The bench is the locked one with the project's
+# own checks patched in. SIM_DESIGN names another design description, such as
+# the variant's, whose defines and bench defines go into the file list.
+SIM_DESIGN ?= $(BENCH_DESIGN)
+SIM_DIR = build/sim/$(basename $(notdir $(SIM_DESIGN)))
 BENCH_FILES = $(shell python3 -c 'import json; b = json.load(open("$(SIM_DESIGN)"))["bench"]; print(" ".join(b["files"][:-1]))')
 BENCH_TOP_FILE = $(shell python3 -c 'import json; print(json.load(open("$(SIM_DESIGN)"))["bench"]["files"][-1])')
 BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(SIM_DESIGN)"))["bench"]["top"])')
@@ -71,7 +73,7 @@ BENCH_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open
 BENCH_DEFINES = $(shell python3 -c 'import json; d = json.load(open("$(SIM_DESIGN)")); print(" ".join(dict.fromkeys((d.get("defines") or []) + (d["bench"].get("defines") or []))))')
 MACRO_MODELS = macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v sim/cells/ICGx1_ASAP7_75t_R.v
 
-sim:
+sim: $(filter $(BENCH)/%,$(SIM_DESIGN))
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' +define+FXO_TB_FIFO_MONITOR $(addprefix +define+,$(BENCH_DEFINES)) $(BENCH_FILES) $(MACRO_MODELS) $(BENCH_RTL_FILES) $(BENCH_TOP_FILE) > $(SIM_DIR)/files.f
 	@failed=0; \
@@ -86,16 +88,20 @@ sim:
 	done; \
 	exit $$failed
 
+# The same runs for the 200G variant
+sim-200g:
+	@$(MAKE) --no-print-directory sim SIM_DESIGN=$(BENCH_DESIGN_200G)
+
 # Equivalence of the synthesized netlist
 EQUIVALENCE_OUT ?= build/equivalence
 EQUIVALENCE_ENV = EQUIVALENCE_TOP=$(FLOW_TOP) EQUIVALENCE_DEFINES="$(FLOW_DEFINES)"
 
 equivalence: $(FLOW)/synth/fxo.v
-	$(EQUIVALENCE_ENV) $(EQUIVALENCE_CHECK) $(FLOW)/synth/fxo.v $(FLOW)/synth/stages $(EQUIVALENCE_OUT)/synth $(RTL_FILES)
+	$(EQUIVALENCE_ENV) $(EQUIVALENCE_CHECK) $(FLOW)/synth/fxo.v $(FLOW)/synth/stages $(EQUIVALENCE_OUT)/synth $(FLOW_RTL)
 
 # Equivalence of the routed netlist
 equivalence-final: $(FLOW)/final/fxo.odb
-	$(EQUIVALENCE_ENV) $(EQUIVALENCE_CHECK) $(FLOW)/final/fxo.v $(FLOW)/synth/stages $(EQUIVALENCE_OUT)/final $(RTL_FILES)
+	$(EQUIVALENCE_ENV) $(EQUIVALENCE_CHECK) $(FLOW)/final/fxo.v $(FLOW)/synth/stages $(EQUIVALENCE_OUT)/final $(FLOW_RTL)
 
 # Sign-off of constraints and taps before routing
 early: $(FLOW)/place/fxo.odb
@@ -185,6 +191,7 @@ signoff: kit-update
 
 # Prerequisites of the parts
 $(foreach name,$(SIGNOFF_NAMES),$(eval signoff-run-$(name) signoff-checks-$(name): $(signoff_layout_$(name))))
+$(addprefix signoff-run-,$(SIGNOFF_NAMES)): release-src bench-src
 $(foreach view,$(SIGNOFF_VIEWS),$(eval signoff-$(view): signoff-run-$(signoff_after_$(view))))
 
 # Run one part, write its result with its start and end, and exit 0 so that

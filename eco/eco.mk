@@ -44,7 +44,7 @@ eco-banned-count: $(ECO)/final/fxo.odb
 
 # ECO netlist against the RTL
 eco-equivalence: $(ECO)/final/fxo.odb
-	$(EQUIVALENCE_CHECK) $(ECO)/final/fxo.v $(FLOW)/synth/stages build/equivalence/eco $(RTL_FILES)
+	$(EQUIVALENCE_CHECK) $(ECO)/final/fxo.v $(FLOW)/synth/stages build/equivalence/eco $(RELEASE_RTL)
 
 # Constraints, supplies, wires and slack of the ECO layout, at the raised capacitance
 eco-gate: $(ECO)/final/fxo.odb

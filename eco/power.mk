@@ -69,7 +69,7 @@ recovery-floorplan-check: $(RECOVERY)/final/fxo.odb
 
 # Recovered netlist against the RTL
 recovery-equivalence: $(RECOVERY)/final/fxo.odb
-	$(EQUIVALENCE_CHECK) $(RECOVERY)/final/fxo.v $(FLOW)/synth/stages build/equivalence/recovery $(RTL_FILES)
+	$(EQUIVALENCE_CHECK) $(RECOVERY)/final/fxo.v $(FLOW)/synth/stages build/equivalence/recovery $(RELEASE_RTL)
 
 # Constraints, supplies, wires and slack of the recovered layout, at the raised capacitance
 recovery-gate: $(RECOVERY)/final/fxo.odb

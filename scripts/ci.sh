@@ -26,12 +26,12 @@ check() {
     fi
 }
 
-# The 400G block's sources and bench, which need no layout
+# The 400G hand-off's sources and bench, which need no layout
 lane_sources() {
-    check "sign-off of sources, bench, coverage and mutants" signoff run signoff/fxo.toml --only lock,design,bench,coverage,mutants -j 8 \
-        --out build/signoff-ci/fxo
-    check "bench in the four-state simulator" make sim
     check "revision B: patched bench in the four-state simulator" make revb-sim
+    check "revision B: sign-off of sources, bench, coverage and mutants" signoff run signoff/fxo_revb.toml \
+        --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci/fxo-revb-sources
+    check "bench in the four-state simulator" make sim
 }
 
 # The 400G block and the project's scripts. Once the block is routed, its
@@ -105,7 +105,7 @@ lane_200g() {
     check "200G: kit update's ban list, raised capacitance and derived Liberty" make kit-update
     check "200G: sign-off of sources and bench" signoff run signoff/fxo_200g.toml --only lock,design,bench \
         --out build/signoff-ci/fxo_200g
-    check "200G: bench in the four-state simulator" make sim SIM_DESIGN=designs/fxo_200g.json
+    check "200G: bench in the four-state simulator" make sim-200g
     check "200G: flow to placement and scan chains" make fxo_200g-flow-stitch
     check "200G: floorplan and scan targets" make fxo_200g-flow-check
     check "200G: feed points of the bumps match the power grid" make fxo_200g-check-feed-points
@@ -119,6 +119,9 @@ lane_200g() {
 
 started=$SECONDS
 rm -f build/ci/*.results
+
+# Patch the bench and write the release RTL once, before the lanes read them
+lane=setup check "patched bench and release RTL" make bench-src release-src > build/ci/setup.log 2>&1
 lane=sources lane_sources > build/ci/sources.log 2>&1 &
 sources=$!
 lane=400g lane_400g > build/ci/400g.log 2>&1 &
@@ -128,7 +131,7 @@ second=$!
 wait $sources $first $second
 
 # Print each lane's log, then the failures and the count
-for lane in sources 400g eco revb revb-proof 200g; do
+for lane in setup sources 400g eco revb revb-proof 200g; do
     echo "ci: log of the $lane lane"
     cat "build/ci/$lane.log"
 done

@@ -1,5 +1,5 @@
 include = ["signoff/fxo.limits.toml", "signoff/fxo.sources.toml", "signoff/fxo.common.toml"]
-design = "design.json"
+design = "build/release/src/design.json"
 
 [vars]
 flow = "build/flow"

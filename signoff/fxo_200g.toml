@@ -1,6 +1,6 @@
 # 200G variant of fxo, CW_LANES = 2, built on the kit update from synthesis on
 include = ["signoff/fxo_200g.limits.toml", "signoff/fxo_200g.sources.toml", "signoff/fxo.common.toml"]
-design = "designs/fxo_200g.json"
+design = "build/bench/fxo_200g.json"
 
 [vars]
 flow = "build/fxo_200g"

@@ -2,7 +2,7 @@
 # update's Liberty and raised capacitance at every corner
 include = ["signoff/fxo.limits.toml", "signoff/fxo.sources.toml", "signoff/fxo.common.toml"]
 name = "fxo-eco"
-design = "design.json"
+design = "build/release/src/design.json"
 
 [vars]
 flow = "build/flow"

@@ -3,7 +3,7 @@
 # raised capacitance at every corner
 include = ["signoff/fxo.limits.toml", "signoff/fxo.sources.toml", "signoff/fxo.common.toml"]
 name = "fxo-power"
-design = "design.json"
+design = "build/release/src/design.json"
 
 [vars]
 flow = "build/flow"
