@@ -6,7 +6,7 @@ endif
 
 FLOW ?= build/flow
 CW_LANES ?= 4
-FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_RTL ?= $(DESIGN_RTL)
 FLOW_SDC := constraints/fxo_func.sdc constraints/fxo_common.sdc
 FLOW_SETUP := flow/settings.tcl flow/setup.tcl $(FLOW_SDC)
 
@@ -34,6 +34,13 @@ export SYNTH_LIBERTY := $(FLOW_KIT)/lib/liberty_SS.txt
 export SYNTH_BAN_LIST := $(FLOW_KIT)/ban_list.txt
 endif
 export FLOW_VARIANT
+
+# A pin order file of a released layout keeps its pins where they were
+FLOW_PIN_ORDER ?=
+ifneq ($(FLOW_PIN_ORDER),)
+FLOW_KEYS += FLOW_PIN_ORDER=$(FLOW_PIN_ORDER)
+endif
+export FLOW_PIN_ORDER
 export SYNTH_TOP := $(FLOW_TOP)
 export SYNTH_DEFINES := $(FLOW_DEFINES)
 FLOW_SETUP += $(FLOW_EXTRA)
@@ -64,12 +71,13 @@ flow-pictures: $(FLOW)/floorplan/fxo.png $(FLOW)/place/fxo.png
 # Each shell hashes into a file of its own, because the own checks of several
 # layouts can hash the same stages at once.
 $(FLOW)/synth/inputs.sha256: FLOW_INPUTS = $(FLOW_RTL) tools/synth.tcl $(FLOW_SDC) $(FLOW_KIT_FILES)
-$(FLOW)/floorplan/inputs.sha256: FLOW_INPUTS = $(FLOW)/synth/fxo.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(FLOW_SETUP)
+$(FLOW)/floorplan/inputs.sha256: FLOW_INPUTS = $(FLOW)/synth/fxo.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(FLOW_SETUP) \
+    $(FLOW_PIN_ORDER)
 $(FLOW)/scan/inputs.sha256: FLOW_INPUTS = $(FLOW)/floorplan/fxo.odb flow/scan_swap.tcl $(FLOW_SETUP)
 $(FLOW)/pdn/inputs.sha256: FLOW_INPUTS = $(FLOW)/scan/fxo.odb flow/pdn.tcl $(FLOW_SETUP)
 $(FLOW)/place/inputs.sha256: FLOW_INPUTS = $(FLOW)/pdn/fxo.odb flow/place.tcl $(FLOW_SETUP)
 
-$(FLOW)/synth/inputs.sha256: $(FLOW_KIT_FILES)
+$(FLOW)/synth/inputs.sha256: $(FLOW_KIT_FILES) $(FLOW_SOURCES)
 $(FLOW)/floorplan/inputs.sha256: $(FLOW)/synth/fxo.v
 $(FLOW)/scan/inputs.sha256: $(FLOW)/floorplan/fxo.odb
 $(FLOW)/pdn/inputs.sha256: $(FLOW)/scan/fxo.odb
@@ -152,7 +160,7 @@ flow-check-faults: $(FLOW)/floorplan/fxo.odb $(FLOW)/stitch/fxo.odb
 flow-counts:
 	@for lanes in 2 3 4; do \
 	    echo "flow: synthesis with CW_LANES=$$lanes"; mkdir -p $(FLOW)/counts/$$lanes; \
-	    $(SYNTHESIZE) $(FLOW)/counts/$$lanes $$lanes $(FLOW_THREADS) constraints/fxo_func.sdc $(FLOW_RTL) \
+	    $(SYNTHESIZE) $(FLOW)/counts/$$lanes $$lanes $(FLOW_THREADS) constraints/fxo_func.sdc $(DESIGN_RTL) \
 	        > $(FLOW)/counts/$$lanes/synth.log 2>&1 || { tail -20 $(FLOW)/counts/$$lanes/synth.log; exit 1; }; \
 	    tail -1 $(FLOW)/counts/$$lanes/cells_by_unit.txt; \
 	done

@@ -81,4 +81,33 @@ constrain [concat [bits scan_in 0 $chains] [bits scan_out 0 $chains]] [format "l
 # Bring the core clock in at the south-west corner
 constrain clk_core [format "left:%.3f-%.3f" $core_margin $clock_corner_offset]
 
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 0 -min_distance 2 -min_distance_in_tracks
+# Place the pins, or keep those of a released layout where its pin order puts
+# them, so that a new run of a handed-over block keeps its interface. The pin
+# sizes are the ones that place_pins gives.
+if {[info exists env(FLOW_PIN_ORDER)] && $env(FLOW_PIN_ORDER) ne ""} {
+    set file [open $env(FLOW_PIN_ORDER)]
+    set placed 0
+    foreach line [split [read $file] "\n"] {
+        if {$line eq "" || [string match "#*" $line] || [string match "port,*" $line]} {
+            continue
+        }
+        lassign [split $line ","] name direction edge order layer x y
+        set size [expr {$layer eq $pin_ver_layer ? {0.024 0.084} : {0.084 0.024}}]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -placed_status
+        incr placed
+    }
+    close $file
+    set signals 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr signals
+        }
+    }
+    if {$placed != $signals} {
+        error "$env(FLOW_PIN_ORDER) places $placed pins, the block has $signals"
+    }
+    puts "pins: $placed pins kept as in $env(FLOW_PIN_ORDER)"
+} else {
+    place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 0 -min_distance 2 \
+        -min_distance_in_tracks
+}

@@ -10,7 +10,8 @@
 VARIANT_FEED_LATTICE := --shift -15 2 --offset-y 0
 
 VARIANT_200G := FLOW=build/fxo_200g CW_LANES=2 FLOW_TOP=fxo_200g FLOW_DEFINES=FXO_200G \
-    FLOW_VARIANT=fxo_200g FLOW_KIT=$(KIT) FEED_POINTS=signoff/fxo_200g.sources.toml \
+    FLOW_VARIANT=fxo_200g FLOW_KIT=$(KIT) FLOW_PIN_ORDER=doc/fxo_200g_pin_order.csv \
+    FEED_POINTS=signoff/fxo_200g.sources.toml \
     FEED_LATTICE="$(VARIANT_FEED_LATTICE)" \
     EQUIVALENCE_OUT=build/equivalence/fxo_200g SIGNOFF_CONFIG=signoff/fxo_200g.toml
 
