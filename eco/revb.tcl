@@ -43,6 +43,33 @@ global_route -start_incremental
 # Apply the derived change: new nets and cells, reconnected pins, removed cells
 source $env(REVB_CHANGES)
 set touched [dict create]
+# Keep every cell and net outside the change from a repair, or release them
+# all, and return the number of cells kept
+proc keep_outside_change {added touched keep} {
+    set block [ord::get_db_block]
+    set chosen [dict create]
+    foreach inst $added {
+        dict set chosen [$inst getName] 1
+    }
+    set kept 0
+    foreach inst [$block getInsts] {
+        if {!$keep} {
+            $inst setDoNotTouch 0
+        } elseif {![dict exists $chosen [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+    foreach net [$block getNets] {
+        if {!$keep} {
+            $net setDoNotTouch 0
+        } elseif {![dict exists $touched [$net getName]] && ![$net isSpecial]} {
+            $net setDoNotTouch 1
+        }
+    }
+    return $kept
+}
+
 # Connect a pin to a net, with a kept net or cell, such as the scan enable
 # tree or a lockup latch, released for the edit alone
 proc connect_pin {iterm net} {
@@ -136,6 +163,47 @@ count "nets left empty and removed" $emptied
 legalize_only $added
 global_connect
 
+# Size and buffer the new logic on placement estimates before routing. The
+# routed repair makes no setup round when the worst miss is far out of reach,
+# and a change that spans the die starts 1.5 ns short.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+keep_outside_change $added $touched 1
+set added_names [lmap inst $added {$inst getName}]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $revb_setup_margin
+set added {}
+foreach name $added_names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        lappend added $inst
+    }
+}
+dict for {name net} $touched {
+    if {[$block findNet $name] eq "NULL"} {
+        dict unset touched $name
+    }
+}
+keep_outside_change $added $touched 0
+set buffered {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend buffered $inst
+        lappend added $inst
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+legalize_only $buffered
+count "cells added by the repair before routing" [llength $buffered]
+
 # Route the changed nets again
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
@@ -151,26 +219,9 @@ report_step changed
 
 # Repair on the extracted wires, with every cell and net outside the change
 # kept, so that only the new cells are sized and only the changed nets buffered
-set kept 0
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $added $inst] < 0 && [[$inst getMaster] getType] eq "CORE"} {
-        $inst setDoNotTouch 1
-        incr kept
-    }
-}
-foreach net [$block getNets] {
-    if {![dict exists $touched [$net getName]] && ![$net isSpecial]} {
-        $net setDoNotTouch 1
-    }
-}
-count "cells kept from the repair" $kept
+count "cells kept from the repair" [keep_outside_change $added $touched 1]
 repair_extracted_wires $rc_rules $revb_setup_margin $revb_hold_margin
-foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-    $net setDoNotTouch 0
-}
+keep_outside_change $added $touched 0
 report_step repaired
 
 # Fill the rows, check the rules and antennas, and count the change
