@@ -160,10 +160,13 @@ Symbol   Content
 =======  =====================================================================
 0        Frame number, modulo 1024, 0 for the first frame after a core reset
 1        Instance number ``i``
-2        Bit 9: the SOF offset is valid. Bits 2:0: SOF offset bits 12:10
+2        Bit 9: the SOF offset is valid. Bits 8:3: zero. Bits 2:0: SOF offset
+         bits 12:10
 3        SOF offset bits 9:0
 4..127   Zero
 =======  =====================================================================
+
+While bit 9 of symbol 2 is 0, bits 2:0 of symbol 2 and symbol 3 are zero.
 
 Payload order. The framer words that the block accepts, with fill words
 inserted as described below, form the payload word sequence. Bits
@@ -173,10 +176,12 @@ from its own symbol sequence. A frame carries exactly 8,192 words, and frame
 ``f`` (counted from 0 after core reset) carries words ``8192f`` to
 ``8192f + 8191`` of the sequence.
 
-Fill words. If the FIFO is empty when the mapper needs a word, an all-ones
-word takes its place in the sequence, the underrun count increases by one,
-and the sticky bit ``UNDERRUN`` is set. No word is repeated or dropped, and
-the words that follow keep their order.
+Fill words. The mapper reads the word for a payload slot 7 clk_core cycles
+before its first symbol is on ``serdes_tx_data`` (13 when the 6 marker cycles
+fall in between), and sends a fill word in that slot when the FIFO is empty
+then. A fill word is all ones and takes the word's place in the sequence, the
+underrun count increases by one, and the sticky bit ``UNDERRUN`` is set. No
+word is repeated or dropped, and the words that follow keep their order.
 
 SOF offset. Let ``m`` be the sequence index of the last word that carried
 ``otu_sof`` before frame ``f``. The offset in frame ``f`` is ``m + 7648k -
@@ -184,9 +189,9 @@ SOF offset. Let ``m`` be the sequence index of the last word that carried
 always below 7,648. It is the index within the frame of the word that is
 expected to carry the next ``otu_sof``. The offset is valid in frame ``f``
 when a word with an index below ``8192f`` carried ``otu_sof`` since the core
-reset, so it is never valid in frame 0. An ``otu_sof`` word whose
-distance from the previous one is not 7,648 sets the sticky bit ``SOF_ERROR``
-and becomes the new reference. When the expected word arrives without
+reset, so it is never valid in frame 0. An ``otu_sof`` word other than the
+expected one, once the offset is valid, sets the sticky bit ``SOF_ERROR`` and
+becomes the new reference. When the expected word arrives without
 ``otu_sof``, ``SOF_ERROR`` is set and the prediction continues from the
 expected word.
 
@@ -216,8 +221,8 @@ Lane distribution and markers
 The transmit line is divided into marker intervals of 2,182 cycles. The first
 6 cycles of an interval carry the lane marker, and the other 2,176 carry 32
 codeword groups (one row of every instance in 68 cycles). Frame row 0 always
-starts an interval, so a frame spans four intervals. After a core reset the
-first interval starts within 8 cycles of the reset's release.
+starts an interval, so a frame spans four intervals. The first interval
+starts 6 clk_core cycles after the core logic leaves reset.
 
 In a codeword cycle, the 32 symbols are taken in the order lane 0 symbol 0,
 lane 1 symbol 0, and so on, then symbol 1 of each lane, up to symbol 7. Symbol
@@ -243,9 +248,9 @@ Bits        Content
 Transmit lane map. Position ``j`` (0 to 15) carries the logical lane that
 field ``j`` of ``TX_MAP`` names. The map is sampled at the first cycle of
 every marker, so each interval is sent with one map. A map that names a lane
-twice sends that lane twice. At ``CW_LANES = 2`` there are positions 0 to 7,
-and a position whose field names lane 8 or above sends zeros, in codeword and
-marker cycles alike.
+twice sends that lane twice. At ``CW_LANES = 2`` there are positions 0 to 7.
+A position whose field names lane ``4 x CW_LANES`` or above sends zeros, in
+codeword and marker cycles alike.
 
 Bit interleave. SerDes lane ``p`` carries position ``2p`` in its even bits and
 position ``2p+1`` in its odd bits: bit ``2b`` of the SerDes word is bit ``b`` of
@@ -271,7 +276,11 @@ Each enabled stream searches for the common pattern at every bit offset.
 A candidate is a place where the 48 pattern bits match exactly and the lane
 byte is the complement of the complement byte with a lane number below 16.
 The stream locks when the next marker, exactly 2,182 cycles (43,640 bits)
-later, is good for that lane number. Otherwise the search goes on.
+later, is good for that lane number. Otherwise the search goes on. The
+marker that fails a confirmation is not a new candidate. While a candidate
+waits for its confirmation, other candidates are ignored. After a core reset
+the search finds every marker that starts after the release, and may take one
+received in the last cycles of the reset.
 
 Once locked, the marker is expected every 2,182 cycles at the same place. A
 marker at the expected place is good if at most ``MARKER_CFG.ALLOW`` of the 12
@@ -329,22 +338,28 @@ Deskew and alignment
 ~~~~~~~~~~~~~~~~~~~~
 
 Alignment is armed when every stream is locked and the lane numbers of the
-streams are 0 to ``4C - 1``, each once (16 lane numbers at ``CW_LANES = 4``,
-8 at 2). A stream locked on a lane number of ``4C`` or more keeps alignment
-from being armed. The first marker after arming, on any stream, opens a window
-of 406 cycles. If every stream sees its marker within that window (at most
-406 cycles after the first), the streams are aligned on those markers, and
-each stream's skew (the arrival of its marker after the first, in cycles) is
-reported. A stream whose marker is later misses the window. The round then
-fails, the skew error count increases, ``SKEW_ERROR`` is set, and alignment
-tries again on the next round. The late marker itself may open the next
-round, so one late stream can fail two rounds in one marker interval. A
-stream that loses lock during a window ends the round without a skew error.
+streams are 0 to ``4C - 1``, each once (16 lane numbers at ``CW_LANES = 4``, 8
+at 2). A stream locked on a lane number of ``4C`` or more keeps alignment from
+being armed. The first marker after arming, on any stream, opens a window of
+406 cycles. A marker arrives in the cycle in which the last bit of its first
+lane word is on ``serdes_rx_data``. A marker opens the window only if it
+arrives 3 or more cycles after the marker that locks the last stream. If every
+stream sees its marker within that window (at most 406 cycles after the
+first), the streams are aligned on those markers, and each stream's skew (the
+arrival of its marker after the first, in cycles) is reported. A stream whose
+marker is later misses the window. The round then fails, the skew error count
+increases, ``SKEW_ERROR`` is set, and alignment tries again on the next round.
+The late marker itself may open the next round, so one late stream can fail
+two rounds in one marker interval. A stream that loses lock during a window
+ends the round without a skew error. A marker of a stream that keeps its lock
+counts for a round whether it is good or bad.
 
 Once aligned, the streams are read in lock step from the words that follow
 their markers, with the marker words removed. Alignment is lost when any
 stream loses lock or is disabled. That sets ``ALIGN_LOST`` and alignment
-starts again.
+starts again. When alignment is lost, ``dec_valid`` falls within 11 cycles of
+the arrival of the marker that ends the lock, and the words still in the
+deskew buffers are dropped.
 
 The deskew buffers hold 406 cycles of skew. The receive latency of the latest
 stream, from the cycle in which a word's last bit is on ``serdes_rx_data`` to
@@ -423,9 +438,9 @@ At ``CW_LANES = 2``, ``ID`` resets to 0x46584F02 and ``RX_LANE_EN`` to
 0x000000FF. Streams, slots and positions 8 to 15 do not exist, so
 ``TX_MAP_HI``, ``RX_MAP_HI``, ``LANE_ID_HI`` and ``SKEW[8]`` to ``SKEW[15]``
 read as zero and ignore writes, as do bits 31:8 of ``RX_LANE_EN`` and
-``LOCK``. A field of ``RX_MAP_LO`` that names stream 8 or above feeds its slot
-with zeros while the override is set. A write to ``TX_MAP_HI`` or
-``RX_MAP_HI`` is still a configuration write and sets ``CFG_PENDING``.
+``LOCK``. A field of ``RX_MAP_LO`` that names stream ``4 x CW_LANES`` or above
+feeds its slot with zeros while the override is set. A write to ``TX_MAP_HI``
+or ``RX_MAP_HI`` is still a configuration write and sets ``CFG_PENDING``.
 
 The read-only status registers other than ``STATUS`` show the latest status
 snapshot from the core. Counts are kept in the core, start at zero after a
@@ -442,18 +457,19 @@ four-phase request and acknowledge handshake. A snapshot is taken when a
 configuration register has been written since the last one (a write of an
 unchanged value counts) and no handshake is in progress. The core applies a
 snapshot whole, on one clk_core edge. Status reaches the fabric side in the
-same way, with a new snapshot as soon as the previous one is acknowledged. A
-snapshot takes at most 10 clk_fabric cycles plus 10 clk_core cycles, about
-25 ns, so a status register is never more than 50 ns old.
+same way, with a new snapshot as soon as the previous one is acknowledged.
+One handshake takes at most 8 clk_fabric cycles plus 8 clk_core cycles,
+21.5 ns at the rated clocks, so a status register is never more than 43 ns
+old. A configuration write is applied in the core within 27 ns.
 
 After a core reset ends, both transfers wait 31 clk_core cycles before the
 first snapshot. ``STATUS.CORE_RESET`` rises within 4 clk_fabric cycles of the
-core entering reset and falls about 16 clk_core and 3 clk_fabric cycles after
+core entering reset and falls within 17 clk_core and 3 clk_fabric cycles after
 the core leaves it, so that every core reset, however short, is seen by the
 fabric side before the configuration is sent again. The configuration
 therefore reaches the core about 31 clk_core cycles and one handshake after
-the release. An event that the core reports while the fabric logic is in
-reset sets its ``STICKY`` bit after the release.
+the release. An event that the core reports while the fabric logic is in reset
+sets its ``STICKY`` bit after the release.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -510,7 +526,8 @@ While the core is in reset, ``otu_ready``, ``dec_valid``, ``dec_cw_start`` and
 ``dec_data`` are 0, ``serdes_tx_data`` is zero, and ``STATUS.CORE_RESET``
 reads 1. The core's configuration returns to the reset values of the
 registers until the first snapshot after the reset arrives, which the fabric
-side sends by itself. The FIFO, the frame and the receive lock restart.
+side sends by itself. The FIFO, the frame and the receive lock restart. A
+core reset sets no ``STICKY`` bit.
 
 While the fabric logic is in reset, ``ahb_hreadyout`` is 0 and
 ``ahb_hrdata`` is zero. The address phase registers of the slave are outside
