@@ -53,7 +53,7 @@ REVB_FLOP := SDFHx1_ASAP7_75t_R
 REVB_TAP := BUFx2_ASAP7_75t_R
 
 $(REVB)/derive/inputs.sha256: FLOW_INPUTS = $(RECOVERY)/final/fxo.v $(RECOVERY)/final/fxo.def $(REVB)/flow/synth/fxo.v \
-    $(FLOW)/stitch/chains.txt eco/revb_derive.py
+    $(FLOW)/stitch/chains.txt eco/revb_derive.py eco/revb/points.txt
 $(REVB)/derive/inputs.sha256: $(RECOVERY)/final/fxo.odb revb-synth
 
 $(REVB)/%/inputs.sha256: FORCE
@@ -66,7 +66,7 @@ $(REVB)/derive/changes.tcl: $(REVB)/derive/inputs.sha256
 	@python3 eco/revb_derive.py --routed $(RECOVERY)/final/fxo.v --routed-def $(RECOVERY)/final/fxo.def \
 	    --patched $(REVB)/flow/synth/fxo.v --chains $(FLOW)/stitch/chains.txt --liberty $(REVB_KIT_SS) \
 	    --macro-models $(MACRO_MODELS) --flop-master $(REVB_FLOP) --tap-buffer $(REVB_TAP) \
-	    --out $(@D) > $(@D)/derive.log 2>&1 || { tail -20 $(@D)/derive.log; exit 1; }
+	    --points eco/revb/points.txt --out $(@D) > $(@D)/derive.log 2>&1 || { tail -20 $(@D)/derive.log; exit 1; }
 	@grep -v "^derive: scan:" $(@D)/derive.log | tail -11
 
 .PHONY: revb-derive

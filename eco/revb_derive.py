@@ -360,6 +360,7 @@ def main():
     parser.add_argument("--scan-out", default="scan_out[", help="outputs that the chains drive")
     parser.add_argument("--reuse-nets", action="store_true",
                         help="reuse routed nets of equal value inside the logic, not only registers and inputs")
+    parser.add_argument("--points", help="register inputs to take as changed, one 'instance pin' a line")
     parser.add_argument("--seed", default="revb")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -437,6 +438,21 @@ def main():
     for port, direction in patched.ports.items():
         if direction == "output" and port in reach and port not in changed_ports:
             changed_ports.append(port)
+
+    # Add the listed points, whose change needs a state that random values almost never give
+    if args.points:
+        for line in open(args.points):
+            line = line.split("#")[0].strip()
+            if not line:
+                continue
+            name, pin = line.split()
+            if name not in patched.instances or name not in routed.instances or pin not in patched.instances[name][1]:
+                raise SystemExit(f"FAIL derive: listed point {name} {pin} is not in both netlists")
+            if (name, pin) in changed:
+                log(f"listed point {name} {pin} was already found")
+            else:
+                changed.append((name, pin))
+                log(f"listed point {name} {pin} added")
 
     log(f"changed register inputs: {len(changed)}; new registers: {len(new_registers)}; changed outputs: {len(changed_ports)}")
 
