@@ -50,6 +50,44 @@ source $env(FLOW_HOOKS)
 repair_extracted_wires $rc_rules $routed_setup_margin $routed_hold_margin
 report_corner_slack routed_repair {func_SS func_FF shift_SS shift_FF} $summary
 
+# Mirror the cells that a variant's settings name in their rows, and route
+# their nets and the named nets again, where the router's own check passes a
+# wire end beside a cell that sign-off's rules refuse
+if {[info exists route_mirror_cells]} {
+    global_route -start_incremental
+    set again [dict create]
+    foreach name $route_mirror_cells {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "no instance $name to mirror"
+        }
+        lassign [$inst getLocation] x y
+        $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+        $inst setLocation $x $y
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set again [$net getName] $net
+            }
+        }
+    }
+    foreach name $route_again_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "no net $name to route again"
+        }
+        dict set again $name $net
+    }
+    dict for {name net} $again {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $out/drc_mirror.rpt -verbose 1
+    puts $summary "route: [llength $route_mirror_cells] cells mirrored, [dict size $again] nets routed again"
+}
+
 # Fill every gap in the rows, then check the rules and the antennas
 lassign [fill_and_check_rows $out $strips] violations antennas
 puts $summary "route: $violations router violations, $antennas antenna violations"
