@@ -102,6 +102,23 @@ revb-own1              878fe73  own checks        n/a       n/a       n/a       
 revb-eco4              458570f  ECO final         +17.1     0         +13.3     n/a       0      13,240.3     `2026-12-21-revision-b.rst`_
 revb-full1             458570f  sign-off          +25.49    0         +12.91    0         0      13,240       `2026-12-21-revision-b.rst`_
 revb-own2              458570f  own checks        n/a       n/a       n/a       n/a       n/a    13,240.3     `2026-12-21-revision-b.rst`_
+bench-alignment1       50f5fd7  bench             n/a       n/a       n/a       n/a       n/a    n/a          `2026-12-22-alignment.rst`_
+spec-figures1          85e934f  simulation        n/a       n/a       n/a       n/a       n/a    n/a          `2026-12-22-alignment.rst`_
+200g-mend1             85e934f  final             +54.2     0         +11.6     n/a       0      6,410.7      `2026-12-22-alignment.rst`_
+200g-mend2             82b3073  final             +40.3     0         +12.0     n/a       0      6,440.8      `2026-12-22-alignment.rst`_
+200g-own2              82b3073  own checks        n/a       n/a       n/a       n/a       n/a    6,440.8      `2026-12-22-alignment.rst`_
+200g-full3             82b3073  sign-off          +45.96    0         +11.41    0         3      6,441        `2026-12-22-alignment.rst`_
+200g-fix1              82b3073  routing check     n/a       n/a       n/a       n/a       0      6,440.8      `2026-12-22-alignment.rst`_
+revb-eco5              82b3073  ECO final         -226.9    -17,095   +13.0     n/a       0      13,265.4     `2026-12-22-alignment.rst`_
+revb-eco6              aca6765  ECO final         +15.9     0         +13.9     n/a       0      13,249.9     `2026-12-22-alignment.rst`_
+revb-full2             aca6765  sign-off          +25.49    0         +12.60    0         0      13,250       `2026-12-22-alignment.rst`_
+revb-eco7              d8f84ae  ECO final         +16.2     0         +13.2     n/a       0      13,246.9     `2026-12-22-alignment.rst`_
+revb-check1            d8f84ae  sign-off (part)   n/a       n/a       n/a       n/a       n/a    13,246.9     `2026-12-22-alignment.rst`_
+revb-own3              d8f84ae  own checks        n/a       n/a       n/a       n/a       n/a    13,246.9     `2026-12-22-alignment.rst`_
+revb-full3             d8f84ae  sign-off          +24.08    0         +12.59    0         0      13,247       `2026-12-22-alignment.rst`_
+200g-mend3             5ad6d5e  final             +40.3     0         +12.1     n/a       0      6,440.8      `2026-12-22-alignment.rst`_
+200g-own3              5ad6d5e  own checks        n/a       n/a       n/a       n/a       n/a    6,440.8      `2026-12-22-alignment.rst`_
+200g-full4             5ad6d5e  sign-off          +45.96    0         +11.41    0         0      6,441        `2026-12-22-alignment.rst`_
 =====================  =======  ================  ========  ========  ========  ========  =====  ===========  ============================
 
 From the clock tree on, hold is the worst of SS and FF, and from the final
@@ -139,6 +156,13 @@ revb-eco1 took the decode of ``LOSS`` once for all lane-lock units, and
 revb-eco2 had no buffer on the tapped old nets. revb-part1 is the first
 sign-off of revb-eco3's layout, stopped once its electrical check had
 failed.
+The alignment mend's runs are in the record "Alignment rounds and the
+specification's open figures". revb-eco5 ran the derivation of 82b3073
+without the repair before routing, revb-full2 failed sign-off's equiv and
+gatesim checks on one missed point, and 200g-full3 failed its routing check
+on one wire end. 200g-fix1 is a routing-only sign-off of a copy of
+200g-mend2's layout with the fix made by hand. bench-alignment1 and
+spec-figures1 ran in clones, with scratch benches that were not kept.
 
 .. _`2026-12-20-synthesis.rst`: 2026-12-20-synthesis.rst
 .. _`2026-12-20-placement.rst`: 2026-12-20-placement.rst
@@ -157,3 +181,4 @@ failed.
 .. _`2026-12-21-power-breakdown.rst`: 2026-12-21-power-breakdown.rst
 .. _`2026-12-21-power-recovery.rst`: 2026-12-21-power-recovery.rst
 .. _`2026-12-21-revision-b.rst`: 2026-12-21-revision-b.rst
+.. _`2026-12-22-alignment.rst`: 2026-12-22-alignment.rst

@@ -175,22 +175,27 @@ Toward release 1.3
 ------------------
 
 Release 1.3 adds revision B (configuration ``fxo-revb``), from which the
-400G hand-off comes, and is the commit at which all five configurations pass
-``signoff run --release``. That release run has not been made yet.
+400G hand-off comes, and the alignment mend in revision B and in the 200G
+variant. It is the commit at which all five configurations pass ``signoff
+run --release``. That release run has not been made yet.
 
-* Revision B's layout of commit 458570f passed its whole sign-off (run
-  revb-full1, with ``--record``, SIGNOFF PASS, 29 passed) and every own
-  check (revb-own2). The run record "Revision B by functional ECO" gives its
+* Revision B's layout of commit d8f84ae, with the alignment mend, passed its
+  whole sign-off (run revb-full3, with ``--record``, SIGNOFF PASS, 29 passed)
+  and every own check (revb-own3). The run records "Revision B by functional
+  ECO" and "Alignment rounds and the specification's open figures" give its
   figures.
-* ``make -j 12 signoff`` now builds the layouts side by side and signs off
-  each as soon as its layout is routed, one at a time (implementation plan,
-  section "Release run"). A build of it from an empty build folder, with a
-  stand-in for the sign-off command, rebuilt the four earlier layouts with
-  DEFs byte for byte release 1.2's (md5 485ad841, 171f7f8e, 015c16f4 and
-  72fae6fc). That build predates revision B's configuration, so it is not the
-  release run.
-* The earlier releases' RTL, model, bench and flow scripts did not change.
-  Revision B is a patch that make applies to a copy in ``build/revb/src``.
+* The 200G variant was laid out again from synthesis with the mend, with its
+  pins kept, and passed its whole sign-off (run 200g-full4, with
+  ``--record``, SIGNOFF PASS, 28 passed) and every own check (200g-own3).
+* ``make -j 12 signoff`` builds the layouts side by side and signs off each
+  as soon as its layout is routed, one at a time (implementation plan,
+  section "Release run"). The frozen layout, the kit-update ECO and the
+  power recovery build from the release RTL, and rebuilt in an empty build
+  folder with release 1.2's DEFs (md5 485ad841, 171f7f8e and 72fae6fc). The
+  variant's DEF is now c0ce5d39 and revision B's 7de2e055.
+* The earlier releases' flow scripts did not change their layouts. ``rtl/``
+  carries the alignment mend, and ``eco/release/rtl.patch`` gives back the
+  RTL that releases 1.0 to 1.2 were built from.
 
 Figures of the kit-update ECO and the power recovery
 ----------------------------------------------------

@@ -56,34 +56,34 @@ fxo-revb,bench_cycles,15986
 fxo-revb,bench_rx_latency_cycles,13
 fxo-revb,bench_rx_symbols_per_cycle,31.912
 fxo-revb,bench_tx_symbols_per_cycle,31.912
-fxo-revb,cell_area_um2,13240.3
+fxo-revb,cell_area_um2,13246.9
 fxo-revb,core_area_um2,27377.4
 fxo-revb,die_area_um2,28112
-fxo-revb,eco_cells_changed,1670
+fxo-revb,eco_cells_changed,2435
 fxo-revb,excepted_endpoints,908
 fxo-revb,exceptions,8
-fxo-revb,hold_slack_ns,0.012911
+fxo-revb,hold_slack_ns,0.01259
 fxo-revb,max_delays_ns,0.69
 fxo-revb,period_ns,0.69
-fxo-revb,power_mw,292.1
-fxo-revb,setup_slack_ns,0.025493
-fxo-revb,synth_cells,89047
+fxo-revb,power_mw,292.135
+fxo-revb,setup_slack_ns,0.024078
+fxo-revb,synth_cells,89899
 fxo-revb,timed_endpoints,66436
-fxo-revb,wire_length_um,646134
+fxo-revb,wire_length_um,654967
 fxo_200g,bench_cycles,15946
 fxo_200g,bench_rx_latency_cycles,13
 fxo_200g,bench_rx_symbols_per_cycle,15.956
 fxo_200g,bench_tx_symbols_per_cycle,15.956
-fxo_200g,cell_area_um2,6505.67
+fxo_200g,cell_area_um2,6440.76
 fxo_200g,core_area_um2,14043.3
 fxo_200g,die_area_um2,14570.8
-fxo_200g,excepted_endpoints,544
+fxo_200g,excepted_endpoints,540
 fxo_200g,exceptions,8
-fxo_200g,hold_slack_ns,0.010692
+fxo_200g,hold_slack_ns,0.011406
 fxo_200g,max_delays_ns,0.69
 fxo_200g,period_ns,0.69
-fxo_200g,power_mw,155.304
-fxo_200g,setup_slack_ns,0.04199
-fxo_200g,synth_cells,43421
-fxo_200g,timed_endpoints,33760
-fxo_200g,wire_length_um,293323
+fxo_200g,power_mw,153.565
+fxo_200g,setup_slack_ns,0.045957
+fxo_200g,synth_cells,43552
+fxo_200g,timed_endpoints,33758
+fxo_200g,wire_length_um,296487
