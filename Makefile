@@ -32,6 +32,8 @@ help:
 	@echo "make check-own     the project's own checks beside sign-off"
 	@echo "make sim           every bench run in the four-state simulator (make sim-200g for the variant)"
 	@echo "make equivalence   prove the synthesized netlist equal to the RTL"
+	@echo "make release-src   the RTL of releases 1.0 to 1.2 in build/release/src"
+	@echo "make bench-src     the locked bench with the project's own checks in build/bench/src"
 	@echo "make early         sign-off of constraints and taps on the placed design"
 	@echo "make -j 12 signoff rebuild the 400G block, its ECO, power recovery and revision B, and the 200G variant,"
 	@echo "                   sign off each as its layout is done, one at a time, run the own checks and the views"
@@ -229,7 +231,7 @@ runs-picture: $(FLOW)/final/fxo.png $(ECO)/final/fxo.png $(RECOVERY)/final/fxo.p
 	cp $(ECO)/final/fxo_small.png runs/fxo_eco.png
 	cp $(RECOVERY)/final/fxo_small.png runs/fxo_power.png
 	cp $(REVB)/final/fxo_small.png runs/fxo_revb.png
-	$(MAKE) --no-print-directory fxo_200g-flow-pictures fxo_200g-build/fxo_200g/final/fxo.png
+	$(MAKE) --no-print-directory fxo_200g-flow-pictures fxo_200g-flow-final
 	cp build/fxo_200g/final/fxo_small.png runs/fxo_200g_routed.png
 	cp build/fxo_200g/place/fxo_small.png runs/fxo_200g_placed.png
 	cp build/fxo_200g/place/density.png runs/fxo_200g_placed_density.png

@@ -116,9 +116,16 @@ Findings after RTL freeze
 Item   Failing case                                        Severity  Fix                                             Covered by
 =====  ==================================================  ========  ==============================================  ==========================================
 F1     A stream disabled 3 or 4 cycles after a marker      low       The interface specification states the late     The probe described in the testbench
-       locks one marker interval late once enabled                   first lock. The RTL is frozen and unchanged,    notes. No bench run checks the time to
+       locks one marker interval late once enabled                   first lock. The RTL keeps the behaviour,        notes. No bench run checks the time to
        again, because its lock window keeps the words it             and the behaviour costs one marker interval     the first lock after a re-enable.
        held when its clock stopped.                                  (1.5 us) in a rare case.
+F2     A marker that ends a stream's lock completed an     medium    A marker counts for a round in the cycle after  Bench run skew (patched bench): the
+       alignment round, because a round counted a marker             it is judged, only while its stream is locked,  lock-losing marker as the last of a round,
+       at its first word and the marker was judged four              and a round ends in any cycle with a lock       a lock lost 1, 2 and 3 cycles before it,
+       cycles later. ALIGNED showed for four cycles, SKEW            down. The start wait falls from 7 to 3 cycles,  and a round completed by a bad marker of a
+       was rewritten and ALIGN_LOST was set for a round              so the read schedule, the window and SKEW are   locked stream. It fails on the release
+       that should have ended. A lock lost up to three               unchanged. Revision B and the 200G variant      RTL.
+       cycles before the completing marker did the same.             carry it.
 =====  ==================================================  ========  ==============================================  ==========================================
 
 Framer input register
@@ -294,10 +301,10 @@ These weaknesses stay listed. None is an open item of sign-off, and
 * The variant's densest encoder bin is 59.5% (floorplan check). This is over
   the 55% that the 400G plan kept for its ECO, which the variant does not
   need because no ECO is planned for it.
-* The exact check of the ``otu_ready`` threshold needs a white-box monitor
-  that only the RTL runs of ``make sim`` hold, because the interface
-  specification does not say when the mapper reads a word (Testbench,
-  section "What it leaves out").
+* The exact check of the ``otu_ready`` threshold uses a white-box monitor
+  that only the RTL runs of ``make sim`` hold (Testbench, section "What it
+  leaves out"). The interface specification now says when the mapper reads a
+  word, but the locked bench does not check it at the ports.
 * The recovered layout meets its power goal of 292.2 mW by 0.24 mW (run
   power-full1). Its core clock skew at SS is 49.1 ps, 0.9 ps under the 50 ps
   kept for the recovery (run power-own8), and the flow's report gives the
@@ -319,9 +326,10 @@ These weaknesses stay listed. None is an open item of sign-off, and
   step sees its slew under case analysis. Sign-off's electrical check found
   that twice (runs power-check1 to power-check3), and only sign-off checks
   those pins' slew.
-* CI took 42 minutes from a fresh clone before the revision B lane
-  (016526e, 2,513 s), over the 30 aimed at. The lane adds revision B's ECO
-  after the recovery, and CI with it has not yet run from a fresh clone.
+* CI took 47 minutes with the revision B lane (2,794 s on a clean checkout
+  of 3c6ce30), over the 30 aimed at. Its lanes have changed since (the
+  sources patched once before the lanes, and revision B's sources signed off
+  in the sources lane), and that CI has not been timed.
 * The recovery's threshold passes at 70, 50 and 35 ps lost 0.4 ps on a path
   that no moved cell touched, for a cause not found, so they are left out.
 * The ECO's sign-off reads the kit's own Liberty, so only the project's
@@ -330,21 +338,32 @@ These weaknesses stay listed. None is an open item of sign-off, and
   The variant's sign-off reads the derived Liberty.
 * Every power and drop figure rests on the register files' stated power and
   is an estimate (Integration notes, section "Power").
-* Revision B meets the power goal of 292.2 mW by 0.10 mW (292.10 mW, run
-  revb-full1). The recovery had 0.24 mW, and the change's 44 flip-flops and
-  their logic took 0.14 mW of it. No old cell may be swapped to win it back.
-* Revision B's core skew at SS is 49.3 ps, 0.7 ps under the 50 ps kept from
-  the recovery (run revb-own2). Its 44 new flip-flops hang on the clock tree's
+* Revision B meets the power goal of 292.2 mW by 0.06 mW (292.14 mW, run
+  revb-full3). The recovery had 0.24 mW, and the change's 44 flip-flops,
+  the alignment mend and their logic took 0.18 mW of it. No old cell may be swapped to win it back.
+* Revision B's core skew at SS is 49.4 ps, 0.6 ps under the 50 ps kept from
+  the recovery (run revb-own3). Its 44 new flip-flops hang on the clock tree's
   existing leaves, which were not rebuilt.
 * Ten of revision B's 44 new flip-flops join a chain whose nearest register
   lies 21 to 65 um away, because the nearer chains had no room under the
   one-flop balance (run record "Revision B by functional ECO", section
   "Scan").
-* Revision B moved 24 old cells (hold buffers and configuration-receiver
-  gates beside the new cells) by one or two sites, and their nets were routed
-  again. A trial that also locked the repair's FIRM cells during the ECO's
-  own legalization gave the same layout byte for byte, so another step moves
-  them. It was not traced.
+* Revision B moved 10 old cells by one or two sites, and their nets were
+  routed again (run revb-eco7; 24 in revb-eco4 before the alignment mend). A
+  trial on the earlier layout that also locked the repair's FIRM cells during
+  the ECO's own legalization gave the same layout byte for byte, so another
+  step moves them. It was not traced.
+* Revision B's derivation finds changed points on random values. A change
+  that only a rare state shows is missed unless ``eco/revb/points.txt`` lists
+  it. The alignment mend's ``skew_error_event``, which needs all 16 streams
+  locked, was missed that way and found by sign-off's register comparison
+  (run revb-full2). Sign-off's comparison and the project's proof of the ECO
+  netlist are the checks that catch such a miss.
+* The 200G variant's route stage mirrors one named flop and routes its nets
+  again, for an end-of-line rule that sign-off's routing check holds and the
+  router's own check does not (run 200g-full3). The name belongs to the
+  present layout. A change upstream that removes the flop stops the stage,
+  and one that moves it can leave a new wire end that only sign-off sees.
 * The scan enable of a new flip-flop is judged only by sign-off's electrical
   check, because case analysis hides its slew from the repair. It found the
   first revision B layout's four long enable branches (run revb-part1).

@@ -57,8 +57,10 @@ layout's. The ``clk_fabric`` registers' mean arrival is 120.4 ps at SS, with
 The clock-tree check reports ``clk_fabric`` beside ``clk_core`` at every
 corner. The specification sets no limit on ``clk_fabric``, so these figures
 are reported only and never fail the check. Run clock-fabric1 read the
-recovered layout and the 200G variant with the kit update's Liberty
-(``make check-clock-tree`` with ``CLOCK_TREE_LIB_DIR=build/kit/lib``):
+recovered layout with the kit update's Liberty (``make check-clock-tree``
+with ``CLOCK_TREE_LIB_DIR=build/kit/lib``), and run 200g-own3 the variant's
+present layout with the installed Liberty, which gave the same figures as
+the kit's in clock-fabric1:
 
 ======  =================  ==============  ============  =============
 Corner  Layout             Earliest (ps)   Latest (ps)   Spread (ps)
@@ -66,9 +68,9 @@ Corner  Layout             Earliest (ps)   Latest (ps)   Spread (ps)
 SS      400G recovered     103.3           138.0         34.7
 TT      400G recovered     74.4            97.3          22.9
 FF      400G recovered     58.3            76.4          18.1
-SS      200G variant       110.9           127.5         16.6
-TT      200G variant       81.0            96.4          15.4
-FF      200G variant       64.2            79.5          15.4
+SS      200G variant       96.4            116.9         20.5
+TT      200G variant       72.1            84.9          12.9
+FF      200G variant       56.2            69.8          13.6
 ======  =================  ==============  ============  =============
 
 The installed Liberty gave the same figures (run clock-fabric2). As for
@@ -316,10 +318,17 @@ register changes. Firmware written for revision A must write ``MARKER_CFG``
 by read, modify and write, because a write of 0x00000003 sets ``LOSS`` to 0,
 which acts as 1. The 200G variant stays at revision A.
 
+Revision B also brings the mended alignment rounds of the RTL to the layout:
+a marker that ends a stream's lock never completes a round, so ``ALIGNED``
+no longer shows for four cycles and ``ALIGN_LOST`` is not set for a round
+that should have ended (interface specification, section "Deskew and
+alignment"). The 200G variant has the same mend. Firmware needs no change.
+
 Revision B is an all-layer ECO of release 1.2's layout, the power recovery
 of the kit-update ECO. It adds 44 scan flip-flops and the logic that they
 need, removes the logic that they replace, and routes only the changed nets
-again (run record "Revision B by functional ECO"). Every macro, port, pin,
+again (run records "Revision B by functional ECO" and "Alignment rounds and
+the specification's open figures"). Every macro, port, pin,
 power-grid wire and every other cell keeps its place, so the pin order and
 the block's outline do not change. The views of revision B replace those of
 release 1.2 at the DSP top.
@@ -349,7 +358,9 @@ The kit-update guide gives how each was derived from the installed kit.
 ------------
 
 The 200G variant, ``fxo_200g``, is hardened as a block of its own from the
-same RTL at ``CW_LANES = 2``, on the updated kit from synthesis on. It holds
+same RTL at ``CW_LANES = 2``, on the updated kit from synthesis on. Its
+layout was made again from synthesis for the alignment mend, with every pin
+kept where release 1.2 put it. It holds
 none of the banned cells, and its timing views and parasitics are at the
 raised capacitance. Its die is 147.852 x 98.550 um. Its pins keep the 400G
 block's edges, with four SerDes lanes each way on the north edge, 160 framer
@@ -363,14 +374,14 @@ Its ``clk_core`` arrivals from the corner pin are:
 Corner  Earliest register or     Mean register      Latest register
         register file (ps)       (ps)               or register file (ps)
 ======  =======================  =================  ===================
-SS      255.0                    268.8              286.8
-TT      195.6                    208.4              218.1
-FF      162.4                    175.9              185.9
+SS      246.4                    260.6              291.6
+TT      188.8                    201.7              220.3
+FF      155.3                    169.9              180.8
 ======  =======================  =================  ===================
 
 The earliest and latest figures come from the project's clock-tree check and
-the means from sign-off's clock arrival at the block's registers (run
-200g-full2). The DSP must clock the registers that face the variant's ports
+the means from sign-off's clock arrival at the block's port registers (runs
+200g-own3 and 200g-full4). The DSP must clock the registers that face the variant's ports
 at these arrivals, which differ from the 400G block's.
 
 The variant's bumps lie on the same 40 um lattice per rail with 15 um pads,
@@ -393,17 +404,17 @@ the variant's drop analysed again.
 =================================================  ==========  ==========
 Figure                                             Power (mW)  Run
 =================================================  ==========  ==========
-Block as sign-off counts it                        155.3       200g-full2
-Register files in that figure (11)                 106.7       200g-full2
-Block with the register files at 1.6 and 1.8 mW    67.8        200g-full2
-Static drop, VDD and VSS                           1.57%,      200g-full2
-                                                   1.97%
+Block as sign-off counts it                        153.6       200g-full4
+Register files in that figure (11)                 106.7       200g-full4
+Block with the register files at 1.6 and 1.8 mW    66.1        200g-full4
+Static drop, VDD and VSS                           1.55%,      200g-full4
+                                                   1.98%
 =================================================  ==========  ==========
 
 The figure with the register files at the specification's values is the
 total less the register files' 106.7 mW plus 19.2 mW (three 64 x 64 at
-1.6 mW and eight 128 x 64 at 1.8 mW). The drop is for sign-off's 155.3 mW and
-leaves 0.03% of the VSS limit, at a register-file clock buffer at the north
+1.6 mW and eight 128 x 64 at 1.8 mW). The drop is for sign-off's 153.6 mW and
+leaves 0.02% of the VSS limit, at a register-file clock buffer at the north
 end of a deskew channel.
 
 ``make views-200g`` writes the variant's views into ``build/fxo_200g/handoff``
@@ -419,7 +430,7 @@ Hand-off views
 ``make views`` writes the views of revision B into ``build/revb/handoff``
 (``make recovery-views`` and ``make eco-views`` write those of the recovered
 layout and the kit-update ECO's layout). It copies the timing and drop
-reports of the layout's whole sign-off (revb-full1 for revision B), and
+reports of the layout's whole sign-off (revb-full3 for revision B), and
 stops and names the missing reports when that has not run. The
 hand-off holds the GDS, the abstract LEF, Liberty timing views at SS, TT and FF, the netlist,
 the parasitics, the SDC of each mode, the routed database and DEF, the pin
@@ -429,9 +440,9 @@ Each Liberty view is written in a layout session that loads its own corner
 alone. With several corners loaded, the fast view would take the slow
 corner's clock-to-output and hide hold misses at the DSP top. The views are
 also written from constraints without the board's driving cell, which would
-count in every arc. In revision B's views (layout of commit 458570f, run
-revb-full1), ``dec_valid[0]`` leaves the clock pin after 425.5, 309.3 and
-245.4 ps at SS, TT and FF at the smallest load of the table; in the
+count in every arc. In revision B's views (layout of commit d8f84ae, run
+revb-full3), ``dec_valid[0]`` leaves the clock pin after 425.8, 309.5 and
+245.6 ps at SS, TT and FF at the smallest load of the table; in the
 recovered layout's views (release run of commit 2159f73,
 release-power-1.2), after 425.4, 309.2 and 245.3 ps, and in the ECO's views
 after 430.3, 312.2 and 247.3 ps.

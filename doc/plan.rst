@@ -377,9 +377,19 @@ Sign-off
 --------
 
 The machine's ``signoff`` command is the sign-off, configured for ``fxo`` in
-``signoff/fxo.toml``, for its ECO in ``signoff/fxo_eco.toml`` and for the 200G
-variant in ``signoff/fxo_200g.toml``, with the specification's limits. The project's own
-scripts cover what it does not measure:
+``signoff/fxo.toml``, for its ECO in ``signoff/fxo_eco.toml``, for the power
+recovery in ``signoff/fxo_power.toml``, for revision B in
+``signoff/fxo_revb.toml`` and for the 200G variant in
+``signoff/fxo_200g.toml``, with the specification's limits.
+
+Each configuration reads the sources that its layout was built from. The
+frozen layout, the ECO and the recovery read the release RTL, which is
+``rtl/`` before the alignment mend (``eco/release/rtl.patch``, written to
+``build/release/src``), with the locked bench. Revision B reads ``rtl/`` with
+its own patches, and revision B and the 200G variant read the locked bench
+with the project's own checks patched in (``tests/bench/``).
+
+The project's own scripts cover what sign-off does not measure:
 
 ===========================  =============================================
 Check                        Target
@@ -407,10 +417,12 @@ Checks in CI
 ~~~~~~~~~~~~
 
 ``make ci`` runs the checks of every landing in lanes side by side and ends
-with a count of passed and failed checks. The sources lane runs sign-off's
-checks of the 400G block's sources, the bench, coverage and mutants, the
-bench in the four-state simulator and revision B's patched bench (every run,
-a few seconds each). The 400G lane runs:
+with a count of passed and failed checks. It first patches the bench and
+writes the release RTL, which the lanes then only read. The sources lane
+runs revision B's patched bench, sign-off's checks of revision B's sources,
+bench, coverage and mutants, and the patched bench on the design's RTL in the
+four-state simulator (every run, a few seconds each). The 400G lane builds
+the frozen layout of releases 1.0 to 1.2 from the release RTL and runs:
 
 * the flow from synthesis to detailed routing
 * the floorplan and scan check and the flow gate, each also on damaged

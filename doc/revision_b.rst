@@ -9,12 +9,20 @@ routed layout of release 1.2 (the power recovery of the kit-update ECO), not
 as a new build, and it becomes the 400G hand-off. The 200G variant stays at
 revision A.
 
+The same ECO brings the alignment rounds of the RTL to the layout. A marker
+counts for a round only once it has been judged, and only if its stream is
+still locked then, so a marker that ends a lock never completes a round
+(interface specification, section "Deskew and alignment"). Releases 1.0 to
+1.2 were laid out before that mend.
+
 The change
 ----------
 
-The frozen design's RTL, model and bench do not change, so every earlier
-release still rebuilds from them. Revision B is a patch in ``eco/revb/`` that
-make applies to a copy of them in ``build/revb/src`` (``make revb-src``).
+Revision B is a patch in ``eco/revb/`` that make applies to a copy of the
+RTL, model and bench in ``build/revb/src`` (``make revb-src``), followed by
+the project's own bench checks (``tests/bench/``). The RTL, model and bench
+themselves do not change. Earlier releases rebuild from the release RTL,
+which ``eco/release/rtl.patch`` gives back in ``build/release/src``.
 
 =====================  ==============================================================
 Unit                   Change
@@ -29,11 +37,14 @@ Lane lock (16 units)   The count of bad markers in a row grows from 2 to 4 bits.
                        compare with 2 becomes "the run is at least ``LOSS - 1``",
                        where a ``LOSS`` of 0 counts as 1
 AHB read data          Bits 7:4 of a ``MARKER_CFG`` read carry ``LOSS``
+Lane lock and          From the RTL: a marker counts for a round in the cycle after
+alignment control      its check, while its stream is locked, and a round ends in
+                       any cycle with a lock down. The start wait is 3 cycles, not 7
 =====================  ==============================================================
 
 That adds 44 registers: 4 in the register bank, 4 in the snapshot, 4 in the
-core copy, and 2 in each lane-lock unit. No port, clock, memory or reset
-changes. A write to ``MARKER_CFG`` already sets ``CFG_PENDING``.
+core copy, and 2 in each lane-lock unit. The alignment mend adds none. No
+port, clock, memory or reset changes. A write to ``MARKER_CFG`` already sets ``CFG_PENDING``.
 
 How the change is derived
 -------------------------
@@ -85,7 +96,12 @@ and net outside the change keeps its master, place and route.
    new register joins right after that register and takes the scan enable
    net of its nearest old neighbour. The derivation writes the new chain
    list for the scan shift test.
-4. Only the changed nets are routed again. Extraction and a repair on the
+4. The new cells are sized and the changed nets buffered on placement
+   estimates, with every other cell and net kept. The change reaches from
+   the 16 lane-lock units to the alignment control, and routed as
+   synthesized it starts more than a nanosecond short, which the repair on
+   routed wires does not take on.
+5. Only the changed nets are routed again. Extraction and a repair on the
    extracted wires follow, with every cell and net outside the change kept
    as it is, so the repair can only size the new cells and buffer the
    changed nets.

@@ -10,7 +10,8 @@ the lane maps, lock status and skew readback. It is one flat level, `fxo`, in
 ASAP7 at 1.45 GHz with 21 register-file macros, closed first on the full
 installed library and then, by ECO, against the late kit update. Revision B,
 the 400G hand-off, adds the loss-of-lock count `MARKER_CFG.LOSS` by a
-functional ECO on that layout.
+functional ECO on that layout, which also brings the RTL's mended alignment
+rounds to it.
 
 The 200G variant, `fxo_200g`, is the same RTL at two codeword lanes (OTUC2,
 eight logical lanes, four SerDes lanes each way, 11 register files), hardened
@@ -22,38 +23,44 @@ as a block of its own on the updated kit from synthesis on.
 four configurations passed `signoff run --release` from a fresh clone
 ([Releases](runs/releases.rst), section "Release 1.2"), where the ECO's and
 the recovery's figures now stand. Revision B (`signoff/fxo_revb.toml`,
-[its plan](doc/revision_b.rst)) is the 400G hand-off. Its layout (commit 458570f) passed the whole sign-off (run revb-full1 with `--record`, SIGNOFF PASS, 29 passed) and every own check (revb-own2), and meets its goals: 292.10 mW against 292.2, +25.49 ps setup, +12.91 ps hold, 1,670 cells changed. Release 1.3 is not named
-yet: `make signoff SIGNOFF_FLAGS=--release` has not run on all five
-configurations from a fresh clone. Nothing is open in `signoff/pending`. The weaknesses that stay
+[its plan](doc/revision_b.rst)) is the 400G hand-off. Its layout of commit
+d8f84ae, with the alignment mend, passed the whole sign-off (run revb-full3
+with `--record`, SIGNOFF PASS, 29 passed) and every own check (revb-own3),
+and meets its goals: 292.14 mW against 292.2, +24.08 ps setup, +12.59 ps
+hold, 2,435 cells changed. The 200G variant was laid out again with the
+mend, its pins kept, and passed the whole sign-off (run 200g-full4 with
+`--record`, SIGNOFF PASS, 28 passed) and every own check (200g-own3). Release 1.3 is not named yet: `make signoff
+SIGNOFF_FLAGS=--release` has not run on all five configurations from a fresh
+clone. Nothing is open in `signoff/pending`. The weaknesses that stay
 listed are in [Design review](doc/design_review.rst), section "Listed
 weaknesses".
 
 ## Targets and results
 
 Each column is the whole sign-off of one layout, with the own checks on it:
-run full5 of the frozen layout (commit e934108), run revb-full1 of
-revision B (commit 458570f, own checks revb-own2), and run
-200g-full2 of the 200G variant (commit 2543859, own checks 200g-own1).
+run full5 of the frozen layout (commit e934108), run revb-full3 of
+revision B (commit d8f84ae, own checks revb-own3), and run
+200g-full4 of the 200G variant (commit 5ad6d5e, own checks 200g-own3).
 
-| Target | Specification | 400G frozen (e934108) | Revision B (458570f) | 200G variant | Runs |
+| Target | Specification | 400G frozen (e934108) | Revision B (d8f84ae) | 200G variant | Runs |
 |---|---|---|---|---|---|
-| Setup at SS, both modes | not negative at 690 ps | +25.32 ps | +25.49 ps (goal at least +20) | +41.99 ps | full5, revb-full1, 200g-full2 |
-| Hold at SS and FF, both modes | not negative | +8.86 ps | +12.91 ps (goal at least +8) | +10.69 ps | full5, revb-full1, 200g-full2 |
-| Encoder loop slack | 60 ps at freeze (400G) | +101.4 ps at SS | +19.5 ps at SS | +110.6 ps at SS | flow3, revb-eco4, 200g-final-3 (flow reports) |
-| Core insertion delay | at most 380 ps | 321.9 SS, 248.6 TT, 208.1 FF ps | 323.7, 250.6, 210.8 ps | 286.8, 218.1, 185.9 ps | own clock-tree check |
-| Core clock skew | at most 60 ps | 49.3 SS, 35.9 TT, 31.2 FF ps | 49.3, 39.7, 34.6 ps (at most 50 kept) | 31.8, 22.5, 23.5 ps | own clock-tree check |
-| Transmit and receive throughput | at least 31.8 (400G), 15.9 (200G) symbols a cycle | 31.912 and 31.912 | 31.912 and 31.912 | 15.956 and 15.956 | full5, revb-full1, 200g-full2 (bench `workload`) |
-| Receive latency | at most 16 cycles | 13 | 13 | 13 | full5, revb-full1, 200g-full2 (bench `workload`) |
-| Static IR drop | at most 2% per rail | 1.64% VDD, 1.61% VSS | 1.61% VDD, 1.58% VSS | 1.57% VDD, 1.97% VSS | full5, revb-full1, 200g-full2 |
-| SLVT share | at most 32% of instances | 9.31% | 4.40% | 20.35% | own SLVT check |
+| Setup at SS, both modes | not negative at 690 ps | +25.32 ps | +24.08 ps (goal at least +20) | +45.96 ps | full5, revb-full3, 200g-full4 |
+| Hold at SS and FF, both modes | not negative | +8.86 ps | +12.59 ps (goal at least +8) | +11.41 ps | full5, revb-full3, 200g-full4 |
+| Encoder loop slack | 60 ps at freeze (400G) | +101.4 ps at SS | +18.2 ps at SS | +102.8 ps at SS | flow3, revb-eco7, 200g-mend3 (flow reports) |
+| Core insertion delay | at most 380 ps | 321.9 SS, 248.6 TT, 208.1 FF ps | 324.3, 251.0, 210.9 ps | 291.6, 220.3, 180.8 ps | own clock-tree check |
+| Core clock skew | at most 60 ps | 49.3 SS, 35.9 TT, 31.2 FF ps | 49.4, 39.7, 34.4 ps (at most 50 kept) | 45.3, 31.6, 25.5 ps | own clock-tree check |
+| Transmit and receive throughput | at least 31.8 (400G), 15.9 (200G) symbols a cycle | 31.912 and 31.912 | 31.912 and 31.912 | 15.956 and 15.956 | full5, revb-full3, 200g-full4 (bench `workload`) |
+| Receive latency | at most 16 cycles | 13 | 13 | 13 | full5, revb-full3, 200g-full4 (bench `workload`) |
+| Static IR drop | at most 2% per rail | 1.64% VDD, 1.61% VSS | 1.61% VDD, 1.58% VSS | 1.55% VDD, 1.98% VSS | full5, revb-full3, 200g-full4 |
+| SLVT share | at most 32% of instances | 9.31% | 4.57% | 12.58% | own SLVT check |
 | Banned instances | none after the kit update | 27,660 (before the ECO) | 0 (netlist and DEF) | 0 (netlist and DEF) | own count |
-| Macros, pins, power grid | unchanged by an ECO | n/a | unchanged against release 1.2's recovered layout | n/a | revb-full1 frozen check, own compare |
-| Cells | about 80,000 (ceiling 160,000); 200G ceiling 80,000 | 81,608 synthesized, 95,989 routed | 89,047 synthesized (patched RTL, kit update), 98,693 routed | 43,421 synthesized, 50,849 routed | full5, revb-full1, 200g-full2 |
-| Change size | recorded | n/a | 1,670 cells (1,408 added, 262 removed, none resized), 44 new flip-flops | n/a | revb-full1 |
-| Outline | 1.5:1 at 58% starting utilization | 205.4 x 136.9 um, 1.500:1, 58.41%, 28,112 um2 (at most 28,400) | same | 147.852 x 98.550 um, 1.5003:1, 58.02%, 14,571 um2 | floorplan check, sign-off |
-| Routing | signals on M1 to M7, no violation | 0 violations, DRC and LVS pass | 0 violations, DRC and LVS pass | 0 violations, DRC and LVS pass | full5, revb-full1, 200g-full2 |
-| Power at TT (workload) | none | 292.2 mW as sign-off counts it | 292.1 mW as sign-off counts it (goal at most 292.2 mW) | 155.3 mW as sign-off counts it | full5, revb-full1, 200g-full2 |
-| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines 98.2%, branches 97.9%; 29 of 30 and 17 of 20 | lines 98.2%, branches 97.9%; 29 of 30 and 17 of 20 (patched bench) | lines 98.2%, branches 97.9%; 28 of 30 and 16 of 20 | full5, revb-full1, 200g-full2 |
+| Macros, pins, power grid | unchanged by an ECO | n/a | unchanged against release 1.2's recovered layout | n/a | revb-full3 frozen check, own compare |
+| Cells | about 80,000 (ceiling 160,000); 200G ceiling 80,000 | 81,608 synthesized, 95,989 routed | 89,899 synthesized (patched RTL, kit update), 98,842 routed | 43,552 synthesized, 51,039 routed | full5, revb-full3, 200g-full4 |
+| Change size | recorded | n/a | 2,435 cells (1,865 added, 570 removed, none resized), 44 new flip-flops | n/a | revb-full3 |
+| Outline | 1.5:1 at 58% starting utilization | 205.4 x 136.9 um, 1.500:1, 58.41%, 28,112 um2 (at most 28,400) | same | 147.852 x 98.550 um, 1.5003:1, 58.03%, 14,571 um2 | floorplan check, sign-off |
+| Routing | signals on M1 to M7, no violation | 0 violations, DRC and LVS pass | 0 violations, DRC and LVS pass | 0 violations, DRC and LVS pass | full5, revb-full3, 200g-full4 |
+| Power at TT (workload) | none | 292.2 mW as sign-off counts it | 292.14 mW as sign-off counts it (goal at most 292.2 mW) | 153.6 mW as sign-off counts it | full5, revb-full3, 200g-full4 |
+| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines 98.2%, branches 97.9%; 29 of 30 and 17 of 20 | lines 98.2%, branches 97.9%; 29 of 30 and 17 of 20 (patched bench) | lines 98.2%, branches 97.9%; 28 of 30 and 16 of 20 (patched bench) | full5, revb-full3, 200g-full4 |
 | Scan | 16 balanced chains | 1 of 961 and 15 of 960 flip-flops, shift passes | 13 of 963 and 3 of 962, shift passes | 9 of 489 and 7 of 488, shift passes | own scan shift |
 | Equivalence | proved | proved | ECO netlist proved equal to the patched RTL | proved | own equivalence check |
 
@@ -73,6 +80,7 @@ built under `build/`.
 | `make ci` | the test command that CI runs (`.ci/run`), in lanes for the 400G block, its ECO and recovery, and the 200G variant |
 | `make -j 12 signoff` | the 400G frozen design, its ECO, the power recovery, revision B and the 200G variant rebuilt to GDS side by side, the whole sign-off of each as soon as its layout is done and one at a time (`signoff/fxo.toml`, `signoff/fxo_eco.toml`, `signoff/fxo_power.toml`, `signoff/fxo_revb.toml`, `signoff/fxo_200g.toml`), the own checks and both hand-offs |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars |
+| `make sim`, `make sim-200g` | every bench run, with the project's own checks patched into the locked bench, on the design's RTL at both sizes |
 | `make revb-sim`, `make revb`, `make check-own-revb` | revision B's patched bench, its ECO in `build/revb`, and the project's own checks on it |
 | `make recovery`, `make check-own-recovery` | the power recovery in `build/power`, and the project's own checks on it |
 | `make power-eco`, `make power-recovery` | the power breakdown of a routed layout by group, kind and unit (also `power-frozen`, `power-200g`) |
@@ -80,7 +88,10 @@ built under `build/`.
 | `make fxo_200g-TARGET` | any flow target for the variant in `build/fxo_200g` |
 | `make help` | the other targets |
 
-CI with the revision B lane has not yet run from a fresh clone. Before that lane, a fresh clone of commit 016526e with an empty HOME passed all 41 checks in 2,513 s (42 minutes) on an otherwise idle machine of 15 cores. The [implementation plan](doc/plan.rst), section "Checks in CI",
+CI on a clean checkout of commit 3c6ce30, with the revision B lane, passed in
+2,794 s (47 minutes). Its lanes have changed since (the sources patched once
+before the lanes, and revision B's sources signed off in the sources lane),
+and have not been timed from a fresh clone. The [implementation plan](doc/plan.rst), section "Checks in CI",
 lists what each lane runs. CI runs no whole sign-off, so it does not check
 the static IR drop.
 
