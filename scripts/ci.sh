@@ -65,12 +65,12 @@ lane_400g() {
 lane_eco() {
     check "kit-update ECO through routing and finishing" make eco
     check "power recovery through routing and finishing" make recovery
+    check "power breakdown of the ECO layout" make power-eco
     lane=revb lane_revb > build/ci/revb.log 2>&1 &
     local revb=$!
     check "no banned instance in the ECO netlist" make eco-banned-count
     check "ECO layout keeps the macros and supply wiring" make eco-compare-frozen
     check "pin order for the DSP top matches the ECO layout" make check-pin-order DEF=build/eco/final/fxo.def
-    check "power breakdown of the ECO layout" make power-eco
     check "no banned instance in the recovered netlist and layout" make recovery-banned-count
     check "recovered layout keeps the macros and supply wiring" make recovery-compare-frozen
     check "sign-off's frozen items of the recovered layout" signoff run signoff/fxo_power.toml --only frozen \

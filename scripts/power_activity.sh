@@ -21,7 +21,7 @@ for file in "$netlist" "$bench_design"; do
     [ -f "$file" ] || fail "missing file $file"
 done
 mkdir -p "$out" || fail "cannot create $out"
-rm -f "$ACTIVITY_NETS" "$out/workload.saif"
+rm -f "$ACTIVITY_NETS"
 
 # Take the cell and register-file models, as the scan shift simulation does
 echo "power activity: cell models"
@@ -59,7 +59,9 @@ if [ $status -ne 0 ] || [ "$(tail -1 "$out/workload.log")" != "BENCH PASS" ]; th
 fi
 [ -s "$ACTIVITY_NETS" ] || fail "the simulator wrote no activity to $ACTIVITY_NETS"
 
-# Move the activity from nets to cell pins
+# Move the activity from nets to cell pins. The result replaces the old file
+# in one step, because a breakdown or an ECO in another make can be reading it.
 python3 scripts/saif_pins.py --top "$top" --scope "${ACTIVITY_SCOPE:-fxo_tb/dut}" "$netlist" "$ACTIVITY_NETS" \
-    "$out/workload.saif" || fail "cannot convert $ACTIVITY_NETS"
+    "$out/workload.saif.$$" || { rm -f "$out/workload.saif.$$"; fail "cannot convert $ACTIVITY_NETS"; }
+mv "$out/workload.saif.$$" "$out/workload.saif" || fail "cannot write $out/workload.saif"
 echo "PASS power activity: $out/workload.saif"
