@@ -326,10 +326,13 @@ These weaknesses stay listed. None is an open item of sign-off, and
   step sees its slew under case analysis. Sign-off's electrical check found
   that twice (runs power-check1 to power-check3), and only sign-off checks
   those pins' slew.
-* CI took 47 minutes with the revision B lane (2,794 s on a clean checkout
-  of 3c6ce30), over the 30 aimed at. Its lanes have changed since (the
-  sources patched once before the lanes, and revision B's sources signed off
-  in the sources lane), and that CI has not been timed.
+* CI took 54 minutes from a fresh clone of 3b1a1e8 (3,269 s), over the 30
+  aimed at, and failed one check, the ECO layout's power breakdown, whose
+  activity file revision B's lane was writing again at the same moment.
+  The file is now replaced in one step and the breakdown runs before that
+  lane starts, but CI has not run again since. Revision B's lane also
+  finished the ECO layout a second time, for a cause not traced: every stage
+  stamp read unchanged afterwards.
 * The recovery's threshold passes at 70, 50 and 35 ps lost 0.4 ps on a path
   that no moved cell touched, for a cause not found, so they are left out.
 * The ECO's sign-off reads the kit's own Liberty, so only the project's

@@ -444,9 +444,10 @@ Once the 400G block is routed, the ECO lane starts beside it and runs:
   layout's workload activity first, with its banned-instance count in the
   netlist and the DEF, its macros and supply wiring against the ECO,
   sign-off's frozen items, the pin order and the equivalence of its netlist
-* the power breakdown of the ECO layout
+* the power breakdown of the ECO layout, before revision B's lane starts
 
-Once the recovery is routed, the revision B lane starts beside the ECO lane
+Once the recovery is routed and the ECO layout's breakdown is written, the
+revision B lane starts beside the ECO lane
 and runs the synthesis of the patched RTL, the derivation of the change and
 the ECO through routing and finishing, then its banned-instance count in the netlist and the DEF, the
 pin order, its macros and supply wiring against the recovered layout,

@@ -88,10 +88,12 @@ built under `build/`.
 | `make fxo_200g-TARGET` | any flow target for the variant in `build/fxo_200g` |
 | `make help` | the other targets |
 
-CI on a clean checkout of commit 3c6ce30, with the revision B lane, passed in
-2,794 s (47 minutes). Its lanes have changed since (the sources patched once
-before the lanes, and revision B's sources signed off in the sources lane),
-and have not been timed from a fresh clone. The [implementation plan](doc/plan.rst), section "Checks in CI",
+A fresh clone of commit 3b1a1e8 with an empty HOME ran CI in 3,269 s (54
+minutes): 49 checks passed and one failed. The ECO layout's power breakdown
+found its activity file missing, because revision B's lane was writing the
+same file again at that moment. The activity file is now replaced in one
+step, and the breakdown runs before revision B's lane starts. CI has not run
+again since that fix. The [implementation plan](doc/plan.rst), section "Checks in CI",
 lists what each lane runs. CI runs no whole sign-off, so it does not check
 the static IR drop.
 
