@@ -147,9 +147,10 @@ B1     The plan derived ``otu_ready`` from the count of    medium    The plan no
        reach 62 or drops ready at a count of 60 after a              current edge, as the interface rule and the
        read. The interface rule needs the handshake of               RTL do.
        the current edge.
-B2     The count falls when the mapper reads, which no     medium    None in the specification yet: it does not      Bench threshold check with a monitor on
-       port shows, so the rule cannot be checked from the            state when the mapper reads a word. The bench   the FIFO enables, in the RTL runs of
-       ports alone.                                                  counts the reads with a white-box monitor.      ``make sim`` only (testbench notes).
+B2     The count falls when the mapper reads, which no     medium    The interface specification states when the     Bench threshold check with a monitor on
+       port shows, so the rule cannot be checked from the            mapper reads a slot's word (paragraph "Fill     the FIFO enables, in the RTL runs of
+       ports alone.                                                  words"). The bench counts the reads with a      ``make sim`` only (testbench notes).
+                                                                     white-box monitor.
 B3     After a core reset with ``otu_sof`` on word 0, the  medium    The offset is valid in frame ``f`` when a word  Not produced by a bench run. The RTL sets
        offset of frame 0 is stated as valid but has no               below index ``8192f`` carried ``otu_sof``, so   the valid bit when the mapper takes the
        reference word.                                               never in frame 0.                               word, which meets the new statement.

@@ -177,11 +177,12 @@ from its own symbol sequence. A frame carries exactly 8,192 words, and frame
 ``8192f + 8191`` of the sequence.
 
 Fill words. The mapper reads the word for a payload slot 7 clk_core cycles
-before its first symbol is on ``serdes_tx_data`` (13 when the 6 marker cycles
-fall in between), and sends a fill word in that slot when the FIFO is empty
-then. A fill word is all ones and takes the word's place in the sequence, the
-underrun count increases by one, and the sticky bit ``UNDERRUN`` is set. No
-word is repeated or dropped, and the words that follow keep their order.
+before its first symbol is on ``serdes_tx_data``, or 13 cycles before when
+that symbol is in one of the first five codeword cycles after a marker, and
+sends a fill word in that slot when the FIFO is empty then. A fill word is all
+ones and takes the word's place in the sequence, the underrun count increases
+by one, and the sticky bit ``UNDERRUN`` is set. No word is repeated or
+dropped, and the words that follow keep their order.
 
 SOF offset. Let ``m`` be the sequence index of the last word that carried
 ``otu_sof`` before frame ``f``. The offset in frame ``f`` is ``m + 7648k -
@@ -190,10 +191,10 @@ always below 7,648. It is the index within the frame of the word that is
 expected to carry the next ``otu_sof``. The offset is valid in frame ``f``
 when a word with an index below ``8192f`` carried ``otu_sof`` since the core
 reset, so it is never valid in frame 0. An ``otu_sof`` word other than the
-expected one, once the offset is valid, sets the sticky bit ``SOF_ERROR`` and
-becomes the new reference. When the expected word arrives without
-``otu_sof``, ``SOF_ERROR`` is set and the prediction continues from the
-expected word.
+expected one, after the first since the core reset, sets the sticky bit
+``SOF_ERROR`` and becomes the new reference. When the expected word arrives
+without ``otu_sof``, ``SOF_ERROR`` is set and the prediction continues from
+the expected word.
 
 Scrambler. A frame-synchronous additive scrambler covers every message
 symbol of the frame except the FAM. Its sequence ``b`` follows

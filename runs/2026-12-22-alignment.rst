@@ -196,6 +196,10 @@ Configuration write to applied in the core                at most 27 ns
                                                           3 clk_fabric cycles
 ========================================================  ========================
 
+The first row is stated more closely in the record "Two interface sentences
+against the design": 13 cycles for the slots whose first symbol is in the
+first five codeword cycles after a marker, 7 for all others.
+
 The simulator showed a handshake of at most 14.0 ns and a write applied
 after at most 15.85 ns. The bounds in the specification allow one more
 destination edge at each synchronizer, which no simulation shows. The

@@ -119,6 +119,7 @@ revb-full3             d8f84ae  sign-off          +24.08    0         +12.59    
 200g-mend3             5ad6d5e  final             +40.3     0         +12.1     n/a       0      6,440.8      `2026-12-22-alignment.rst`_
 200g-own3              5ad6d5e  own checks        n/a       n/a       n/a       n/a       n/a    6,440.8      `2026-12-22-alignment.rst`_
 200g-full4             5ad6d5e  sign-off          +45.96    0         +11.41    0         0      6,441        `2026-12-22-alignment.rst`_
+spec-figures2          4c99733  simulation        n/a       n/a       n/a       n/a       n/a    n/a          `2026-12-23-interface-sentences.rst`_
 =====================  =======  ================  ========  ========  ========  ========  =====  ===========  ============================
 
 From the clock tree on, hold is the worst of SS and FF, and from the final
@@ -163,6 +164,7 @@ gatesim checks on one missed point, and 200g-full3 failed its routing check
 on one wire end. 200g-fix1 is a routing-only sign-off of a copy of
 200g-mend2's layout with the fix made by hand. bench-alignment1 and
 spec-figures1 ran in clones, with scratch benches that were not kept.
+spec-figures2 ran a scratch copy of the bench, not kept either.
 
 .. _`2026-12-20-synthesis.rst`: 2026-12-20-synthesis.rst
 .. _`2026-12-20-placement.rst`: 2026-12-20-placement.rst
@@ -182,3 +184,4 @@ spec-figures1 ran in clones, with scratch benches that were not kept.
 .. _`2026-12-21-power-recovery.rst`: 2026-12-21-power-recovery.rst
 .. _`2026-12-21-revision-b.rst`: 2026-12-21-revision-b.rst
 .. _`2026-12-22-alignment.rst`: 2026-12-22-alignment.rst
+.. _`2026-12-23-interface-sentences.rst`: 2026-12-23-interface-sentences.rst
