@@ -327,11 +327,12 @@ These weaknesses stay listed. None is an open item of sign-off, and
   step sees its slew under case analysis. Sign-off's electrical check found
   that twice (runs power-check1 to power-check3), and only sign-off checks
   those pins' slew.
-* CI took 54 minutes from a fresh clone of 3b1a1e8 (3,269 s), over the 30
-  aimed at, and failed one check, the ECO layout's power breakdown, whose
-  activity file revision B's lane was writing again at the same moment.
-  The file is now replaced in one step and the breakdown runs before that
-  lane starts, but CI has not run again since. Revision B's lane also
+* CI takes about an hour, over the 30 minutes aimed at: 3,269 s from a
+  fresh clone of 3b1a1e8, and 3,513 s for commit 4c99733. At 3b1a1e8 it
+  failed one check, the ECO layout's power breakdown, whose activity file
+  revision B's lane was writing again at the same moment. The file is now
+  replaced in one step and the breakdown runs before that lane starts, and
+  CI of 4c99733 passed. In the run of 3b1a1e8, revision B's lane also
   finished the ECO layout a second time, for a cause not traced: every stage
   stamp read unchanged afterwards.
 * The recovery's threshold passes at 70, 50 and 35 ps lost 0.4 ps on a path

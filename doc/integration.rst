@@ -441,7 +441,8 @@ alone. With several corners loaded, the fast view would take the slow
 corner's clock-to-output and hide hold misses at the DSP top. The views are
 also written from constraints without the board's driving cell, which would
 count in every arc. In revision B's views (layout of commit d8f84ae, run
-revb-full3), ``dec_valid[0]`` leaves the clock pin after 425.8, 309.5 and
+revb-full3, and byte for byte the same in the release run
+release-revb-1.3), ``dec_valid[0]`` leaves the clock pin after 425.8, 309.5 and
 245.6 ps at SS, TT and FF at the smallest load of the table; in the
 recovered layout's views (release run of commit 2159f73,
 release-power-1.2), after 425.4, 309.2 and 245.3 ps, and in the ECO's views

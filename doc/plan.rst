@@ -489,9 +489,9 @@ configuration that takes as long as ``fxo-power``, the release run is
 estimated at 400 + 11,535 + 100 s, about 12,000 s (3 hours 20 minutes),
 against about 16,000 s (4 hours 30 minutes) in the serial order.
 
-The estimate assumes that each sign-off takes as long as in that run, where
-it had all 15 cores. A sign-off now gets 7 cores while a layout builds beside
-it and 13 afterwards, which can lengthen the first one most. It also assumes
-that the ``fxo-revb`` layout is routed before the other four sign-offs end,
-about 2 hours 30 minutes into the run. No run of the new order has been
-timed yet.
+The release run of release 1.3 (commit 414a74f) took 11,755 s (3 hours 16
+minutes). The 200G sign-off started 470 s in, every layout was routed within
+2,200 s, and the five sign-offs ran back to back for 11,224 s: 1,296 s for
+``fxo_200g``, which had 7 cores while the 400G layouts built, then 2,951,
+2,327, 2,486 and 2,164 s for ``fxo``, ``fxo-eco``, ``fxo-power`` and
+``fxo-revb``. The sign-offs, one at a time, set the length of the run.

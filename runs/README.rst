@@ -120,6 +120,11 @@ revb-full3             d8f84ae  sign-off          +24.08    0         +12.59    
 200g-own3              5ad6d5e  own checks        n/a       n/a       n/a       n/a       n/a    6,440.8      `2026-12-22-alignment.rst`_
 200g-full4             5ad6d5e  sign-off          +45.96    0         +11.41    0         0      6,441        `2026-12-22-alignment.rst`_
 spec-figures2          4c99733  simulation        n/a       n/a       n/a       n/a       n/a    n/a          `2026-12-23-interface-sentences.rst`_
+release-200g-1.3       414a74f  release           +45.96    0         +11.41    0         0      6,441        `releases.rst`_
+release-fxo-1.3        414a74f  release           +25.32    0         +8.86     0         0      12,650       `releases.rst`_
+release-eco-1.3        414a74f  release           +23.31    0         +9.64     0         0      13,269       `releases.rst`_
+release-power-1.3      414a74f  release           +25.48    0         +14.13    0         0      13,145       `releases.rst`_
+release-revb-1.3       414a74f  release           +24.08    0         +12.59    0         0      13,247       `releases.rst`_
 =====================  =======  ================  ========  ========  ========  ========  =====  ===========  ============================
 
 From the clock tree on, hold is the worst of SS and FF, and from the final

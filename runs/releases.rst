@@ -171,31 +171,94 @@ all 41 in 2,513 s. Both clones' four routed DEFs were the signed-off ones.
 No item was open in ``signoff/pending`` at this release. The weaknesses that
 stay listed are given in the design review (section "Listed weaknesses").
 
-Toward release 1.3
-------------------
+Release 1.3
+-----------
 
-Release 1.3 adds revision B (configuration ``fxo-revb``), from which the
-400G hand-off comes, and the alignment mend in revision B and in the 200G
-variant. It is the commit at which all five configurations pass ``signoff
-run --release``. That release run has not been made yet.
+Release 1.3 is commit 414a74f. It adds revision B (configuration
+``fxo-revb``), from which the 400G hand-off now comes, and brings the
+alignment mend to revision B and to the 200G variant, which was laid out
+again from synthesis with its pins kept. The frozen layout, the kit-update
+ECO and the power recovery are those of release 1.2, built from the release
+RTL that ``eco/release/rtl.patch`` gives back from ``rtl/``.
 
-* Revision B's layout of commit d8f84ae, with the alignment mend, passed its
-  whole sign-off (run revb-full3, with ``--record``, SIGNOFF PASS, 29 passed)
-  and every own check (revb-own3). The run records "Revision B by functional
-  ECO" and "Alignment rounds and the specification's open figures" give its
-  figures.
-* The 200G variant was laid out again from synthesis with the mend, with its
-  pins kept, and passed its whole sign-off (run 200g-full4, with
-  ``--record``, SIGNOFF PASS, 28 passed) and every own check (200g-own3).
-* ``make -j 12 signoff`` builds the layouts side by side and signs off each
-  as soon as its layout is routed, one at a time (implementation plan,
-  section "Release run"). The frozen layout, the kit-update ECO and the
-  power recovery build from the release RTL, and rebuilt in an empty build
-  folder with release 1.2's DEFs (md5 485ad841, 171f7f8e and 72fae6fc). The
-  variant's DEF is now c0ce5d39 and revision B's 7de2e055.
-* The earlier releases' flow scripts did not change their layouts. ``rtl/``
-  carries the alignment mend, and ``eco/release/rtl.patch`` gives back the
-  RTL that releases 1.0 to 1.2 were built from.
+From a fresh clone of commit 414a74f with an empty build folder and an empty
+HOME, ``make -j 12 signoff SIGNOFF_FLAGS=--release`` built the kit update and
+the five layouts side by side, ran ``signoff run --release`` on each as soon
+as its layout was routed, one at a time (runs release-200g-1.3,
+release-fxo-1.3, release-eco-1.3, release-power-1.3 and release-revb-1.3),
+ran the project's own checks on every layout beside them, built both
+hand-offs and exited with status 0 after 11,755 s (3 hours 16 minutes)::
+
+    SIGNOFF PASS fxo_200g: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fxo: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fxo-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fxo-power: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fxo-revb: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The run's own summary, in seconds from its start:
+
+==========================  ======  =========  =====
+Part                        Result  Took (s)   From
+==========================  ======  =========  =====
+sign-off of ``fxo_200g``    PASS    1,296      470
+sign-off of ``fxo``         PASS    2,951      1,766
+sign-off of ``fxo-eco``     PASS    2,327      4,717
+sign-off of ``fxo-power``   PASS    2,486      7,044
+sign-off of ``fxo-revb``    PASS    2,164      9,530
+own checks, ``fxo_200g``    PASS    166        470
+own checks, ``fxo``         PASS    282        660
+own checks, ``fxo-eco``     PASS    304        943
+own checks, ``fxo-power``   PASS    444        1,754
+own checks, ``fxo-revb``    PASS    451        2,198
+400G hand-off views         PASS    61         11,694
+200G hand-off views         PASS    31         1,767
+==========================  ======  =========  =====
+
+Every layout was routed within 2,200 s, and the five sign-offs then ran back
+to back for 11,224 s, which is most of the run.
+
+Each run's record check passed: its recorded figures matched
+``runs/signoff.csv`` (19, 19, 20, 20 and 20 items). Revision B's goals check
+passed all 7 items, with the figures of its workspace sign-off revb-full3:
+setup +24.08 ps at SS, hold +12.59 ps, 292.14 mW as sign-off counts it (goal
+at most 292.2) and 2,435 cells changed against the recovered layout. The
+clone lay outside the project's workspace, so sign-off's lock comparison had
+nothing to compare there and was not applicable. In the workspace it passed
+(revb-full3 and 200g-full4).
+
+The own checks in the same run passed on every layout. On revision B these
+were:
+
+* the four-state reset simulation (0 unknown) and the SLVT share (4.57%);
+* the clock tree at SS, TT and FF: insertion 324.3, 251.0 and 210.9 ps, and
+  skew 49.4, 39.7 and 34.4 ps against the 50 ps kept;
+* the floorplan and scan check, with chains of 963 and 962;
+* the scan shift through all 16 chains, and the banned count in the netlist
+  and the DEF (0);
+* the frozen macros and supply wiring, the pin order, and the equivalence of
+  its netlist with the patched RTL (proved).
+
+The clone's routed DEFs were byte for byte those signed off:
+
+* the frozen layout, the kit-update ECO and the power recovery those of
+  release 1.2 (md5 485ad841..., 171f7f8e... and 72fae6fc...);
+* the 200G variant that of 200g-full4 (c0ce5d39...);
+* revision B that of revb-full3 (7de2e055...).
+
+The 400G hand-off in ``build/revb/handoff`` came from revision B's layout.
+Its three Liberty views, its netlist and its LEF were byte for byte those
+built in the workspace, whose ``dec_valid[0]`` clock-to-output is 425.8,
+309.5 and 245.6 ps at SS, TT and FF (revb-own3). Its GDS differed from the
+workspace's only in the dates of the library and structure headers: with
+those left out, all 16,023,331 records were equal.
+
+The clone at 3b1a1e8 passed CI with an empty HOME but for one check, the
+power breakdown of the ECO layout (3,269 s). Its fix is in 952fed4, and CI
+of the landed 4c99733 then passed in 3,513 s. Commit 414a74f changes
+documents only against 4c99733.
+
+No item was open in ``signoff/pending`` at this release. The weaknesses that
+stay listed are given in the design review (section "Listed weaknesses").
 
 Figures of the kit-update ECO and the power recovery
 ----------------------------------------------------

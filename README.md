@@ -19,21 +19,23 @@ as a block of its own on the updated kit from synthesis on.
 
 ![Revision B of the 400G layout](runs/fxo_revb.png)
 
-**Status: release 1.2 (commit 2159f73) is the signed-off release.** Its
-four configurations passed `signoff run --release` from a fresh clone
-([Releases](runs/releases.rst), section "Release 1.2"), where the ECO's and
-the recovery's figures now stand. Revision B (`signoff/fxo_revb.toml`,
-[its plan](doc/revision_b.rst)) is the 400G hand-off. Its layout of commit
-d8f84ae, with the alignment mend, passed the whole sign-off (run revb-full3
-with `--record`, SIGNOFF PASS, 29 passed) and every own check (revb-own3),
-and meets its goals: 292.14 mW against 292.2, +24.08 ps setup, +12.59 ps
-hold, 2,435 cells changed. The 200G variant was laid out again with the
-mend, its pins kept, and passed the whole sign-off (run 200g-full4 with
-`--record`, SIGNOFF PASS, 28 passed) and every own check (200g-own3). Release 1.3 is not named yet: `make signoff
-SIGNOFF_FLAGS=--release` has not run on all five configurations from a fresh
-clone. Nothing is open in `signoff/pending`. The weaknesses that stay
-listed are in [Design review](doc/design_review.rst), section "Listed
-weaknesses".
+**Status: release 1.3 (commit 414a74f) is the signed-off release.** Its
+five configurations passed `signoff run --release` from a fresh clone with an
+empty HOME in one `make -j 12 signoff SIGNOFF_FLAGS=--release` run of
+11,755 s ([Releases](runs/releases.rst), section "Release 1.3"), and every
+routed DEF was byte for byte the signed-off one. Revision B
+(`signoff/fxo_revb.toml`, [its plan](doc/revision_b.rst)) is the 400G
+hand-off: its layout, with the alignment mend, passed the whole sign-off (run
+revb-full3 with `--record`, SIGNOFF PASS, 29 passed, and release-revb-1.3)
+and every own check (revb-own3), and meets its goals: 292.14 mW against
+292.2, +24.08 ps setup, +12.59 ps hold, 2,435 cells changed. The 200G
+variant was laid out again with the mend, its pins kept, and passed the whole
+sign-off (run 200g-full4 with `--record`, SIGNOFF PASS, 28 passed, and
+release-200g-1.3) and every own check (200g-own3). The figures of the
+kit-update ECO and the power recovery are in [Releases](runs/releases.rst),
+section "Figures of the kit-update ECO and the power recovery". Nothing is
+open in `signoff/pending`. The weaknesses that stay listed are in
+[Design review](doc/design_review.rst), section "Listed weaknesses".
 
 ## Targets and results
 
@@ -92,8 +94,8 @@ A fresh clone of commit 3b1a1e8 with an empty HOME ran CI in 3,269 s (54
 minutes): 49 checks passed and one failed. The ECO layout's power breakdown
 found its activity file missing, because revision B's lane was writing the
 same file again at that moment. The activity file is now replaced in one
-step, and the breakdown runs before revision B's lane starts. CI has not run
-again since that fix. The [implementation plan](doc/plan.rst), section "Checks in CI",
+step, and the breakdown runs before revision B's lane starts. CI of commit
+4c99733, with that fix, passed in 3,513 s (59 minutes). The [implementation plan](doc/plan.rst), section "Checks in CI",
 lists what each lane runs. CI runs no whole sign-off, so it does not check
 the static IR drop.
 
