@@ -48,7 +48,10 @@ FLOW_SETUP += $(FLOW_EXTRA)
 .PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-pictures flow-check \
         flow-check-faults flow-counts flow-clean FORCE
 .DELETE_ON_ERROR:
-.SECONDARY:
+# No file is intermediate, so none is deleted, and a target that does not
+# exist yet does not make its up-to-date prerequisites be made again, as it
+# did under .SECONDARY with every file secondary.
+.NOTINTERMEDIATE:
 FORCE:
 
 # Synthesis and the front stages keep their own thread count, whichever later
