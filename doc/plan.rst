@@ -417,8 +417,9 @@ Checks in CI
 ~~~~~~~~~~~~
 
 ``make ci`` runs the checks of every landing in lanes side by side and ends
-with a count of passed and failed checks. It first patches the bench and
-writes the release RTL, which the lanes then only read. The sources lane
+with a count of passed and failed checks. It first patches the bench,
+writes the release RTL, links the kit's unchanged Liberty and raises its
+extraction rules, which the lanes then only read. The sources lane
 runs revision B's patched bench, sign-off's checks of revision B's sources,
 bench, coverage and mutants, and the patched bench on the design's RTL in the
 four-state simulator (every run, a few seconds each). The 400G lane builds

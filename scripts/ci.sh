@@ -120,8 +120,12 @@ lane_200g() {
 started=$SECONDS
 rm -f build/ci/*.results
 
-# Patch the bench and write the release RTL once, before the lanes read them
-lane=setup check "patched bench and release RTL" make bench-src release-src > build/ci/setup.log 2>&1
+# Patch the bench, write the release RTL, link the kit's unchanged Liberty
+# and raise its extraction rules once, before the lanes read them. The
+# sources lane's sign-off reads those two while the 200G lane still derives
+# the rest of the kit update.
+lane=setup check "patched bench, release RTL, the kit's unchanged Liberty and raised rules" \
+    make bench-src release-src kit-liberty-unchanged build/kit/rcx_patterns.rules > build/ci/setup.log 2>&1
 lane=sources lane_sources > build/ci/sources.log 2>&1 &
 sources=$!
 lane=400g lane_400g > build/ci/400g.log 2>&1 &
