@@ -328,13 +328,24 @@ These weaknesses stay listed. None is an open item of sign-off, and
   that twice (runs power-check1 to power-check3), and only sign-off checks
   those pins' slew.
 * CI takes about an hour, over the 30 minutes aimed at: 3,269 s from a
-  fresh clone of 3b1a1e8, and 3,513 s for commit 4c99733. At 3b1a1e8 it
-  failed one check, the ECO layout's power breakdown, whose activity file
-  revision B's lane was writing again at the same moment. The file is now
-  replaced in one step and the breakdown runs before that lane starts, and
-  CI of 4c99733 passed. In the run of 3b1a1e8, revision B's lane also
-  finished the ECO layout a second time, for a cause not traced: every stage
-  stamp read unchanged afterwards.
+  fresh clone of 3b1a1e8, 3,513 s for commit 4c99733 and 3,684 s from a
+  fresh clone of 6d86160 (with make's debug output). At 3b1a1e8 it failed
+  one check, the ECO layout's power breakdown, whose activity file revision
+  B's lane was writing again at the same moment. The file is now replaced in
+  one step and the breakdown runs before that lane starts, and CI of 4c99733
+  and 6d86160 passed.
+* In those runs revision B's lane finished the ECO layout a second time and
+  wrote its activity again, about 7 minutes. With every file secondary
+  (``.SECONDARY`` with no prerequisites), a make whose goal did not exist yet
+  remade up-to-date stages upstream of it, and a replay in a clone of the
+  6d86160 run did the same. The flow now marks no file intermediate
+  (``.NOTINTERMEDIATE``). That exposed an order that CI had met by chance:
+  revision B's sign-off of sources read the kit's Liberty links and raised
+  rules before the 200G lane's kit update made them, and failed at ced361b.
+  CI's setup step now makes both. CI as a whole has not run since that
+  change. The other 49 checks passed in CI of ced361b (3,611 s), where
+  revision B's lane no longer finished the ECO layout again, and the sources
+  lane's steps passed alone from a fresh clone of 2851070.
 * The recovery's threshold passes at 70, 50 and 35 ps lost 0.4 ps on a path
   that no moved cell touched, for a cause not found, so they are left out.
 * The ECO's sign-off reads the kit's own Liberty, so only the project's

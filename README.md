@@ -95,7 +95,13 @@ minutes): 49 checks passed and one failed. The ECO layout's power breakdown
 found its activity file missing, because revision B's lane was writing the
 same file again at that moment. The activity file is now replaced in one
 step, and the breakdown runs before revision B's lane starts. CI of commit
-4c99733, with that fix, passed in 3,513 s (59 minutes). The [implementation plan](doc/plan.rst), section "Checks in CI",
+4c99733, with that fix, passed in 3,513 s (59 minutes), and a fresh clone of
+6d86160 passed all 50 checks in 3,684 s. The flow then stopped marking every
+file secondary, which had made revision B's lane finish the ECO layout a
+second time. CI of that commit (ced361b) passed 49 checks in 3,611 s and
+failed revision B's sign-off of sources, which had found the kit's Liberty
+links and raised rules made in time only by chance. CI's setup step now
+makes them (2851070); CI as a whole has not run since. The [implementation plan](doc/plan.rst), section "Checks in CI",
 lists what each lane runs. CI runs no whole sign-off, so it does not check
 the static IR drop.
 
