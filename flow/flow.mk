@@ -48,9 +48,8 @@ FLOW_SETUP += $(FLOW_EXTRA)
 .PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-pictures flow-check \
         flow-check-faults flow-counts flow-clean FORCE
 .DELETE_ON_ERROR:
-# No file is intermediate, so none is deleted, and a target that does not
-# exist yet does not make its up-to-date prerequisites be made again, as it
-# did under .SECONDARY with every file secondary.
+# No file is intermediate: none is deleted, and a target that does not exist
+# yet leaves its up-to-date prerequisites as they are.
 .NOTINTERMEDIATE:
 FORCE:
 
